@@ -1,0 +1,726 @@
+Marseillaise-ATU specification
+==============================
+
+Marseillaise-ATU is the two-stage address translation unit of one x16 port of
+the CXL memory controller. A top level (``atu_top``) takes one request per
+``core_clk`` cycle from the transaction layer at its west edge, sends it to one
+of eight identical slices (``atu_slice``) chosen by a hash of the page number,
+and merges their responses back onto one port. Each slice holds a 4-way
+translation cache, a stage-1 and a stage-2 walk cache, a tenant context table
+and a walker with ``WALK_ENTRIES`` nested walks in flight. Table reads from all
+slices meet in one arbiter at the east edge, toward the DRAM channel fabric.
+The design runs at 800 MHz in ASAP7.
+
+What is seen at the ports and registers, the address and entry formats, the
+fault codes and the outcome of colliding requests are given in
+*Marseillaise-ATU interface*. This document describes how the design produces
+them, and derives its sizes, budgets and floorplan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Hardened
+     - Planned cells
+   * - top
+     - ``atu_top``
+     - 1
+     - yes, with the slices placed as macros
+     - 13,000 of its own
+   * - slice
+     - ``atu_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - yes, one abstract for all eight
+     - 26,000 each
+
+The eight slices are written out as eight instances, so their names stay plain
+in every netlist. Slice k sits in row k/4 (0 south, 1 north) and column k%4
+(0 west). ``WALK_ENTRIES`` is a parameter of both levels, 16 by default and
+legal from 8 to 24, and the walk tag keeps a 5-bit entry field for every
+value.
+
+Inside a slice, the front (``atu_slice`` and its units) owns the input queue,
+the lookup pipeline, the four translation cache way macros with their fill,
+sweep and initialisation, and the output register. The walker
+(``atu_walker``) owns the merge match, the miss queue, the pending buffer, the
+walker entries and their step engine, both walk caches, the context table and
+the walk queue. Every SRAM sits behind ``atu_sram_256x64`` or
+``atu_sram_128x64``, every clock gate behind ``atu_clock_gate`` and every
+synchronizer behind ``atu_sync``.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice output is driven by a register at the pin edge and every input
+goes straight into a register, the clock, reset and scan aside. So every path
+between the top and a slice starts and ends at a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - registered reset from the top, registered once more in the slice
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - scan, ``scan_out`` tied to 0 in RTL
+   * - ``in_valid``
+     - in
+     - 1
+     - a request or command for this slice
+   * - ``in_kind``
+     - in
+     - 2
+     - 0 request, 1 context write, 2 teardown
+   * - ``in_addr``, ``in_tenant``, ``in_tag``
+     - in
+     - 46, 8, 10
+     - request fields, tenant of a command
+   * - ``in_credit``
+     - out
+     - 1
+     - pulse, one input queue slot freed
+   * - ``ctx_data``
+     - in
+     - 63
+     - context word, static during a context write
+   * - ``cmd_done``
+     - out
+     - 1
+     - pulse, context write done in this slice
+   * - ``rsp_valid``, ``rsp_marker``
+     - out
+     - 1, 1
+     - a response, or with ``rsp_marker`` a teardown marker
+   * - ``rsp_addr``, ``rsp_tag``, ``rsp_fault``
+     - out
+     - 44, 10, 3
+     - response fields
+   * - ``rsp_credit``
+     - in
+     - 1
+     - pulse, one top response queue slot freed
+   * - ``walk_valid``, ``walk_addr``, ``walk_entry``
+     - out
+     - 1, 44, 5
+     - table read
+   * - ``walk_credit``
+     - in
+     - 1
+     - pulse, one top walk buffer slot freed
+   * - ``walk_rsp_valid``, ``walk_rsp_entry``
+     - in
+     - 1, 5
+     - table entry for this slice (the top decodes the slice from the tag)
+   * - ``walk_rsp_data``, ``walk_rsp_err``
+     - in
+     - 64, 1
+     - table entry and read error
+   * - ``stray``
+     - out
+     - 1
+     - pulse, a walk response was dropped
+   * - ``init_done``
+     - out
+     - 1
+     - level, all nine macros zeroed since reset
+
+Hit pipeline
+------------
+
+A request moves through the edges below. Flow control across the spine uses
+credits, so no ready signal crosses the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Edge
+     - Step
+     - Place
+   * - E0
+     - request taken into the top's 2-entry input buffer
+     - top, west end
+   * - E1
+     - slice hash and credit check on the buffer head, broadcast along the
+       spine, captured in the slice's input queue
+     - slice pin edge
+   * - E2
+     - set index formed, address captured by the four way macros
+     - slice, way block
+   * - E3
+     - read, four-way tag compare and way select, captured as hit, miss or
+       fault 4
+     - slice, centre of the way block
+   * - E4
+     - response in the slice output register
+     - slice pin edge
+   * - E5
+     - across the spine into the top's response queue for that slice
+     - top
+   * - E6
+     - round-robin merge into the response output buffer and port register
+     - top, west end
+   * - E7
+     - response taken at the port
+     - west edge
+
+A hit is taken seven cycles after its request, one below the limit of eight,
+and the latency is the same for every slice because every column crosses the
+spine in one cycle. ``req_ready`` is the registered condition that the input
+buffer holds at most one entry. A request that finds the input queue empty
+passes straight on to E2.
+
+The input queue pops into E2 only when the slice has more response credits
+than requests in E2 and E3, has more free miss-queue slots than requests in E2
+and E3, and no fill, sweep slot or initialisation owns the way macros that
+cycle. A request that enters E2 therefore always finds room for its response
+and, if it misses, a miss-queue slot, and nothing ever stalls after E2.
+
+A command (context write or teardown) travels the same way, behind every
+request already in the input queue, and acts when it reaches E3. A request of
+a tenant whose teardown has reached E3 is answered with fault 4 at E3 and
+takes no walker entry. The front keeps its own copy of the teardown state for
+this check, set by the command at E3 and cleared when the slice sends its
+marker.
+
+Miss path
+---------
+
+In the cycle after E3 (stage M) the walker acts on a miss from the E3
+register. It compares the tenant and page with every walker entry and, in the
+same cycle, decides where the request goes. The result is registered at E4.
+
+* If the miss queue is empty, the miss parks in the pending buffer under a
+  matching entry that has a free pending slot, or allocates a free entry (and
+  a pending slot), or else enters the miss queue.
+* If the miss queue is not empty, the miss parks on a matching entry with a
+  free pending slot, and otherwise goes to the tail of the miss queue, so that
+  it cannot overtake older misses for a new entry.
+
+The head of the miss queue retries in every cycle in which M holds no miss. It
+parks or allocates by the same rules. A head whose tenant is being torn down
+is answered with fault 4 instead.
+
+The E3 response (hit or fault 4) always takes the slice output register at E4.
+Pending-buffer responses, one per cycle, and fault-4 answers from the miss
+queue take it in cycles with no E3 response, and use a response credit like
+any other response. So a slice that receives a request in every cycle, all
+hits, holds its miss responses until the stream pauses. We accept this,
+because with hits spread over eight slices each slice is idle seven cycles in
+eight.
+
+Walker
+------
+
+A walker entry is allocated by a miss, reads the tenant context, walks, and
+ends done, holding either the device page or a fault. It is then freed. Each
+entry has at most one table read in flight.
+
+One step engine serves all entries, one step per cycle, round robin over the
+entries that need one. A step is one of these: a context read, a stage-1 walk
+cache lookup, a stage-2 walk cache lookup, a walk cache fill, or one table
+read placed into the walk queue. The context read comes first. A disabled
+context ends the walk with fault 4.
+
+The walk follows *Marseillaise-ATU interface*, section The walk. Before each
+stage-1 level the engine looks for the table page in the stage-2 walk cache,
+and walks stage 2 from the root only on a miss. Before stage 1 it looks up the
+stage-1 walk cache, which maps the tenant and ``p[33:9]`` to the device page
+of the L3 stage-1 table, and on a hit goes straight to the L3 read. The
+walker fills each walk cache as soon as the walk has its result, on its own
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Cache
+     - Set and tag
+     - Entry (64 bits)
+   * - Translation cache, 4 ways x 256
+     - set ``p[10:3] ^ T[7:0] ^ p[18:11]``, tag ``p[33:11]``
+     - [63] valid, [62:55] tenant, [54:32] tag, [31:0] device page
+   * - Stage-1 walk cache, 2 ways x 128
+     - set ``p[15:9] ^ T[6:0]``, tag ``p[33:16]``
+     - [63] valid, [62:55] tenant, [54:37] tag, [36:32] zero, [31:0] device
+       page of the L3 stage-1 table
+   * - Stage-2 walk cache, 2 ways x 128
+     - set ``q[6:0] ^ T[6:0]``, tag ``q[29:7]``
+     - [63] valid, [62:55] tenant, [54:32] tag, [31:0] device page
+   * - Tenant context, 256 words
+     - tenant
+     - [29:0] stage-1 root, [61:30] stage-2 root, [62] enable, [63] zero
+
+The slice number ``p[2:0] ^ p[13:11] ^ p[24:22]`` and the translation cache
+set both keep the low page bits recoverable, so the 23-bit tag with the slice
+and set gives back the whole page. Two walks of one key can leave a walk cache
+tag in both ways of a set. The lookup then takes the lower way, and both hold
+the same result. A walk cache fill writes an invalid way of the set if there
+is one, and otherwise the way named by a round-robin bit of that cache.
+
+Walk reads leave the walker through a 4-entry walk queue and the slice's walk
+output register as ``walk_entry``. The top adds the slice number, so the tag
+at the port is ``{slice[2:0], entry[4:0]}``. The top decodes ``walk_rsp_tag[7:5]``
+into one valid per slice and broadcasts the entry and data along the spine. A
+response for an entry with no read in flight is dropped, and the slice pulses
+``stray``. The top counts these in an 8-bit counter, Gray-coded and
+synchronized to the APB side.
+
+Merge and fill
+--------------
+
+Misses to one page of one tenant merge onto one entry. A done entry without a
+fault stays matchable, and a miss that matches it parks and is answered from
+the entry's result. An entry that ends in a fault stops matching at once. The
+requests already parked on it get the fault, and a later miss starts a new
+walk, which sees the tables as they are then.
+
+A done entry without a fault asks the front for a translation cache fill. The
+front takes one fill at a time. It reads the set, then writes the way that
+already holds the page if there is one, else an invalid way, else the way
+named by the slice's 2-bit round-robin victim counter, which advances on each
+use. The write lands within 3 cycles of ``fill_accept``. Fills take the way
+macros ahead of lookups, and a lookup waits in the input queue meanwhile.
+Because a fill first looks for its page, a page never occupies two ways.
+
+An entry is freed only when no request is parked on it and at least 6 cycles
+have passed since its fill was written. A request that read the set before
+the write is then in E2 or E3, and reaches M at most 2 cycles after the
+write, so it finds the entry and parks. The rest of the 6 cycles covers the
+registered signals between the front and the walker. An entry that ends in a
+fault, or whose tenant saw a context write during its walk, fills nothing and
+is freed once its parked requests are answered.
+
+Context write
+-------------
+
+The top sends a context write only in a cycle in which all eight slices have
+a request credit, and sends it to all eight at once. It holds the 63-bit word
+on the static bus ``ctx_data`` until all eight slices have pulsed
+``cmd_done``. When the command reaches E3, the slice writes its context macro
+(the command takes the macro ahead of the walker) and pulses ``cmd_done``.
+Every walker entry of the tenant stops matching at that point. Such an entry
+finishes its walk, answers its own parked requests and fills no cache.
+
+The top keeps a 256-bit enabled vector. A context write to an enabled tenant
+is refused before the broadcast, because hits never read the context and the
+cached translations would still follow the old roots. After all eight
+``cmd_done`` pulses the top sets the tenant's enabled bit to the written
+enable bit and acknowledges the command.
+
+Teardown
+--------
+
+Only one teardown runs at a time. The top clears done, sets busy and
+acknowledges, then broadcasts the command as for a context write. Each slice
+then runs these steps.
+
+#. The command reaches E3 behind every request dispatched before it. From
+   then on, requests of the tenant at E3 get fault 4 without an entry, and
+   requests of the tenant in the miss queue get fault 4 as they reach its
+   head.
+#. Each walk of the tenant ends when its outstanding read returns, or at once
+   if none is in flight. It fills nothing, and every request parked on it gets
+   fault 4. Done entries of the tenant answer their parked requests normally,
+   then free.
+#. When no walker entry, miss-queue slot or pending slot holds a request of
+   the tenant (``td_clear``), the front sweeps the 256 translation cache sets
+   and starts the walker (``sweep_start``), which sweeps the 128 sets of both
+   walk caches and zeroes the tenant's context word (``sweep_done``). Each set
+   is read and the ways holding the tenant are written invalid.
+#. When both sweeps are done, the slice sends a marker on its response path
+   (``rsp_marker`` with ``rsp_valid``, using a response credit) behind every
+   response it sent before, and pulses ``td_end`` to the walker.
+#. The top takes a marker from a response queue only when its response output
+   buffer and port register are empty, holding the other queues meanwhile. So
+   every response sent before the marker has been taken at the port. After
+   the eighth marker the top sets done, clears busy and clears the tenant's
+   enabled bit.
+
+The sweep uses the cycles in which the macros are idle, plus one forced slot
+in every 8 cycles so that it ends under full load. A set is locked from the
+sweep's read until its write, and a fill to a locked set waits. A tenant that
+holds every walker entry of a slice frees them within one read round trip, so
+other tenants are held up for at most that long.
+
+Command channel
+---------------
+
+Commands cross from the APB side to the core through a four-phase handshake.
+The APB side holds the kind, tenant and data stable and raises a level
+request. The core answers with a level acknowledge and holds an error bit
+stable while the acknowledge is high. Each direction has a two-flop
+synchronizer. The core captures the command into its own registers when it
+accepts it.
+
+A four-phase handshake alone does not survive a reset of one side, so three
+rules are added. After its initialisation the core waits to see the request
+low before it accepts one, so a request held across a core reset never runs
+twice. The core acknowledges only a request that is still high. If the request
+falls before the command is complete, the command still completes in the
+slices, no acknowledge is raised, and the core drops any acknowledge when the
+request falls. After its own reset the APB side accepts no command until it
+sees the acknowledge low, and it drops its request and fails the transfer if
+the synchronized ``core_ready`` falls while the request is up. ``core_ready``
+is low through core reset and initialisation, at least 256 core cycles, which
+is long enough for the APB side to see every core reset.
+
+Teardown busy and done, ``core_ready`` and the stray count reach the APB side
+as synchronized levels. The APB side derives busy and done from one
+synchronized state, so that they change together.
+
+Initialisation
+--------------
+
+SRAM contents are not reset. After a core reset every slice writes zero to
+every word of its nine macros, 256 cycles for the four way macros and the
+context macro and 128 cycles for the walk caches, all in parallel. It then
+raises ``init_done``. The top keeps ``req_ready`` low, ``walk_flush`` high and
+``core_ready`` low until all eight ``init_done`` are high. A zero word is an
+invalid cache entry and a disabled context, so the slices start empty with
+every tenant disabled.
+
+The simulation models behind the SRAM wrappers start unknown and replace the
+whole word on a write, so a four-state simulation shows whether the
+initialisation reaches every word.
+
+Reset
+-----
+
+``core_rst_n`` and ``apb_rst_n`` are active low and synchronous to their own
+clock, and both clocks run during either reset. The top registers each reset
+through two flops before use, and each slice registers the core reset once
+more. Every clock gate opens while its domain's reset is asserted, so every
+register with a reset sees clock edges during reset, also after a scan shift
+has left a gate's enable low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Reset
+     - Minimum
+     - What it clears
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - every core register in the top and slices, the core side of the
+       command channel, then all nine macros of every slice by initialisation
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - the APB registers, the APB side of the command channel and its
+       synchronizers
+
+A single reset edge clears any register that has a reset. The minimum
+lengths come from the state that is only refilled from other registers. For
+the core this is the 3-stage reset pipeline to the slices, the 2-flop
+synchronizer of the command request, and credit pulses in flight between top
+and slices, since a slice enters reset one cycle after the top and can still
+send one. These need 5 cycles, and 16 gives more than three times that. For the APB
+side it is the 2-stage reset pipeline and the 2-flop synchronizers of the
+acknowledge, ``core_ready``, the teardown state and the stray count. Within 4
+cycles the request is low, and the core, at 8 cycles per ``apb_clk`` period,
+has seen it fall and dropped its acknowledge before the APB side leaves reset.
+
+A core reset alone loses every context, cached translation and walk, and
+every request and response in flight. ``walk_flush`` tells the memory fabric
+to drop outstanding reads, so no late response reaches a new walk under a
+reused tag. The APB side sees ``core_ready`` fall and fails a waiting command.
+An APB reset alone leaves translation untouched. A command the core has
+already accepted completes without acknowledge, and one it has not accepted
+never runs. When both resets overlap, in any order, each side clears as above
+and the rules of the command channel keep a command from running twice or
+taking another's acknowledge.
+
+Clocking
+--------
+
+``core_clk`` enters at the southwest corner on M7, runs north over
+``u_slice0`` to the spine and feeds an H-tree of four leaves along the spine's
+centre line, one under each column. The north and south slice of a column take
+their clock from the same leaf, since their clock pins face each other across
+the spine at the middle of each slice's spine edge. The top's own registers
+hang off the same leaves, delayed to match the slices' internal insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Budget at SS, before the 5% late derate
+     - Value
+   * - corner pin to slice clock pin
+     - 330 ps
+   * - slice clock pin to its registers and macros
+     - 220 ps
+   * - sum, and with the 5% derate
+     - 550 ps, 578 ps
+   * - insertion limit
+     - 595 ps
+   * - skew across all registers of all slices
+     - 100 ps
+   * - every ``core_clk`` port register from the mean of all of them
+     - 25 ps
+
+The derated sum leaves 17 ps below the limit. The port registers sit in two
+groups 650 um apart, the fabric ports at the west end and the walk ports at
+the east end. Sign-off holds port registers within 30 ps of their mean, so we
+feed both groups from taps of equal delay off the root and keep them within
+25 ps. The project's clock script reports their spread.
+
+``apb_clk`` enters beside ``core_clk`` and serves only the APB registers and
+the synchronizers at the spine's west end. In shift mode both clocks run at
+100 MHz with ``scan_en`` high. Each chain stays in one clock domain, and no
+chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group (functional mode)
+     - Input delay
+     - Output delay
+   * - fabric request and response
+     - 500 ps
+     - 625 ps
+   * - walk request and response
+     - 600 ps
+     - 550 ps
+   * - APB
+     - 4.0 ns
+     - 4.0 ns
+
+These are measured against the mean clock arrival at the port registers. With
+40 ps of setup uncertainty, a fabric input leaves 710 ps from the pin to its
+register, and a fabric output 585 ps from the clock to the pin, which is why
+every port register sits next to its pin.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - about 650 x 260 um (5:2), set from the first synthesis
+   * - Slice
+     - about 155 x 110 um, 52% utilization (cells and macros over the
+       slice's core)
+   * - Rows
+     - south row ``u_slice0`` to ``u_slice3`` mirrored about X (pins north),
+       north row ``u_slice4`` to ``u_slice7`` in R0 (pins south)
+   * - Spine
+     - 40 um high between the rows
+   * - Channels between columns
+     - at most 12 um
+   * - Macro halos
+     - at most 5 um
+   * - Layers
+     - slices M1 to M6, top M1 to M7, M8 and M9 for power only
+
+Four slices of 155 um and three channels take 644 to 656 um, and two rows and
+the spine take 260 um, so the die grows by the core margins beyond these
+sums. The first synthesis sets the final figures.
+
+The fabric ports sit on the west edge within the spine's height, the walk
+ports on the east edge, and the clocks, resets, APB and scan on the south edge
+near the west corner. The request dispatch, response merge, APB registers,
+command channel and teardown sequencer sit in the spine's west end, and the
+walk arbiter in its east end. Requests, walk responses and commands are
+broadcast along the spine on shared buses with one valid per slice, and
+responses and walk requests run on one bus per slice.
+
+Inside a slice, drawn in R0 with its pins on the south edge, the four way
+macros form a 2 x 2 block at the centre with every pin facing a central
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - Position
+     - Orientation
+   * - 0
+     - northwest
+     - MY
+   * - 1
+     - southwest
+     - R180
+   * - 2
+     - northeast
+     - R0
+   * - 3
+     - southeast
+     - MX
+
+The read data sits at the bottom of an R0 or MY macro and at the top of an
+R180 or MX one, so all four read-data pin groups meet at the block's
+horizontal centre line, within 20 um of the compare and way select in the
+column. The stage-1 walk cache and the context macro stand in a column at the
+west side, the stage-2 walk cache at the east side, and the walker between
+them and the way block. The input and output queues and the walk queue run
+along the pin edge.
+
+Power grid
+----------
+
+Slices carry M1 and M2 rails and M5 and M6 straps, and the M5 and M6 straps
+are the slice's supply pins. The top adds M7 straps over the whole die, and
+M8 and M9 as a mesh fed at bump sites on a 50 um pitch per rail. The IR-drop
+analysis takes its sources on the M9 straps under each bump.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add: 1.0% inside the slice and 2.0% at the top. Every macro counts
+as active, at 2.0 mW per 256x64 and 1.2 mW per 128x64, which is 14.8 mW per
+slice. The first estimate of 165 mW in all is 236 mA per rail at 0.7 V, so the
+top may have at most about 59 milliohm from the bumps to any slice pin (2% of
+0.7 V over 236 mA). At 0.63 V the same power gives about 48 milliohm.
+
+Sizes and margins
+-----------------
+
+Credit loops
+~~~~~~~~~~~~
+
+The queue depths follow from the credit round trips, counted from the edge at
+which a credit is taken to the first edge at which it can be taken again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 10 20
+
+   * - Loop
+     - Path
+     - Cycles
+     - Depth
+   * - request
+     - top dispatches (E1), queue pops, ``in_credit`` register, top input
+       register, credit counter
+     - 4
+     - 8 (input queue)
+   * - response
+     - pop into E2, E4, top queue at E5, merged at E6, ``rsp_credit``
+       register, slice input register, credit counter
+     - 7 to 8
+     - 8 (top response queue)
+   * - walk
+     - slice walk register, top walk buffer, arbiter, ``walk_credit``
+       register, slice input register, counter
+     - 4
+     - 2 (top walk buffer)
+
+Eight response credits cover the 8-cycle loop, so one slice can take one
+request per cycle. Eight request credits cover the 4-cycle loop twice, and the
+spare half absorbs the cycles in which fills and sweep slots hold the queue.
+Two walk credits give a slice one read every two cycles. The walk port
+carries one read per cycle for all eight slices, and an entry has only one
+read in flight, so the entries and the fabric's latency limit the walk rate,
+not the credits. The slice's walk queue of 4 entries holds the reads the step
+engine issues while the credits are out.
+
+The miss queue has 4 slots. The walker's free count is registered, so the
+pop into E2 must leave a slot for each request in E2 and E3, and at one
+request per cycle that is two slots plus the miss at M. The fourth slot lets
+the pipeline run at full rate while one miss waits.
+
+Pending buffer and a cold page
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending buffer has 32 slots per slice, two per entry at the default size.
+A burst to the 64 lines of one cold 4 KB page is the case that fills it,
+because all lines of a page go to one slice. The first miss starts the walk
+and the next 31 park on it, then 4 wait in the miss queue. The slice stops
+popping, its 8-entry input queue fills, the top's 2-entry buffer fills behind
+it, and ``req_ready`` falls with about 46 lines taken. From then the port is
+held for every slice until the walk ends. A walk with empty caches makes 24
+dependent reads, so the stall that remains is about 24 read round trips less
+46 cycles. Holding the whole page would need 64 slots per slice, and we keep
+32 because this burst is the only case that fills them and it costs one walk.
+
+Walk reads
+~~~~~~~~~~
+
+With empty walk caches a walk translates four stage-1 table pages and the
+final intermediate page through stage 2, four reads each, and reads four
+stage-1 entries. That is 4 x (4 + 1) + 4 = 24 reads. With both walk caches
+hit it makes one.
+
+Spine crossing
+~~~~~~~~~~~~~~
+
+The far column sits about 570 um of repeated wire from the spine's west end,
+about 660 ps derated. A cycle of 1,250 ps less 40 ps of uncertainty, up to
+100 ps of skew and about 100 ps for launch and capture leaves about 1,010 ps,
+so the hash and credit check at the west end keep about 350 ps. We add no
+spine stage, because a stage on the far columns only would break the equal
+latency, and on all columns it would cost a cycle of hit latency. At its
+busiest the spine carries about 730 horizontal wires. Its 40 um give about
+830 M4 and 620 M6 tracks, so the wires take about half of them.
+
+Slice area
+~~~~~~~~~~
+
+The five 256x64 macros (16.72 x 42.0 um) and four 128x64 macros (16.72 x
+21.6 um) take about 4,960 um2 of the slice's 17,050 um2. At 52% the cells
+then have about 3,900 um2. Halos of at most 5 um leave about 8,800 um2 around
+the macros, a local density near 45%.
+
+Translation cache rebank
+------------------------
+
+The translation cache was first laid out in two 256x128 macros, two ways per
+word. That macro is withdrawn in the new SRAM release, and we now hold each
+way in its own 256x64 macro.
+The four macros share the set address and are read in the same cycle, so the
+pipeline keeps its edges and a hit keeps its latency of seven cycles. The read,
+four-way tag compare and way select stay in one cycle (E2 to E3). The compare
+now takes four 64-bit read buses from four macros instead of two 128-bit buses
+from two. The 2 x 2 block, with its orientations chosen so that all four
+read-data pin groups meet at one centre line, keeps these wires within 20 um
+of the compare.
+
+A fill or sweep writes only the way macros it changes. The setup script
+removes the withdrawn macro from the flow's platform copy, and a check fails
+any netlist that instantiates it.
+
+Size and WALK_ENTRIES
+---------------------
+
+The first synthesis count of the slice at ``WALK_ENTRIES`` = 16 will be
+recorded here, with the share taken by the walker entries and the merge match.
+
+Model checking
+--------------
+
+Two Murphi models check the protocols before their RTL is written, at the
+smallest size at which requests collide. The teardown protocol model covers
+the command channel with a reset of each side, commands through the input
+queues, the end of the tenant's walks, the sweep and the markers through the
+response merge. It checks that every request is answered once, that no
+translation of the tenant leaves the port after done, that a command runs at
+most once and takes only its own acknowledge, and that the protocol cannot
+deadlock. The slice pipeline model follows E2, E3 and M cycle by cycle with
+the walker entries, pending buffer, miss queue, fill, sweep and set lock, with
+only the stalls and bypasses given above. It checks that no request is lost
+or walked twice, that a page never occupies two ways, that an entry is never
+freed with a request still to come, and that the pipeline cannot deadlock.
+
+Their results, what each model leaves out and the decisions the models
+forced will be recorded here. Each counterexample becomes a testbench case.
