@@ -1,0 +1,33 @@
+# Abstract of atu_slice for the top: LEF and one corner's timing model
+
+set corner $::env(ABSTRACT_CORNER)
+set views $::env(ABSTRACT_DIR)
+
+# One corner per session, because with several loaded every view gets the
+# slow corner's clock to output. The SDC read here has no set_driving_cell,
+# which the timing model would otherwise add to every arc.
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_DB)
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set placed 1
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    set placed 0
+    break
+  }
+}
+if {$placed} {
+  estimate_parasitics -placement
+}
+
+# The model keeps the clock's insertion inside the slice, not the source's.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name atu_slice_$corner $views/atu_slice_$corner.lib
+
+if {$::env(ABSTRACT_LEF) eq "1"} {
+  write_abstract_lef -bloat_occupied_layers $views/atu_slice.lef
+}

@@ -1,0 +1,8 @@
+# Well taps and end caps of atu_slice
+# Rows stop MACRO_ROWS_HALO short of each macro, which is the macros' keep-out.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)

@@ -1,0 +1,8 @@
+# Port budgets after the clock tree
+
+# The constraints count port delays from the mean clock arrival, which exists only once the tree is built,
+# so we read them again before the timing repair that the clock tree step skips.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,4 @@
+// Netlist with the 256x64 SRAM only; a comment naming fakeram_256x128 x (.a(b)); does not count
+module tc_way (input clk, input ce, input we, input [7:0] addr, input [63:0] wdata, output [63:0] rdata);
+  fakeram_256x64 u_macro (.clk(clk), .ce_in(ce), .we_in(we), .addr_in(addr), .wd_in(wdata), .rd_out(rdata));
+endmodule
