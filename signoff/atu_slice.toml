@@ -1,0 +1,47 @@
+# Slice partition: implementation settings beside the specification's limits
+include = "signoff/atu_slice.limits.toml"
+design = "designs/atu_slice.json"
+
+[files]
+synth = "build/slice/synth/atu_slice.v"
+def = "build/slice/atu_slice_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atu_slice_shift.sdc"]
+
+# Slice boundary budgets, derived from the spine crossing in the specification
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched on the placed database"
