@@ -3,7 +3,7 @@
 // every request in E2 and E3. E3 answers hits and teardown faults and hands
 // misses and commands to the walker, whose responses fill idle output cycles.
 module atu_slice #(
-  parameter int WALK_ENTRIES = 16
+  parameter int WALK_ENTRIES = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

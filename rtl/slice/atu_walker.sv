@@ -4,7 +4,7 @@
 // their entry is done, and a done entry without fault asks the front to fill the
 // translation cache. The walker also holds the teardown state of the slice.
 module atu_walker #(
-  parameter int WALK_ENTRIES = 16
+  parameter int WALK_ENTRIES = 24
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -104,7 +104,13 @@ module atu_walker #(
   logic [9:0]  head_tag;
   logic        queue_holds_td;
 
-  atu_walker_miss_queue u_miss_queue (
+  logic [E-1:0] head_match;
+  logic [E-1:0] miss_match;
+  logic [E-1:0] free_pick;
+
+  atu_walker_miss_queue #(
+    .WALK_ENTRIES (E)
+  ) u_miss_queue (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
@@ -113,7 +119,9 @@ module atu_walker #(
     .push_page       (miss_page),
     .push_offset     (miss_offset),
     .push_tag        (miss_tag),
+    .push_match      (miss_match),
     .pop             (queue_pop | answer_take),
+    .free_pick       (free_pick),
     .cmd_valid       (cmd_valid),
     .cmd_tenant      (cmd_tenant),
     .td_tenant       (td_tenant),
@@ -123,6 +131,7 @@ module atu_walker #(
     .head_page       (head_page),
     .head_offset     (head_offset),
     .head_tag        (head_tag),
+    .head_match      (head_match),
     .holds_td_tenant (queue_holds_td),
     .free_slots      (mq_free)
   );
@@ -154,6 +163,7 @@ module atu_walker #(
     .head_page       (head_page),
     .head_offset     (head_offset),
     .head_tag        (head_tag),
+    .head_match      (head_match),
     .cmd_valid       (cmd_valid),
     .slot_available  (slot_available),
     .entry_allocated (entry_allocated),
@@ -168,6 +178,8 @@ module atu_walker #(
     .write_entry     (write_entry),
     .key_tenant      (key_tenant),
     .key_page        (key_page),
+    .miss_match      (miss_match),
+    .free_pick       (free_pick),
     .entry_alloc     (entry_alloc),
     .entry_park      (entry_park)
   );

@@ -160,9 +160,6 @@ module atu_walker_entry (
       nofill_next       = 1'b0;
       fill_offered_next = 1'b0;
       filled_next       = 1'b0;
-      s1_level_next     = 2'd0;
-      s2_level_next     = 2'd0;
-      final_stage_next  = 1'b0;
     end else begin
       // Step engine
       if (grant) begin
@@ -197,9 +194,12 @@ module atu_walker_entry (
           fault_next = 3'd4;
         end else if (result_kind == KIND_CONTEXT) begin
           if (result_hit) begin
-            s2_root_next = result_dpage;
-            ipa_next     = result_ipa;
-            phase_next   = PH_S1_LOOKUP;
+            s2_root_next     = result_dpage;
+            ipa_next         = result_ipa;
+            s1_level_next    = 2'd0;
+            s2_level_next    = 2'd0;
+            final_stage_next = 1'b0;
+            phase_next       = PH_S1_LOOKUP;
           end else begin
             done_next      = 1'b1;
             fault_next     = 3'd4;
@@ -372,9 +372,11 @@ module atu_walker_entry (
   end
 
   // Walk registers
+  // They start at the context result rather than at allocation, which keeps the
+  // allocate decision of stage M off their load enables. Nothing reads them before.
   logic walk_clk;
 
-  assign walk_load = alloc | result_valid | rsp_apply;
+  assign walk_load = result_valid | rsp_apply;
 
   atu_clock_gate u_walk_gate (
     .clk          (clk),

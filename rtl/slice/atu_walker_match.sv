@@ -1,9 +1,10 @@
-// Stage M: the miss from E3, or else the miss-queue head, is compared with the key of
-// every matchable entry. It parks on a match, allocates the free entry picked in the
-// cycle before, or goes to the miss queue. The free entry and the free pending slot are
-// both picked ahead from registers, so the compare tree feeds only the final decision.
+// Stage M: the miss from E3, or else the miss-queue head, is matched against every
+// matchable entry. It parks on a match, allocates the free entry picked in the cycle
+// before, or goes to the miss queue. Only the E3 miss goes through the compare, since
+// the queue keeps the head's match from registers. The free entry and the free pending
+// slot are both picked ahead, so the compare tree feeds only the final decision.
 module atu_walker_match #(
-  parameter int WALK_ENTRIES = 16
+  parameter int WALK_ENTRIES = 24
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -20,6 +21,7 @@ module atu_walker_match #(
   input  logic [33:0]                   head_page,
   input  logic [11:0]                   head_offset,
   input  logic [9:0]                    head_tag,
+  input  logic [WALK_ENTRIES-1:0]       head_match,
 
   input  logic                          cmd_valid,
   input  logic                          slot_available,
@@ -37,6 +39,8 @@ module atu_walker_match #(
   output logic [4:0]                    write_entry,
   output logic [7:0]                    key_tenant,
   output logic [33:0]                   key_page,
+  output logic [WALK_ENTRIES-1:0]       miss_match,
+  output logic [WALK_ENTRIES-1:0]       free_pick,
   output logic [WALK_ENTRIES-1:0]       entry_alloc,
   output logic [WALK_ENTRIES-1:0]       entry_park
 );
@@ -79,14 +83,14 @@ module atu_walker_match #(
 
   always_comb begin
     for (int e = 0; e < WALK_ENTRIES; e++) begin
-      hit[e] = entry_matchable[e] & (entry_tenant[e] == key_tenant) & (entry_page[e] == key_page);
+      miss_match[e] = (entry_tenant[e] == miss_tenant) & (entry_page[e] == miss_page);
+      hit[e]        = entry_matchable[e] & (miss_valid ? miss_match[e] : head_match[e]);
     end
   end
 
   assign any_hit = hit != '0;
 
   // Decision
-  logic [WALK_ENTRIES-1:0] free_pick;
   logic                    entry_available;
   logic                    park;
   logic                    alloc;

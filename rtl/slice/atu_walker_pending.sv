@@ -4,7 +4,7 @@
 // with the entry's result, freeing the slot. Fault-4 answers for miss-queue requests
 // take the candidate register ahead of the slots.
 module atu_walker_pending #(
-  parameter int WALK_ENTRIES = 16
+  parameter int WALK_ENTRIES = 24
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -53,15 +53,6 @@ module atu_walker_pending #(
 
   function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] request);
     return request & ~above(request);
-  endfunction
-
-  function automatic logic [4:0] encode(input logic [SLOTS-1:0] onehot);
-    logic [4:0] index;
-    index = 5'd0;
-    for (int i = 0; i < SLOTS; i++) begin
-      index = index | ({5{onehot[i]}} & 5'(i));
-    end
-    return index;
   endfunction
 
   logic [SLOTS-1:0] valid;
@@ -138,7 +129,6 @@ module atu_walker_pending #(
   // Candidate register
   logic             candidate_valid;
   logic             candidate_answer;
-  logic [4:0]       candidate_slot;
   logic [9:0]       candidate_tag;
   logic [11:0]      candidate_offset;
   logic [4:0]       candidate_entry;
@@ -146,7 +136,7 @@ module atu_walker_pending #(
   logic             candidate_move;
   logic             candidate_load;
 
-  logic [SLOTS-1:0] candidate_onehot;
+  logic [SLOTS-1:0] candidate_slot;
   logic [SLOTS-1:0] eligible;
   logic [SLOTS-1:0] upper;
   logic [SLOTS-1:0] pick;
@@ -154,18 +144,21 @@ module atu_walker_pending #(
   logic [SLOTS-1:0] priority_mask_next;
   logic             pick_valid;
 
-  assign candidate_onehot = {{(SLOTS-1){1'b0}}, candidate_valid & ~candidate_answer} << candidate_slot;
-  assign candidate_move   = candidate_valid & (~resp_valid | resp_take);
-  assign candidate_load   = ~candidate_valid | candidate_move;
+  assign candidate_move = candidate_valid & (~resp_valid | resp_take);
+  assign candidate_load = ~candidate_valid | candidate_move;
 
-  assign eligible   = ready & valid & ~candidate_onehot;
+  // The candidate's slot is held one-hot, and empty for an answer, so the pick
+  // leaves it out without a decoder in front of the priority chain.
+  assign eligible   = ready & valid & ~candidate_slot;
   assign upper      = eligible & priority_mask;
   assign pick       = (upper != '0) ? lowest(upper) : lowest(eligible);
   assign pick_valid = eligible != '0;
 
   assign answer_take = candidate_load & answer_valid;
 
-  assign priority_mask_next = above(pick);
+  // The bits above the pick are the bits above the lowest request, which saves a
+  // second priority chain behind the pick.
+  assign priority_mask_next = (upper != '0) ? above(upper) : above(eligible);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,7 +200,7 @@ module atu_walker_pending #(
   );
 
   always_ff @(posedge candidate_clk) begin
-    candidate_slot   <= encode(pick);
+    candidate_slot   <= answer_valid ? '0 : pick;
     candidate_tag    <= answer_valid ? answer_tag : pick_tag;
     candidate_offset <= pick_offset;
     candidate_entry  <= pick_entry;
@@ -235,7 +228,7 @@ module atu_walker_pending #(
 
   assign drain        = candidate_move & ~candidate_answer;
   assign drain_entry  = candidate_entry;
-  assign release_slot = {{(SLOTS-1){1'b0}}, drain} << candidate_slot;
+  assign release_slot = candidate_slot & {SLOTS{drain}};
 
   always_ff @(posedge clk) begin
     if (rst) begin

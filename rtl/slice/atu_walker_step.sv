@@ -3,7 +3,7 @@
 // the walker's macros, or a table read into the walk queue. A step whose macro is taken
 // that cycle by a command or the sweep is cancelled and the entry asks again.
 module atu_walker_step #(
-  parameter int WALK_ENTRIES = 16
+  parameter int WALK_ENTRIES = 24
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -112,7 +112,9 @@ module atu_walker_step #(
     end
   end
 
-  assign priority_mask_next = above(pick);
+  // The bits above the pick are the bits above the lowest request, which saves a
+  // second priority chain behind the pick.
+  assign priority_mask_next = (upper != '0) ? above(upper) : above(eligible);
 
   always_ff @(posedge clk) begin
     if (rst) begin
