@@ -233,8 +233,8 @@ Each read is answered exactly once on ``walk_rsp_*`` with the tag of its
 request, at a rising edge after the edge of its transfer. Responses may come
 in any order and with any latency, back to back in every cycle, and for any
 slices. There is no ready, and the ATU takes a response in every cycle.
-A tag has at most one read outstanding at a time. With the default of 16
-walker entries per slice at most 128 reads are outstanding, and the entry
+A tag has at most one read outstanding at a time. With the default of 24
+walker entries per slice at most 192 reads are outstanding, and the entry
 field of a tag never exceeds ``WALK_ENTRIES`` - 1 for the reads it issues.
 
 ``walk_flush`` is high through core reset and initialisation (see `Core
@@ -354,7 +354,7 @@ Slices
 ~~~~~~
 
 The slice of a request is ``p[2:0] ^ p[13:11] ^ p[24:22]``. It is visible in
-``walk_req_tag[7:5]``. A slice has ``WALK_ENTRIES`` walker entries (16 by
+``walk_req_tag[7:5]``. A slice has ``WALK_ENTRIES`` walker entries (24 by
 default, 8 to 24 legal), 32 pending slots for requests that wait on a walk,
 and a 4-entry miss queue. Requests to one page of one tenant share one walk
 while it runs. The translation cache of a slice has 256 sets of 4 ways, with
