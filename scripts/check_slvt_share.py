@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Share of SLVT cells among the standard cells of a DEF or Verilog netlist."""
+import argparse
+import re
+import sys
+
+LIMIT_PERCENT = 28.0
+CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
+COMMENTS = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
+VERILOG_INSTANCE = re.compile(r"(?:^|;)\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", re.M)
+
+
+def masters_from_def(text):
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError("no COMPONENTS section")
+    return re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M)
+
+
+def masters_from_verilog(text):
+    text = COMMENTS.sub(" ", text)
+    masters = []
+    for body in re.findall(r"\bmodule\b.*?\bendmodule\b", text, re.S):
+        masters += [name for name in VERILOG_INSTANCE.findall(body)
+                    if name not in ("module", "input", "output", "inout", "wire", "assign")]
+    if not masters:
+        raise ValueError("no module with instances")
+    return masters
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="DEF (.def) or Verilog netlist (.v)")
+    parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="percent")
+    args = parser.parse_args()
+
+    try:
+        with open(args.design, encoding="utf-8", errors="replace") as handle:
+            text = handle.read()
+        if args.design.endswith(".def"):
+            masters = masters_from_def(text)
+        else:
+            masters = masters_from_verilog(text)
+    except (OSError, ValueError) as error:
+        print(f"FAIL SLVT share: cannot read {args.design}: {error}")
+        return 1
+
+    # Count
+    flavours = {}
+    for master in masters:
+        match = CELL.match(master)
+        if not match or PHYSICAL.match(master):
+            continue
+        flavours[match.group(2)] = flavours.get(match.group(2), 0) + 1
+    total = sum(flavours.values())
+    if total == 0:
+        print(f"FAIL SLVT share: no standard cells in {args.design}")
+        return 1
+    slvt = flavours.get("SL", 0)
+    share = 100.0 * slvt / total
+
+    counts = ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items()))
+    print(f"{args.design}: {total} standard cells ({counts}), taps and fill left out")
+    verdict = "PASS" if share <= args.limit else "FAIL"
+    print(f"{verdict} SLVT share {share:.1f}% ({slvt} of {total}, at most {args.limit:g}%)")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,55 @@
+# The project's own checks of what the sign-off command does not measure
+
+ifndef TOOLS_DIR
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../tools/tools.mk)
+endif
+include $(TOOLS_DIR)/sim.mk
+
+.PHONY: checks check-four-state check-scan-slice check-slvt check-channels check-utilization clock-report
+
+checks: check-four-state check-scan-slice check-slvt check-channels check-utilization
+
+CELL_LEFS = $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLICE_MACRO_LEFS = $(SLICE_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_PLATFORM)/lef/fakeram7_128x64.lef
+
+# Unknown states after reset
+check-four-state: sim-four-state
+
+# Scan chains of the placed slice
+check-scan-slice:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-scan-shift \
+	  SHIFT_TOP=atu_slice SHIFT_CHAINS=0-1 SHIFT_NETLISTS=$(CHECKS_BUILD)/scan/atu_slice/netlist.v
+
+# SLVT share of the placed slice
+SLVT_DESIGN ?= $(SLICE_BUILD)/atu_slice_placed.def
+
+check-slvt: $(SLVT_DESIGN)
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $<
+
+# Channels between the slice columns
+CHANNEL_DEF ?= $(CHECKS_BUILD)/views/atu_top_placed.def
+CHANNEL_LEFS ?= $(CELL_LEFS) $(SLICE_VIEWS)/atu_slice.lef
+
+check-channels: $(CHANNEL_DEF)
+	mkdir -p $(CHECKS_BUILD)
+	CHECK_DEF=$< CHECK_LEFS="$(CHANNEL_LEFS)" openroad -exit -no_init $(REPO_DIR)/scripts/check_channels.tcl \
+	  > $(CHECKS_BUILD)/channels.log 2>&1; \
+	  status=$$?; grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components of' $(CHECKS_BUILD)/channels.log; \
+	  grep -q '^PASS' $(CHECKS_BUILD)/channels.log && exit $$status; \
+	  grep -q '^FAIL' $(CHECKS_BUILD)/channels.log || echo "FAIL channels: the check did not finish"; exit 1
+
+# Slice utilization at the floorplan
+UTILIZATION_DEF ?= $(CHECKS_BUILD)/views/atu_slice_floorplan.def
+UTILIZATION_LEFS ?= $(CELL_LEFS) $(SLICE_MACRO_LEFS)
+
+check-utilization: $(UTILIZATION_DEF)
+	mkdir -p $(CHECKS_BUILD)
+	CHECK_DEF=$< CHECK_LEFS="$(UTILIZATION_LEFS)" openroad -exit -no_init $(REPO_DIR)/scripts/check_utilization.tcl \
+	  > $(CHECKS_BUILD)/utilization.log 2>&1; \
+	  status=$$?; grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components of' $(CHECKS_BUILD)/utilization.log; \
+	  grep -q '^PASS' $(CHECKS_BUILD)/utilization.log && exit $$status; \
+	  grep -q '^FAIL' $(CHECKS_BUILD)/utilization.log || echo "FAIL utilization: the check did not finish"; exit 1
+
+# Clock insertion and skew of the top
+clock-report: sim-clock-report
