@@ -18,8 +18,7 @@ module atu_apb_regs (
   input  logic        core_ready,
   input  logic        ack,
   input  logic        ack_error,
-  input  logic        busy,
-  input  logic        done,
+  input  logic [1:0]  teardown_phase,
   input  logic [7:0]  stray_gray,
   output logic        request,
   output logic        request_teardown,
@@ -43,8 +42,11 @@ module atu_apb_regs (
   logic [31:0] wdata;
   logic        core_ready_seen;
   logic        ack_seen;
-  logic        busy_seen;
-  logic        done_seen;
+  logic [1:0]  phase_seen;
+  logic        phase_busy;
+  logic        teardown_started;
+  logic        teardown_busy;
+  logic        teardown_done;
   logic [7:0]  stray_gray_seen;
   logic [7:0]  stray_count;
   logic [29:0] s1_root;
@@ -87,9 +89,15 @@ module atu_apb_regs (
   ) u_status_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({done, busy, ack, core_ready}),
-    .q     ({done_seen, busy_seen, ack_seen, core_ready_seen})
+    .d     ({teardown_phase, ack, core_ready}),
+    .q     ({phase_seen, ack_seen, core_ready_seen})
   );
+
+  // The acknowledge that ends a teardown write crosses in its own chain, so we
+  // show busy from that acknowledge until the synchronized phase shows it too.
+  assign phase_busy    = phase_seen[0] ^ phase_seen[1];
+  assign teardown_busy = phase_busy | teardown_started;
+  assign teardown_done = phase_seen[0] & phase_seen[1] & ~teardown_started;
 
   atu_sync #(
     .WIDTH (8)
@@ -111,7 +119,7 @@ module atu_apb_regs (
   assign setup         = sel & (~enable_phase | ~handled);
   assign in_flight     = request | ack_seen;
   assign command_write = write & ((addr == ADDR_CTX_WRITE) | (addr == ADDR_TEARDOWN));
-  assign refused       = ~core_ready_seen | in_flight | busy_seen;
+  assign refused       = ~core_ready_seen | in_flight | teardown_busy;
   assign command_start = setup & command_write & ~refused;
 
   always_comb begin
@@ -119,7 +127,7 @@ module atu_apb_regs (
     read_value = '0;
     case (addr)
       ADDR_ID:          read_value = ID_VALUE;
-      ADDR_STATUS:      read_value = {28'd0, in_flight, done_seen, busy_seen, core_ready_seen};
+      ADDR_STATUS:      read_value = {28'd0, in_flight, teardown_done, teardown_busy, core_ready_seen};
       ADDR_CTX_S1_ROOT: read_value = {2'd0, s1_root};
       ADDR_CTX_S2_ROOT: read_value = s2_root;
       ADDR_CTX_WRITE:   read_value = '0;
@@ -190,17 +198,17 @@ module atu_apb_regs (
     request_data <= {wdata[8], s2_root, s1_root};
   end
 
-  // Read data
+  // Read data, zero except while PREADY is high
   atu_clock_gate u_read_gate (
     .clk          (clk),
-    .enable       (setup),
+    .enable       (setup | apb_pready),
     .reset_active (~rst_n),
     .scan_en      (scan_en),
     .gated_clk    (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n || write) begin
+    if (!rst_n || !setup || write) begin
       apb_prdata <= '0;
     end else begin
       apb_prdata <= read_value;
@@ -210,11 +218,12 @@ module atu_apb_regs (
   // Transfer and channel request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request     <= 1'b0;
-      waiting     <= 1'b0;
-      handled     <= 1'b0;
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
+      request          <= 1'b0;
+      waiting          <= 1'b0;
+      handled          <= 1'b0;
+      teardown_started <= 1'b0;
+      apb_pready       <= 1'b0;
+      apb_pslverr      <= 1'b0;
     end else begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -231,6 +240,12 @@ module atu_apb_regs (
       end else if (setup) begin
         apb_pready  <= 1'b1;
         apb_pslverr <= unmapped | command_write;
+      end
+
+      if (waiting && core_ready_seen && ack_seen && !ack_error && request_teardown) begin
+        teardown_started <= 1'b1;
+      end else if (phase_busy || !core_ready_seen) begin
+        teardown_started <= 1'b0;
       end
 
       if (waiting) begin

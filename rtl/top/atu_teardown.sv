@@ -1,8 +1,7 @@
 // Teardown sequencer and the tenant enabled vector. A teardown sets busy and
-// clears done, then waits for the marker of every slice; done rises one cycle
-// before busy falls so that a status poll never sees both low, and the
-// tenant's enabled bit is cleared with done. Context writes set the bit to
-// their enable, and a context write to an enabled tenant is refused.
+// clears done, then waits for the marker of every slice, and the tenant's
+// enabled bit is cleared when the last marker is taken. Context writes set the
+// bit to their enable, and a context write to an enabled tenant is refused.
 module atu_teardown (
   input  logic       clk,
   input  logic       rst_n,
@@ -14,7 +13,7 @@ module atu_teardown (
   input  logic [7:0] marker_taken,
   output logic       tenant_enabled,
   output logic       busy,
-  output logic       done
+  output logic [1:0] phase
 );
 
   logic [7:0]   teardown_tenant;
@@ -26,28 +25,28 @@ module atu_teardown (
   logic [255:0] enabled;
   logic [15:0]  group_clk;
 
-  assign finish = busy & ~done & (&(markers | marker_taken));
+  // Busy and done cross to the APB side as one two-bit Gray code in which
+  // every change flips a single bit. The phase is 00 after reset, 01 while the
+  // first teardown runs, 11 once a teardown is done and 10 while a later one
+  // runs. A start never comes while busy.
+  assign busy   = phase[0] ^ phase[1];
+  assign finish = busy & (&(markers | marker_taken));
 
   // Sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       teardown_tenant <= '0;
       markers         <= '0;
-      busy            <= 1'b0;
-      done            <= 1'b0;
+      phase           <= 2'b00;
     end else begin
       if (start) begin
         teardown_tenant <= tenant;
         markers         <= '0;
-        busy            <= 1'b1;
-        done            <= 1'b0;
+        phase           <= phase[1] ? 2'b10 : 2'b01;
       end else begin
         markers <= markers | marker_taken;
         if (finish) begin
-          done <= 1'b1;
-        end
-        if (busy && done) begin
-          busy <= 1'b0;
+          phase <= 2'b11;
         end
       end
     end

@@ -94,7 +94,7 @@ module atu_top (
   logic        ack;
   logic        ack_error;
   logic        busy;
-  logic        done;
+  logic [1:0]  teardown_phase;
   logic        tenant_enabled;
   logic        teardown_start;
   logic        ctx_write_done;
@@ -247,7 +247,7 @@ module atu_top (
     .marker_taken   (marker_taken),
     .tenant_enabled (tenant_enabled),
     .busy           (busy),
-    .done           (done)
+    .phase          (teardown_phase)
   );
 
   atu_stray_counter u_stray_counter (
@@ -273,8 +273,7 @@ module atu_top (
     .core_ready       (core_ready),
     .ack              (ack),
     .ack_error        (ack_error),
-    .busy             (busy),
-    .done             (done),
+    .teardown_phase   (teardown_phase),
     .stray_gray       (stray_gray),
     .request          (request),
     .request_teardown (request_teardown),
