@@ -715,18 +715,57 @@ Moving the miss-queue head off the merge match then added about 700 cells
 Model checking
 --------------
 
-Two Murphi models check the protocols before their RTL is written, at the
-smallest size at which requests collide. The teardown protocol model covers
-the command channel with a reset of each side, commands through the input
-queues, the end of the tenant's walks, the sweep and the markers through the
-response merge. It checks that every request is answered once, that no
-translation of the tenant leaves the port after done, that a command runs at
-most once and takes only its own acknowledge, and that the protocol cannot
-deadlock. The slice pipeline model follows E2, E3 and M cycle by cycle with
-the walker entries, pending buffer, miss queue, fill, sweep and set lock, with
-only the stalls and bypasses given above. It checks that no request is lost
-or walked twice, that a page never occupies two ways, that an entry is never
-freed with a request still to come, and that the pipeline cannot deadlock.
+We model-checked the command channel and teardown protocol, and the slice's
+lookup, fill and sweep pipeline, in Murphi before writing their RTL. The
+protocol model runs the APB side, the core side of the top and two slices as
+atomic steps. Each crossing has its own arbitrary delay, either side may be
+reset at any step, and two tenants' requests pass through the slices' input
+queues to a port that may stall. It checks that no command runs twice or takes
+another's acknowledge, that completion is never reported while a response with
+the tenant's old translation is still ahead of the port, that no translation
+of the tenant stays cached, that STATUS after the teardown write shows busy or
+this teardown's done, and that nothing deadlocks. The pipeline model runs one
+slice cycle by cycle with one set of two ways, two walker entries, one pending
+slot and a miss queue of two. It checks that every request is answered
+exactly once with its own page's translation, that a page never sits in two
+ways, that no request parks on a freed entry, and that the sweep leaves no
+line of the tenant.
 
-Their results, what each model leaves out and the decisions the models
-forced will be recorded here. Each counterexample becomes a testbench case.
+The models found four faults in the first rules, and the rules above are the
+fixed ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Case
+     - Counterexample in the first rules
+     - Rule adopted
+   * - F-1
+     - A teardown sweeps ahead of a fill owed by a finished walk of the
+       tenant, and the old translation survives completion.
+     - The sweep waits until the tenant has no walker entry at all.
+   * - F-2
+     - After an APB reset during a long context write, a new command takes the
+       old command's acknowledge and never runs.
+     - The core acknowledges only a request that never fell while its
+       command ran.
+   * - F-3
+     - Busy and done change together and cross apart, so a status read at
+       completion shows neither.
+     - Busy and done cross as one Gray-coded phase, so one bit changes at a
+       time.
+   * - F-4
+     - A request from the miss queue parks on an entry in the cycle the entry
+       is freed, and is never answered.
+     - An entry is not freed in a cycle in which a request parks on it.
+
+A teardown that arrives in the cycle in which a miss of the tenant allocates an
+entry also ends that entry. The pipeline model needs a miss queue of two,
+because with the admission rule of E2 a queue of one lets only one request in
+at a time, and fills win over the sweep's forced slot. Both models run in
+``make model`` with the adopted rules (about 3.5 minutes on four threads,
+34 million states for the protocol model and 0.3 million for the pipeline
+model), and ``make model MODEL_RULES=plan`` shows the four counterexamples.
+They leave out cycle timing across the crossings, more than one set, page or
+teardown, and the walk caches' own macros.
