@@ -71,6 +71,7 @@
       "model/macros/fakeram7_128x64.sv",
       "model/atu_ref_model.sv",
       "tb/atu_tb_pkg.sv",
+      "tb/ICGx1_ASAP7_75t_L.sv",
       "tb/atu_apb_driver.sv",
       "tb/atu_fabric_model.sv",
       "tb/atu_request_driver.sv",
@@ -87,6 +88,7 @@
       "+test=workload",
       "+test=miss_merge",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=teardown",
       "+test=walker_full",
       "+test=reset_core",
