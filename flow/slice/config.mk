@@ -24,15 +24,17 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# The typical corner serves only the abstract's third timing view.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # The platform sets this list after reading us, so we override it. Flops
 # without a scan twin are barred so that every register can take one.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
 
 # Floorplan
-# The first synthesis gave 3,237 um2 of cells beside 4,956 um2 of macros (by
-# their LEF), so a core of 149.04 x 105.84 um holds them at 52%. The core
-# keeps 1.08 um to the die edge, where the pins are.
+# The first synthesis (WALK_ENTRIES = 16) gave 3,237 um2 of cells beside
+# 4,956 um2 of macros (by their LEF), so a core of 149.04 x 105.84 um holds
+# them at 52%. The core keeps 1.08 um to the die edge, where the pins are.
 export DIE_AREA = 0 0 151.2 108.0
 export CORE_AREA = 1.08 1.08 150.12 106.92
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
@@ -46,7 +48,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Scan
-export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 2
 

@@ -43,7 +43,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Scan
-export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/slice/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # Placement

@@ -1,4 +1,4 @@
-# Scan flop swap of atu_slice
+# Scan flop swap after the floorplan
 
 set block [ord::get_db_block]
 set db [ord::get_db]
