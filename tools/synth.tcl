@@ -46,7 +46,11 @@ foreach line [split [read [open $source_list]] "\n"] {
     lappend sources $line
   }
 }
-set_reset_inputs core_rst_n
+if {[info exists ::env(RESET_INPUTS)]} {
+  set_reset_inputs $::env(RESET_INPUTS)
+} else {
+  set_reset_inputs core_rst_n
+}
 read_rtl -top $top {*}$sources
 link_design $top
 
