@@ -61,6 +61,12 @@ package atu_ref_model;
     return {table_page, index, 3'b000};
   endfunction
 
+  // The benches number tenants from 1 and give the design these numbers
+  // spread over all eight bits (a bijection), so that every tenant bit is used.
+  function automatic logic [7:0] tenant_id(logic [7:0] number);
+    return number * 8'd167 + 8'd53;
+  endfunction
+
   function automatic string outcome_text(outcome_t outcome);
     if (outcome.fault != FAULT_NONE) begin
       return $sformatf("fault %0d", outcome.fault);
@@ -112,10 +118,12 @@ package atu_ref_model;
     logic [63:0]  words [device_addr_t];
     bit           errors [device_addr_t];
     int unsigned  read_count [device_addr_t];
-    device_page_t next_table_page;
+    atu_random    random;
+    bit           page_used [device_page_t];
+    device_page_t table_pages [$];
 
-    function new();
-      next_table_page = 32'h0000_4000;
+    function new(atu_random random);
+      this.random = random;
     endfunction
 
     function logic [63:0] peek(device_addr_t addr);
@@ -158,9 +166,17 @@ package atu_ref_model;
       return 0;
     endfunction
 
+    // Table pages are spread over the whole device page number.
     function device_page_t new_table_page();
-      next_table_page++;
-      return next_table_page;
+      device_page_t page;
+      bit [63:0]    bits;
+      do begin
+        bits = random.next();
+        page = bits[31:0];
+      end while (page == '0 || page_used.exists(page));
+      page_used[page] = 1'b1;
+      table_pages.push_back(page);
+      return page;
     endfunction
   endclass
 
@@ -170,7 +186,7 @@ package atu_ref_model;
     atu_random    random;
     int unsigned  inter_count [device_page_t];
     logic [26:0]  inter_base [device_page_t];
-    bit           inter_used [inter_page_t];
+    bit           inter_used [bit [61:0]];
 
     // reads of the last walk, in order, and the position of its failing read
     device_addr_t path [$];
@@ -205,8 +221,8 @@ package atu_ref_model;
         count = inter_count[state.s2_root];
         page = {count[2:0], inter_base[state.s2_root] + 27'(count)};
         inter_count[state.s2_root] = count + 1;
-      end while (inter_used.exists(page));
-      inter_used[page] = 1'b1;
+      end while (inter_used.exists({state.s2_root, page}));
+      inter_used[{state.s2_root, page}] = 1'b1;
       return page;
     endfunction
 
@@ -271,6 +287,51 @@ package atu_ref_model;
       state.s1_root = new_inter_page(state);
       map_stage2(state, state.s1_root, memory.new_table_page());
       return state;
+    endfunction
+
+    // New tables for a tenant after a teardown. The intermediate pages are
+    // numbered as before, so that a walk-cache entry left from the old tables
+    // would give a wrong page.
+    function context_t renew_context(context_t old);
+      context_t state;
+      state.enable = 1'b1;
+      state.s2_root = memory.new_table_page();
+      inter_count[state.s2_root] = 0;
+      inter_base[state.s2_root] = inter_base[old.s2_root];
+      state.s1_root = new_inter_page(state);
+      map_stage2(state, state.s1_root, memory.new_table_page());
+      return state;
+    endfunction
+
+    // An unused intermediate page with the same stage-2 walk-cache set as `page`
+    function inter_page_t inter_page_beside(context_t state, inter_page_t page);
+      inter_page_t other;
+      other = page;
+      do begin
+        other[29:7] = other[29:7] + 23'd1;
+      end while (inter_used.exists({state.s2_root, other}));
+      inter_used[{state.s2_root, other}] = 1'b1;
+      return other;
+    endfunction
+
+    // Maps a fabric page through a given final intermediate page
+    function void map_page_through(context_t state, fabric_page_t page, inter_page_t final_inter);
+      bit [63:0]    bits;
+      logic [63:0]  entry;
+      device_page_t table_page;
+      bit           present;
+      map_stage1(state, page, final_inter);
+      table_page = state.s2_root;
+      present = 1'b1;
+      for (int level = 0; level < 4 && present; level++) begin
+        entry = memory.peek(table_addr(table_page, stage2_index(final_inter, level)));
+        present = entry[0];
+        table_page = entry[43:12];
+      end
+      if (!present) begin
+        bits = random.next();
+        map_stage2(state, final_inter, bits[31:0]);
+      end
     endfunction
 
     // Maps a fabric page to a random device page through a fresh final page
@@ -429,7 +490,7 @@ package atu_ref_model;
     endfunction
 
     function bit [10:0] set_key(logic [7:0] tenant, fabric_page_t page);
-      return {slice_of(page), tc_set_of(tenant, page)};
+      return {slice_of(page), tc_set_of(tenant_id(tenant), page)};
     endfunction
 
     function bit predicted_hit(logic [7:0] tenant, fabric_page_t page, longint cycle);
@@ -552,8 +613,8 @@ package atu_ref_model;
         allowed_text = {allowed_text, " ", outcome_text(request.allowed[i])};
       end
       if (!matched) begin
-        error(cycle, $sformatf("tag %0d tenant %0d addr %012h taken at cycle %0d: got %s, expected%s",
-                               tag, request.tenant, request.addr, request.accepted,
+        error(cycle, $sformatf("tag %0d tenant %0d (id %02h) addr %012h taken at cycle %0d: got %s, expected%s",
+                               tag, request.tenant, tenant_id(request.tenant), request.addr, request.accepted,
                                outcome_text(outcome), allowed_text));
       end
 
