@@ -4,7 +4,8 @@ design = "designs/atu_slice.json"
 
 [files]
 synth = "build/slice/synth/atu_slice.v"
-def = "build/slice/atu_slice_placed.def"
+def = "build/slice/flow/results/asap7/atu_slice/base/6_final.def"
+gds = "build/slice/flow/results/asap7/atu_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -45,3 +46,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
+
+# The slice's own bench, beside the top's bench at u_slice0
+[[extra_bench]]
+top = "atu_slice_tb"
+files = ["model/macros/fakeram_256x64.sv", "model/macros/fakeram7_128x64.sv", "model/atu_ref_model.sv", "tb/atu_tb_pkg.sv", "tb/ICGx1_ASAP7_75t_L.sv", "tb/atu_fabric_model.sv", "tb/atu_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hit", "+test=fill_race", "+test=stray", "+test=mix"]
