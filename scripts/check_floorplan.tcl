@@ -53,12 +53,12 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
-# The outline holds the first synthesis at 52%. Scan flops, taps, port
-# buffers and repair add up to about ten points by the end of placement.
+# The outline holds the floorplan's cells and macros at 52%. Taps, port
+# buffers and repair add several points by the end of placement.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-result [expr {$utilization >= 47.0 && $utilization <= 64.0}] \
-  [format "utilization %.1f%% (47%% to 64%% after placement)" $utilization]
+result [expr {$utilization >= 48.0 && $utilization <= 60.0}] \
+  [format "utilization %.1f%% (48%% to 60%% after placement)" $utilization]
 
 # Routing layers
 result [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M6"}] "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER]"

@@ -11,9 +11,15 @@ if [[ ! -d $source_dir ]]; then
   exit 1
 fi
 
+# The copy holds links into the installation, so it stays out of the
+# committed tree. The ignored build folder is the one place in the checkout
+# where it may stand.
+repo_dir=$(realpath "$(dirname "$0")/../..")
 case $(realpath -m "$target_dir")/ in
-  $(realpath "$(dirname "$0")/../..")/*)
-    echo "setup_platform: $target_dir lies inside the repository" >&2
+  "$repo_dir"/build/*|"$(realpath -m "$repo_dir/build")"/*)
+    ;;
+  "$repo_dir"/*)
+    echo "setup_platform: $target_dir lies inside the repository, outside build/" >&2
     exit 1
     ;;
 esac

@@ -10,17 +10,20 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_DB)
-read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-set placed 1
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE"} {
-    set placed 0
-    break
-  }
-}
-if {$placed} {
+# Parasitics
+# The routed slice comes with its extracted parasitics and a built tree,
+# whose insertion goes into the model. An earlier stage is estimated from
+# placement, with an ideal clock.
+if {$::env(ABSTRACT_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ABSTRACT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  read_sdc $::env(ABSTRACT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
 

@@ -32,11 +32,12 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
 
 # Floorplan
-# The first synthesis (WALK_ENTRIES = 16) gave 3,237 um2 of cells beside
-# 4,956 um2 of macros (by their LEF), so a core of 149.04 x 105.84 um holds
-# them at 52%. The core keeps 1.08 um to the die edge, where the pins are.
-export DIE_AREA = 0 0 151.2 108.0
-export CORE_AREA = 1.08 1.08 150.12 106.92
+# With 24 walker entries, synthesis gives 4,256 um2 of cells, and 4,792 um2
+# once the flops take their scan twins at the floorplan. Beside 4,956 um2 of
+# macros (by their LEF), a core of 162.54 x 115.29 um holds them at 52%. The
+# core keeps 1.08 um to the die edge, where the pins are.
+export DIE_AREA = 0 0 164.7 117.45
+export CORE_AREA = 1.08 1.08 163.62 116.37
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 4 4
 export MACRO_ROWS_HALO_X = 4
@@ -57,8 +58,6 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Timing repair
-# Hold inside a block reads 4 to 6 ps worse in flat timing of the top than
-# alone, so the block keeps 10 ps.
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Clock tree, routing and finishing
+include $(SLICE_FLOW_DIR)/cts.mk
+include $(SLICE_FLOW_DIR)/route.mk

@@ -88,13 +88,15 @@ place_macro -macro_name [$way3 getName] -location [list $east_x $south_y] -orien
 # West column
 # Stage-1 walk cache and tenant context, pins toward the walker. They sit
 # flush with the core edge, since a row stub beside a macro gets no tap.
+# Stacked macros keep a row apart: their end pins lie 48 nm from the edge,
+# and the router cannot reach them past an abutting macro.
 lassign [macro_size $context] context_width context_height
 lassign [macro_size $s1_way0] walk_width walk_height
 set stack_y [row_below [expr {$centre_y - ($context_height + 2 * $walk_height) / 2.0}]]
 
 foreach inst [list $s1_way1 $s1_way0 $context] {
   place_macro -macro_name [$inst getName] -location [list $core_left $stack_y] -orientation MY
-  set stack_y [row_above [expr {$stack_y + [lindex [macro_size $inst] 1]}]]
+  set stack_y [row_above [expr {$stack_y + [lindex [macro_size $inst] 1] + $row_height}]]
 }
 
 # East column
@@ -104,5 +106,5 @@ set stack_y [row_below [expr {$centre_y - $walk_height}]]
 
 foreach inst [list $s2_way1 $s2_way0] {
   place_macro -macro_name [$inst getName] -location [list $east_edge_x $stack_y] -orientation R0
-  set stack_y [row_above [expr {$stack_y + $walk_height}]]
+  set stack_y [row_above [expr {$stack_y + $walk_height + $row_height}]]
 }

@@ -65,9 +65,12 @@ proc remove_unread {net} {
   }
 }
 
-# Scan flops by location
+# Scan flops by location and clock
 # The flops are split west to east into SCAN_CHAINS chains of nearly equal
-# length, and each chain runs through bands of rows, turning at every band.
+# length. Within a chain, the flops behind one clock gate follow each other,
+# so that neighbours share most of their clock path and shift needs few hold
+# buffers. Each group runs through bands of rows, turning at every band, and
+# the groups follow each other in the same order by their centres.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -81,18 +84,43 @@ if {[llength $flops] < $chain_count} {
 set flops [lsort -integer -index 0 $flops]
 set chain_length [expr {int(ceil([llength $flops] / double($chain_count)))}]
 
+proc serpentine_key {x y} {
+  upvar 1 band_height band_height
+  set band [expr {$y / $band_height}]
+  list $band [expr {$band % 2 ? -$x : $x}]
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
 
-  # Serpentine order
-  set keyed {}
+  # Groups by clock net
+  set groups {}
   foreach member $members {
-    lassign $member x y inst
-    set band [expr {$y / $band_height}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
+    set clock [[[lindex $member 2] findITerm CLK] getNet]
+    dict lappend groups [$clock getName] $member
   }
-  set order [lmap member [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $member 2 }]
+  set keyed_groups {}
+  dict for {clock group} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set count [llength $group]
+    lappend keyed_groups [list {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $group]
+  }
+
+  # Serpentine order
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed_groups]] {
+    set keyed {}
+    foreach member [lindex $entry 2] {
+      lassign $member x y inst
+      lappend keyed [list {*}[serpentine_key $x $y] $inst]
+    }
+    lappend order {*}[lmap member [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $member 2 }]
+  }
 
   # Falling-edge flops go last, so that shift needs no lockup latch.
   set rising {}
