@@ -7,41 +7,94 @@ GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
 
+# Content stamps
+# A stage depends on a stamp that holds the checksums of its inputs from the
+# checkout, and the stamp is rewritten only when a checksum or the list
+# changes. A build folder restored under a fresh checkout, whose files all
+# carry new dates, is therefore not redone.
+define write_stamp
+@mkdir -p $(@D)
+@cd $(REPO_DIR) && sha256sum $(patsubst $(REPO_DIR)/%,%,$(1)) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: stamp-inputs
+stamp-inputs:
+
 # Build folders
 SLICE_BUILD := $(REPO_DIR)/build/slice
 SLICE_PLATFORM := $(SLICE_BUILD)/platform/asap7
 SLICE_SYNTH := $(SLICE_BUILD)/synth
 SLICE_WORK := $(SLICE_BUILD)/flow
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/atu_slice/base
+SLICE_LOGS := $(SLICE_WORK)/logs/asap7/atu_slice/base
 SLICE_VIEWS := $(SLICE_BUILD)/views
 SLICE_PICTURES := $(SLICE_BUILD)/pictures
 SLICE_REPORTS := $(SLICE_BUILD)/reports
+SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_SOURCES = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv) $(wildcard $(REPO_DIR)/rtl/slice/*.sv))
+SLICE_FLOW_DIR := $(REPO_DIR)/flow/slice
 
 # The flow takes gatesyn's netlist as its synthesis result. The -o options
-# stop make from running Yosys to rebuild it.
+# stop make from running Yosys to rebuild it. Stages are called by the
+# flow's do- targets, which skip its own checks of dates: the rules below
+# decide what is redone.
 SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(REPO_DIR)/flow/slice/config.mk \
+  DESIGN_CONFIG=$(SLICE_FLOW_DIR)/config.mk \
   WORK_HOME=$(SLICE_WORK) \
   OPENROAD_EXE=$(LAYPNR) \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: slice-platform slice-synth slice-floorplan slice-place slice-abstract \
-  slice-report slice-check-floorplan slice-picture
+.PHONY: slice slice-platform slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route \
+  slice-final slice-gds slice-views slice-abstract slice-report slice-timing slice-check-floorplan \
+  slice-picture slice-picture-routed
+
+slice: slice-gds slice-views slice-timing slice-check-floorplan slice-picture-routed
+
+# Stage inputs from the checkout
+SLICE_PLATFORM_INPUTS = $(REPO_DIR)/flow/common/setup_platform.sh
+SLICE_SYNTH_INPUTS = $(SLICE_SOURCES) $(REPO_DIR)/constraints/atu_slice.sdc $(TOOLS_DIR)/synth.tcl
+SLICE_FLOORPLAN_INPUTS = $(addprefix $(SLICE_FLOW_DIR)/,config.mk macros.tcl pins.tcl taps.tcl pdn.tcl) \
+  $(REPO_DIR)/flow/common/scan_swap.tcl
+SLICE_PLACE_INPUTS = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+SLICE_CTS_INPUTS = $(addprefix $(SLICE_FLOW_DIR)/,cts.mk cts_pre.tcl cts_post.tcl)
+SLICE_ROUTE_INPUTS = $(SLICE_FLOW_DIR)/route.mk
+SLICE_VIEWS_INPUTS = $(SLICE_FLOW_DIR)/abstract.tcl $(REPO_DIR)/constraints/atu_slice.sdc
+
+$(SLICE_STAMPS)/platform: stamp-inputs
+	$(call write_stamp,$(SLICE_PLATFORM_INPUTS))
+
+$(SLICE_STAMPS)/synth: stamp-inputs
+	$(call write_stamp,$(SLICE_SYNTH_INPUTS))
+
+$(SLICE_STAMPS)/floorplan: stamp-inputs
+	$(call write_stamp,$(SLICE_FLOORPLAN_INPUTS))
+
+$(SLICE_STAMPS)/place: stamp-inputs
+	$(call write_stamp,$(SLICE_PLACE_INPUTS))
+
+$(SLICE_STAMPS)/cts: stamp-inputs
+	$(call write_stamp,$(SLICE_CTS_INPUTS))
+
+$(SLICE_STAMPS)/route: stamp-inputs
+	$(call write_stamp,$(SLICE_ROUTE_INPUTS))
+
+$(SLICE_STAMPS)/views: stamp-inputs
+	$(call write_stamp,$(SLICE_VIEWS_INPUTS))
 
 # Platform without the withdrawn SRAM
 # The copy's files are links to the installed ones, with their old times, so
 # a stamp of our own tells make when it was built.
 slice-platform: $(SLICE_BUILD)/platform.stamp
 
-$(SLICE_BUILD)/platform.stamp: $(REPO_DIR)/flow/common/setup_platform.sh
-	$< $(SLICE_PLATFORM)
+$(SLICE_BUILD)/platform.stamp: $(SLICE_STAMPS)/platform
+	$(REPO_DIR)/flow/common/setup_platform.sh $(SLICE_PLATFORM)
 	touch $@
 
 # Synthesis
 slice-synth: $(SLICE_SYNTH)/atu_slice.v
 
-$(SLICE_SYNTH)/atu_slice.v: $(SLICE_SOURCES) $(REPO_DIR)/constraints/atu_slice.sdc $(TOOLS_DIR)/synth.tcl $(SLICE_BUILD)/platform.stamp
+$(SLICE_SYNTH)/atu_slice.v: $(SLICE_STAMPS)/synth $(SLICE_BUILD)/platform.stamp
 	mkdir -p $(SLICE_SYNTH)
 	printf '%s\n' $(SLICE_SOURCES) > $(SLICE_SYNTH)/sources.f
 	cd $(REPO_DIR) && SCAN_EN_FREE=1 $(GATESYN) --run-record $(SLICE_SYNTH)/run.json $(TOOLS_DIR)/synth.tcl atu_slice \
@@ -50,66 +103,126 @@ $(SLICE_SYNTH)/atu_slice.v: $(SLICE_SOURCES) $(REPO_DIR)/constraints/atu_slice.s
 	  > $(SLICE_SYNTH)/synth.log 2>&1 || (tail -40 $(SLICE_SYNTH)/synth.log; exit 1)
 	python3 $(REPO_DIR)/scripts/check_no_256x128.py $@
 
-# Any change of the netlist or of the layout scripts starts the layout afresh
-# (about a minute to placement), since the flow does not follow its hooks.
-SLICE_HOOKS = $(addprefix $(REPO_DIR)/flow/slice/,config.mk macros.tcl pins.tcl taps.tcl pdn.tcl scan_stitch.tcl) \
-  $(REPO_DIR)/flow/common/scan_swap.tcl
-
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_SYNTH)/atu_slice.v $(SLICE_HOOKS)
-	rm -rf $(SLICE_RESULTS) $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_SYNTH)/atu_slice.v
 	mkdir -p $(SLICE_RESULTS)
 	cp $< $@
 	cp $(REPO_DIR)/constraints/atu_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 
 # Layout stages
-slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_FLOW) floorplan
+# Each stage starts from the saved database of the one before, so a changed
+# hook redoes its own stage and those after it.
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_FLOW) do-1_synth
 
-slice-place: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_FLOW) place
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_STAMPS)/floorplan
+	$(SLICE_FLOW) do-floorplan
 
-# Abstract for the top, from the latest saved stage
-SLICE_ABSTRACT_DB ?= $(lastword $(sort $(wildcard $(SLICE_RESULTS)/[23]_*.odb)))
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place
+	$(SLICE_FLOW) do-place
 
-# Each view is written in a folder of its own and then moved in, so that a
-# top run reading the views meanwhile never finds one missing.
-slice-abstract:
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts
+	$(SLICE_FLOW) do-cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route
+	$(SLICE_FLOW) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) do-finish
+
+# The cells' layouts are merged by KLayout with the platform's layer map,
+# each cell kept as an instance.
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_FLOW) do-gds
+
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place: $(SLICE_RESULTS)/3_place.odb
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.odb
+slice-gds: $(SLICE_RESULTS)/6_final.gds
+
+# Hand-off views
+# LEF abstract and one Liberty model a corner, each written in a session
+# with only that corner loaded, from the constraints without
+# set_driving_cell. The routed netlist and its extracted parasitics go
+# beside them. Files are written in a folder of their own and then moved
+# in, so that a top run reading the views meanwhile never finds one missing.
+SLICE_VIEWS_DB ?= $(SLICE_RESULTS)/6_final.odb
+SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/atu_slice,.lef _slow.lib _fast.lib _typ.lib .sdc)
+
+slice-views: $(SLICE_VIEW_FILES)
+slice-abstract: slice-views
+
+$(SLICE_VIEW_FILES) &: $(SLICE_VIEWS_DB) $(SLICE_STAMPS)/views
 	rm -rf $(SLICE_VIEWS).new
 	mkdir -p $(SLICE_VIEWS).new $(SLICE_VIEWS)
 	grep -v set_driving_cell $(REPO_DIR)/constraints/atu_slice.sdc > $(SLICE_VIEWS).new/atu_slice.sdc
+	spef=$(SLICE_RESULTS)/6_final.spef; \
+	[ $(SLICE_VIEWS_DB) = $(SLICE_RESULTS)/6_final.odb ] || spef=; \
 	for corner in slow fast typ; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SLICE_VIEWS).new ABSTRACT_DB=$(SLICE_ABSTRACT_DB) \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SLICE_VIEWS).new ABSTRACT_DB=$(SLICE_VIEWS_DB) ABSTRACT_SPEF=$$spef \
 	  ABSTRACT_SDC=$(SLICE_VIEWS).new/atu_slice.sdc ABSTRACT_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(REPO_DIR)/flow/slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    > $(SLICE_VIEWS).new/abstract_$$corner.log 2>&1; \
 	  test -s $(SLICE_VIEWS).new/atu_slice_$$corner.lib || { tail -20 $(SLICE_VIEWS).new/abstract_$$corner.log; exit 1; }; \
 	done
 	test -s $(SLICE_VIEWS).new/atu_slice.lef
+	if [ $(SLICE_VIEWS_DB) = $(SLICE_RESULTS)/6_final.odb ]; then \
+	  cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS).new/atu_slice.v; \
+	  cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS).new/atu_slice.spef; \
+	  cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS).new/atu_slice.gds; \
+	else \
+	  rm -f $(SLICE_VIEWS)/atu_slice.v $(SLICE_VIEWS)/atu_slice.spef $(SLICE_VIEWS)/atu_slice.gds; \
+	fi
 	for file in $(SLICE_VIEWS).new/*; do mv -f $$file $(SLICE_VIEWS)/; done
 	rmdir $(SLICE_VIEWS).new
+	touch $(SLICE_VIEW_FILES)
 
 # Placed timing
-slice-report:
+slice-report: $(SLICE_RESULTS)/3_place.odb
 	mkdir -p $(SLICE_REPORTS)
-	$(SLICE_FLOW) run RUN_SCRIPT=$(REPO_DIR)/flow/slice/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
+	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
 	  > $(SLICE_REPORTS)/placed_timing.txt 2>&1
 	grep -q "setup WNS" $(SLICE_REPORTS)/placed_timing.txt
 
+# Timing of a stage from the clock tree on, with its clock insertion and skew
+SLICE_TIMING_STAGE ?= 6_final
+
+slice-timing: $(SLICE_RESULTS)/$(SLICE_TIMING_STAGE).odb
+	mkdir -p $(SLICE_REPORTS)
+	REPORT_STAGE=$(SLICE_TIMING_STAGE) \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=report_$(SLICE_TIMING_STAGE) \
+	  > $(SLICE_REPORTS)/timing_$(SLICE_TIMING_STAGE).txt 2>&1
+	grep -A30 "^Summary" $(SLICE_REPORTS)/timing_$(SLICE_TIMING_STAGE).txt
+
 # OpenROAD can't read laypnr's database, so the open tools get a DEF
 $(SLICE_BUILD)/atu_slice_placed.def: $(SLICE_RESULTS)/3_place.odb
-	DEF_SOURCE_DB=$< DEF_TARGET=$@ $(LAYPNR) -exit $(REPO_DIR)/flow/slice/write_def.tcl > $@.log 2>&1
+	DEF_SOURCE_DB=$< DEF_TARGET=$@ $(LAYPNR) -exit $(SLICE_FLOW_DIR)/write_def.tcl > $@.log 2>&1
 
 slice-check-floorplan: $(SLICE_BUILD)/atu_slice_placed.def
-	CHECK_DEF=$< FLOW_CONFIG=$(REPO_DIR)/flow/slice/config.mk PLATFORM_DIR=$(SLICE_PLATFORM) \
+	CHECK_DEF=$< FLOW_CONFIG=$(SLICE_FLOW_DIR)/config.mk PLATFORM_DIR=$(SLICE_PLATFORM) \
 	  openroad -exit -no_init $(REPO_DIR)/scripts/check_floorplan.tcl
 
-slice-picture: $(SLICE_BUILD)/atu_slice_placed.def
+SLICE_PICTURE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(SLICE_PLATFORM) \
+  MACRO_LEFS="$(SLICE_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_PLATFORM)/lef/fakeram7_128x64.lef" \
+  openroad -exit -no_init $(SLICE_FLOW_DIR)/picture.tcl
+
+slice-picture: $(SLICE_PICTURES)/atu_slice_placed.png
+slice-picture-routed: $(SLICE_PICTURES)/atu_slice_routed.png
+
+$(SLICE_PICTURES)/atu_slice_placed.png: $(SLICE_BUILD)/atu_slice_placed.def
 	mkdir -p $(SLICE_PICTURES)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(SLICE_PICTURES)/atu_slice_placed.png \
-	  PLATFORM_DIR=$(SLICE_PLATFORM) \
-	  MACRO_LEFS="$(SLICE_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_PLATFORM)/lef/fakeram7_128x64.lef" \
-	  openroad -exit -no_init $(REPO_DIR)/flow/slice/picture.tcl > $(SLICE_PICTURES)/picture.log 2>&1
-	test -s $(SLICE_PICTURES)/atu_slice_placed.png
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(SLICE_PICTURE) > $(SLICE_PICTURES)/picture.log 2>&1
+	test -s $@
+
+$(SLICE_PICTURES)/atu_slice_routed.png: $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(SLICE_PICTURES)
+	PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_PNG=$@ $(SLICE_PICTURE) > $(SLICE_PICTURES)/picture_routed.log 2>&1
+	test -s $@
 
 # Top level, with the slices as placed abstracts
 TOP_BUILD := $(REPO_DIR)/build/top
@@ -118,8 +231,9 @@ TOP_WORK := $(TOP_BUILD)/flow
 TOP_RESULTS := $(TOP_WORK)/results/asap7/atu_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_PICTURES := $(TOP_BUILD)/pictures
+TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_SOURCES = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv) $(wildcard $(REPO_DIR)/rtl/top/*.sv))
-TOP_HOOKS = $(wildcard $(REPO_DIR)/flow/top/*.mk $(REPO_DIR)/flow/top/*.tcl) $(REPO_DIR)/flow/common/scan_swap.tcl
+TOP_HOOKS = $(sort $(wildcard $(REPO_DIR)/flow/top/*.mk $(REPO_DIR)/flow/top/*.tcl)) $(REPO_DIR)/flow/common/scan_swap.tcl
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(REPO_DIR)/flow/top/config.mk \
@@ -130,11 +244,16 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: top-synth top-floorplan top-place top-report top-picture
 
+$(TOP_STAMPS)/synth: stamp-inputs
+	$(call write_stamp,$(TOP_SOURCES) $(REPO_DIR)/constraints/atu_top.sdc $(TOOLS_DIR)/synth.tcl)
+
+$(TOP_STAMPS)/hooks: stamp-inputs
+	$(call write_stamp,$(TOP_HOOKS))
+
 # atu_slice links as a library cell from its slow view.
 top-synth: $(TOP_SYNTH)/atu_top.v
 
-$(TOP_SYNTH)/atu_top.v: $(TOP_SOURCES) $(REPO_DIR)/constraints/atu_top.sdc $(TOOLS_DIR)/synth.tcl \
-  $(SLICE_BUILD)/platform.stamp $(SLICE_VIEWS)/atu_slice_slow.lib
+$(TOP_SYNTH)/atu_top.v: $(TOP_STAMPS)/synth $(SLICE_BUILD)/platform.stamp $(SLICE_VIEWS)/atu_slice_slow.lib
 	mkdir -p $(TOP_SYNTH)
 	printf '%s\n' $(TOP_SOURCES) > $(TOP_SYNTH)/sources.f
 	cd $(REPO_DIR) && SCAN_EN_FREE=1 RESET_INPUTS="core_rst_n apb_rst_n" \
@@ -144,19 +263,23 @@ $(TOP_SYNTH)/atu_top.v: $(TOP_SOURCES) $(REPO_DIR)/constraints/atu_top.sdc $(TOO
 	  > $(TOP_SYNTH)/synth.log 2>&1 || (tail -40 $(TOP_SYNTH)/synth.log; exit 1)
 	python3 $(REPO_DIR)/scripts/check_no_256x128.py $@
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/atu_top.v $(TOP_HOOKS)
+# Any change of the top's hooks or netlist starts its layout afresh.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/atu_top.v $(TOP_STAMPS)/hooks
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	mkdir -p $(TOP_RESULTS)
 	cp $< $@
 	cp $(REPO_DIR)/constraints/atu_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
-	$(TOP_FLOW) floorplan
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) do-1_synth do-floorplan
 
-top-place: $(TOP_RESULTS)/1_2_yosys.v
-	$(TOP_FLOW) place
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-place
 
-top-report:
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+top-report: $(TOP_RESULTS)/3_place.odb
 	mkdir -p $(TOP_REPORTS)
 	STAGE_ODB=$(TOP_RESULTS)/3_place.odb STAGE_SDC=$(TOP_RESULTS)/3_place.sdc \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(REPO_DIR)/flow/top/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
