@@ -9,17 +9,15 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # Content stamps
 # A stage depends on a stamp that holds the checksums of its inputs from the
-# checkout, and the stamp is rewritten only when a checksum or the list
-# changes. A build folder restored under a fresh checkout, whose files all
-# carry new dates, is therefore not redone.
-define write_stamp
-@mkdir -p $(@D)
-@cd $(REPO_DIR) && sha256sum $(patsubst $(REPO_DIR)/%,%,$(1)) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
-endef
-
-.PHONY: stamp-inputs
-stamp-inputs:
+# checkout. The stamps are brought up to date whenever make reads this file,
+# and a stamp is rewritten only when a checksum or the list changes. A build
+# folder restored under a fresh checkout, whose files all carry new dates,
+# is therefore not redone, and make -n shows only what would be. A missing
+# input removes the stamp, so the stage stops with make's own error.
+update_stamp = $(shell mkdir -p $(dir $(1)) && cd $(REPO_DIR) \
+  && sha256sum $(patsubst $(REPO_DIR)/%,%,$(2)) > $(1).new \
+  && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); } \
+  || rm -f $(1) $(1).new)
 
 # Build folders
 SLICE_BUILD := $(REPO_DIR)/build/slice
@@ -27,7 +25,6 @@ SLICE_PLATFORM := $(SLICE_BUILD)/platform/asap7
 SLICE_SYNTH := $(SLICE_BUILD)/synth
 SLICE_WORK := $(SLICE_BUILD)/flow
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/atu_slice/base
-SLICE_LOGS := $(SLICE_WORK)/logs/asap7/atu_slice/base
 SLICE_VIEWS := $(SLICE_BUILD)/views
 SLICE_PICTURES := $(SLICE_BUILD)/pictures
 SLICE_REPORTS := $(SLICE_BUILD)/reports
@@ -52,35 +49,18 @@ SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 slice: slice-gds slice-views slice-timing slice-check-floorplan slice-picture-routed
 
 # Stage inputs from the checkout
-SLICE_PLATFORM_INPUTS = $(REPO_DIR)/flow/common/setup_platform.sh
-SLICE_SYNTH_INPUTS = $(SLICE_SOURCES) $(REPO_DIR)/constraints/atu_slice.sdc $(TOOLS_DIR)/synth.tcl
-SLICE_FLOORPLAN_INPUTS = $(addprefix $(SLICE_FLOW_DIR)/,config.mk macros.tcl pins.tcl taps.tcl pdn.tcl) \
+SLICE_INPUTS_platform = $(REPO_DIR)/flow/common/setup_platform.sh
+SLICE_INPUTS_synth = $(SLICE_SOURCES) $(REPO_DIR)/constraints/atu_slice.sdc $(TOOLS_DIR)/synth.tcl
+SLICE_INPUTS_floorplan = $(addprefix $(SLICE_FLOW_DIR)/,config.mk macros.tcl pins.tcl taps.tcl pdn.tcl) \
   $(REPO_DIR)/flow/common/scan_swap.tcl
-SLICE_PLACE_INPUTS = $(SLICE_FLOW_DIR)/scan_stitch.tcl
-SLICE_CTS_INPUTS = $(addprefix $(SLICE_FLOW_DIR)/,cts.mk cts_pre.tcl cts_post.tcl)
-SLICE_ROUTE_INPUTS = $(SLICE_FLOW_DIR)/route.mk
-SLICE_VIEWS_INPUTS = $(SLICE_FLOW_DIR)/abstract.tcl $(REPO_DIR)/constraints/atu_slice.sdc
+SLICE_INPUTS_place = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+SLICE_INPUTS_cts = $(addprefix $(SLICE_FLOW_DIR)/,cts.mk cts_pre.tcl cts_post.tcl)
+SLICE_INPUTS_route = $(SLICE_FLOW_DIR)/route.mk
+SLICE_INPUTS_gds = $(REPO_DIR)/flow/common/gds_without_dates.py
+SLICE_INPUTS_views = $(SLICE_FLOW_DIR)/abstract.tcl $(REPO_DIR)/constraints/atu_slice.sdc
 
-$(SLICE_STAMPS)/platform: stamp-inputs
-	$(call write_stamp,$(SLICE_PLATFORM_INPUTS))
-
-$(SLICE_STAMPS)/synth: stamp-inputs
-	$(call write_stamp,$(SLICE_SYNTH_INPUTS))
-
-$(SLICE_STAMPS)/floorplan: stamp-inputs
-	$(call write_stamp,$(SLICE_FLOORPLAN_INPUTS))
-
-$(SLICE_STAMPS)/place: stamp-inputs
-	$(call write_stamp,$(SLICE_PLACE_INPUTS))
-
-$(SLICE_STAMPS)/cts: stamp-inputs
-	$(call write_stamp,$(SLICE_CTS_INPUTS))
-
-$(SLICE_STAMPS)/route: stamp-inputs
-	$(call write_stamp,$(SLICE_ROUTE_INPUTS))
-
-$(SLICE_STAMPS)/views: stamp-inputs
-	$(call write_stamp,$(SLICE_VIEWS_INPUTS))
+$(foreach stage,platform synth floorplan place cts route gds views, \
+  $(call update_stamp,$(SLICE_STAMPS)/$(stage),$(SLICE_INPUTS_$(stage))))
 
 # Platform without the withdrawn SRAM
 # The copy's files are links to the installed ones, with their old times, so
@@ -133,9 +113,13 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_FLOW) do-finish
 
 # The cells' layouts are merged by KLayout with the platform's layer map,
-# each cell kept as an instance.
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+# each cell kept as an instance. The dates in the header are dropped, so an
+# unchanged layout gives the same file and sign-off runs of both levels can
+# name it.
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/gds
 	$(SLICE_FLOW) do-gds
+	python3 $(REPO_DIR)/flow/common/gds_without_dates.py $@ $@.tmp
+	mv $@.tmp $@
 
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
@@ -148,16 +132,18 @@ slice-gds: $(SLICE_RESULTS)/6_final.gds
 # Hand-off views
 # LEF abstract and one Liberty model a corner, each written in a session
 # with only that corner loaded, from the constraints without
-# set_driving_cell. The routed netlist and its extracted parasitics go
+# set_driving_cell. The routed netlist, its extracted parasitics and the GDS go
 # beside them. Files are written in a folder of their own and then moved
 # in, so that a top run reading the views meanwhile never finds one missing.
 SLICE_VIEWS_DB ?= $(SLICE_RESULTS)/6_final.odb
-SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/atu_slice,.lef _slow.lib _fast.lib _typ.lib .sdc)
+SLICE_VIEWS_GDS = $(if $(filter $(SLICE_RESULTS)/6_final.odb,$(SLICE_VIEWS_DB)),$(SLICE_RESULTS)/6_final.gds)
+SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/atu_slice,.lef _slow.lib _fast.lib _typ.lib .sdc) \
+  $(if $(SLICE_VIEWS_GDS),$(addprefix $(SLICE_VIEWS)/atu_slice,.v .spef .gds))
 
 slice-views: $(SLICE_VIEW_FILES)
 slice-abstract: slice-views
 
-$(SLICE_VIEW_FILES) &: $(SLICE_VIEWS_DB) $(SLICE_STAMPS)/views
+$(SLICE_VIEW_FILES) &: $(SLICE_VIEWS_DB) $(SLICE_VIEWS_GDS) $(SLICE_STAMPS)/views
 	rm -rf $(SLICE_VIEWS).new
 	mkdir -p $(SLICE_VIEWS).new $(SLICE_VIEWS)
 	grep -v set_driving_cell $(REPO_DIR)/constraints/atu_slice.sdc > $(SLICE_VIEWS).new/atu_slice.sdc
@@ -244,11 +230,10 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: top-synth top-floorplan top-place top-report top-picture
 
-$(TOP_STAMPS)/synth: stamp-inputs
-	$(call write_stamp,$(TOP_SOURCES) $(REPO_DIR)/constraints/atu_top.sdc $(TOOLS_DIR)/synth.tcl)
+TOP_INPUTS_synth = $(TOP_SOURCES) $(REPO_DIR)/constraints/atu_top.sdc $(TOOLS_DIR)/synth.tcl
+TOP_INPUTS_hooks = $(TOP_HOOKS)
 
-$(TOP_STAMPS)/hooks: stamp-inputs
-	$(call write_stamp,$(TOP_HOOKS))
+$(foreach stage,synth hooks,$(call update_stamp,$(TOP_STAMPS)/$(stage),$(TOP_INPUTS_$(stage))))
 
 # atu_slice links as a library cell from its slow view.
 top-synth: $(TOP_SYNTH)/atu_top.v
