@@ -86,8 +86,15 @@ set_output_delay {*}$apb_edge -max 4000 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[19]}]
 
 # Scan data moves only in shift mode, which times these ports at 4 ns. With scan_en low the inputs
-# carry nothing, so we drop their paths in this mode.
-set_false_path -from [get_ports {scan_in[*]}]
+# carry nothing, so sign-off drops their paths in this mode. The layout flow, which leaves scan_en
+# free, keeps their hold checks, so that hold repair covers the first flop of each chain.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  # Setup of the scan inputs is judged in shift mode alone.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+} else {
+  # No scan data moves with scan_en low.
+  set_false_path -from [get_ports {scan_in[*]}]
+}
 # The outputs are dropped alike; the slices' chains reach the far corner in more than a core_clk cycle.
 set_false_path -to [get_ports {scan_out[*]}]
 

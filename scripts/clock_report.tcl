@@ -31,7 +31,7 @@ foreach lib $::env(CLOCK_LIBERTY) {
 }
 read_verilog [input_file CLOCK_TOP_NETLIST]
 read_verilog [input_file CLOCK_SLICE_NETLIST]
-link_design atu_top
+link_design -hier atu_top
 read_sdc [input_file CLOCK_SDC]
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95

@@ -19,6 +19,7 @@ export SCAN_EN_FREE = 1
 SLICE_VIEWS ?= $(REPO_DIR)/build/slice/views
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/atu_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/atu_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/atu_slice.gds
 
 # Libraries and corners
 export ASAP7_USE_VT = LVT SLVT
@@ -41,20 +42,33 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The clock trunk and H-tree nets reach no register, so this range holds them alone: M6 and M7 have
+# the lowest resistance below the supply mesh.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Scan
 export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
+# The spine holds the top's cells at about 15%. A low density spreads the response queues, which
+# the placer otherwise packs between columns 1 and 2 until the spine's horizontal tracks overflow.
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
+
 # Clock tree and repair
+# The clock script builds the whole tree ahead of the flow's tree step, which then keeps it.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# The hold repair pads every end that meets hold by less than the margin, about 2,500 buffers more
+# at 5 ps. Just under 0 it mends the ends that fail, and those still come out 5 ps clear.
+export HOLD_SLACK_MARGIN = -1
 export SETUP_SLACK_MARGIN = 0
 
 # Final report

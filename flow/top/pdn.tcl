@@ -31,5 +31,5 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
 # Their supply pins are M6 straps, joined from the M7 straps above.
-define_pdn_grid -macro -cells atu_slice -name slice -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -macro -cells atu_slice -name slice -voltage_domains CORE -halo {6 0 6 0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078

@@ -13,6 +13,26 @@ set spine_bottom [expr {[$die yMin] + $slice_height}]
 set spine_top [expr {[$die yMax] - $slice_height}]
 set depth [expr {round($reach * $dbu)}]
 
+# The cells on a net and, through buffers and inverters, those behind them. Output registers have
+# only QN here, so an output port sits behind an inverter.
+proc port_cells {net depth} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set cells [$inst getName] $inst
+    if {$depth == 0 || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      set next [$other getNet]
+      if {[$other getSigType] eq "SIGNAL" && $next ne "NULL" && $next ne $net} {
+        set cells [dict merge $cells [port_cells $next [expr {$depth - 1}]]]
+      }
+    }
+  }
+  return $cells
+}
+
 foreach {edge patterns x0 x1} [list \
   west {req_* rsp_*} [$die xMin] [expr {[$die xMin] + $depth}] \
   east {walk_*} [expr {[$die xMax] - $depth}] [$die xMax]] {
@@ -33,8 +53,18 @@ foreach {edge patterns x0 x1} [list \
     if {!$matched || $net eq "NULL"} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      dict set members [[$iterm getInst] getName] [$iterm getInst]
+    set members [dict merge $members [port_cells $net 2]]
+  }
+  # A port register behind a clock gate brings its gate along, or the gate's tree would reach across
+  # the spine to it.
+  foreach inst [dict values $members] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict set members [[$driver getInst] getName] [$driver getInst]
     }
   }
   foreach inst [dict values $members] {

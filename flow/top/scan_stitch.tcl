@@ -51,7 +51,8 @@ proc net_of {term name} {
 }
 
 # Serpentine order through bands of rows; a chain must not end on the first stage of a
-# synchronizer, which the crossing check would see as an unsynchronized capture.
+# synchronizer, which the crossing check would see as an unsynchronized capture. Names in the
+# database keep the netlist's escapes, so the pattern allows a backslash before each bracket.
 proc chain_order {members band_height} {
   set keyed {}
   foreach member $members {
@@ -61,7 +62,7 @@ proc chain_order {members band_height} {
   }
   set order [lmap member [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $member 2}]
   set last [expr {[llength $order] - 1}]
-  while {$last > 0 && [regexp {(^|\.)meta(\[\d+\])?([.$]|$)} [[lindex $order $last] getName]]} {
+  while {$last > 0 && [regexp {(^|\.)meta(\\?\[\d+\\?\])?([.$]|$)} [[lindex $order $last] getName]]} {
     incr last -1
   }
   if {$last < [llength $order] - 1} {
