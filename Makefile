@@ -5,7 +5,8 @@ SHELL := /bin/bash
 
 # Tool rules (synthesis, layout, equivalence) live in tools/
 include tools/tools.mk
--include tools/eqcheck.mk
+include tools/equivalence.mk
+include tools/top.mk
 include tools/versions.mk
 include scripts/checks.mk
 
@@ -36,7 +37,7 @@ clean:
 	rm -rf build/slice build/top build/signoff build/signoff-runs
 
 # Continuous integration: bench, slice placement with its checks, equivalence, early sign-off
-CI_STEPS := ci-bench ci-slice ci-eqcheck ci-early ci-checks
+CI_STEPS := ci-bench ci-slice ci-equivalence ci-early ci-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -53,7 +54,7 @@ ci-bench:
 
 ci-slice: slice-place slice-check-floorplan
 
-ci-eqcheck: slice-eqcheck
+ci-equivalence: slice-equivalence
 
 ci-early: slice-check-floorplan top-synth
 	$(SIGNOFF) run signoff/atu_slice.toml --early build/slice/atu_slice_placed.def --out $(SIGNOFF_OUT)/slice-early
