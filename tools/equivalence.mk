@@ -16,12 +16,12 @@ EQ_SLICE_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(wildcard $(SLICE_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
   $(SLICE_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(SLICE_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
 
-.PHONY: slice-eqcheck
+.PHONY: slice-equivalence
 
 # Check
 # The reference is written anew on every run, so it always stands for the
 # sources of that run.
-slice-eqcheck: $(EQ_SLICE_NETLIST) $(EQ_INPUTS)/liberty.txt $(TOOLS_DIR)/eqcheck/atu_slice.yaml
+slice-equivalence: $(EQ_SLICE_NETLIST) $(EQ_INPUTS)/liberty.txt $(TOOLS_DIR)/eqcheck/atu_slice.yaml
 	rm -f $(EQ_WORK)/report.json $(EQ_WORK)/eqcheck.log $(EQ_WORK)/eqcheck.out $(EQ_INPUTS)/atu_slice_ref.v*
 	cd $(EQ_WORK) && $(GATESYN) ref --top atu_slice $$(sed 's/^/--lib /' inputs/liberty.txt) \
 	  --remove-port scan_out --threads $(EQCHECK_THREADS) \
@@ -50,7 +50,7 @@ $(EQ_INPUTS)/atu_slice_placed_noscan.v: slice-place $(REPO_DIR)/flow/common/writ
 
 # Libraries
 # The platform copy holds links, so the files are copied, and unpacked.
-$(EQ_INPUTS)/liberty.txt: $(SLICE_BUILD)/platform.stamp $(TOOLS_DIR)/eqcheck.mk
+$(EQ_INPUTS)/liberty.txt: $(SLICE_BUILD)/platform.stamp $(TOOLS_DIR)/equivalence.mk
 	rm -rf $(EQ_INPUTS)/lib
 	mkdir -p $(EQ_INPUTS)/lib
 	for lib in $(EQ_SLICE_LIBS); do \
