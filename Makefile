@@ -9,6 +9,7 @@ include tools/equivalence.mk
 include tools/top.mk
 include tools/versions.mk
 include scripts/checks.mk
+include scripts/signoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff-runs

@@ -29,30 +29,51 @@ def masters_from_verilog(text):
     return masters
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="DEF (.def) or Verilog netlist (.v)")
-    parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="percent")
-    args = parser.parse_args()
+def read_masters(path):
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        text = handle.read()
+    if path.endswith(".def"):
+        return masters_from_def(text)
+    return masters_from_verilog(text)
 
-    try:
-        with open(args.design, encoding="utf-8", errors="replace") as handle:
-            text = handle.read()
-        if args.design.endswith(".def"):
-            masters = masters_from_def(text)
-        else:
-            masters = masters_from_verilog(text)
-    except (OSError, ValueError) as error:
-        print(f"FAIL SLVT share: cannot read {args.design}: {error}")
-        return 1
 
-    # Count
+def count_flavours(masters):
     flavours = {}
     for master in masters:
         match = CELL.match(master)
         if not match or PHYSICAL.match(master):
             continue
         flavours[match.group(2)] = flavours.get(match.group(2), 0) + 1
+    return flavours
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="DEF (.def) or Verilog netlist (.v)")
+    parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="percent")
+    parser.add_argument("--block", action="append", default=[], metavar="MASTER=DESIGN",
+                        help="count every instance of MASTER as the standard cells of DESIGN")
+    args = parser.parse_args()
+
+    # Count, with each block instance standing for the block's own cells
+    path = args.design
+    try:
+        masters = read_masters(path)
+        flavours = count_flavours(masters)
+        blocks = []
+        for entry in args.block:
+            name, _, block_design = entry.partition("=")
+            instances = masters.count(name)
+            if not instances:
+                raise ValueError(f"no instance of {name}")
+            path = block_design
+            for flavour, count in count_flavours(read_masters(path)).items():
+                flavours[flavour] = flavours.get(flavour, 0) + instances * count
+            blocks.append(f"{instances} x {name} ({path})")
+    except (OSError, ValueError) as error:
+        print(f"FAIL SLVT share: cannot read {path}: {error}")
+        return 1
+
     total = sum(flavours.values())
     if total == 0:
         print(f"FAIL SLVT share: no standard cells in {args.design}")
@@ -61,7 +82,8 @@ def main():
     share = 100.0 * slvt / total
 
     counts = ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items()))
-    print(f"{args.design}: {total} standard cells ({counts}), taps and fill left out")
+    design = " with ".join([args.design] + blocks)
+    print(f"{design}: {total} standard cells ({counts}), taps and fill left out")
     verdict = "PASS" if share <= args.limit else "FAIL"
     print(f"{verdict} SLVT share {share:.1f}% ({slvt} of {total}, at most {args.limit:g}%)")
     return 0 if verdict == "PASS" else 1

@@ -1,0 +1,130 @@
+# Sign-off of both levels, and the project's own checks on their final layouts
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT ?= build/signoff-runs
+SIGNOFF_LOGS ?= $(REPO_DIR)/build/signoff-runs/logs
+
+SIGNOFF_FLOW := slice signoff-run-slice top signoff-run-top
+SIGNOFF_CHECKS := check-four-state check-scan-slice-routed check-scan-top-routed \
+  check-slvt-slice-routed check-slvt-top-routed check-slvt-design-routed \
+  check-channels-routed check-utilization-routed check-no-256x128 check-floorplan-routed \
+  clock-report-routed
+
+.PHONY: signoff signoff-checks signoff-run-slice signoff-run-top $(SIGNOFF_CHECKS)
+
+# Steps and their summary
+# Each step is a make target with its output kept in a log. A step that needs
+# a level which did not build is counted as failed without being started, so
+# a broken slice is not built again by the top.
+define signoff_steps
+mkdir -p $(SIGNOFF_LOGS); \
+passed=0; failed=0; broken=" "; summary=; \
+for step in $(1); do \
+  case $$step in \
+    signoff-run-slice|top) needs=slice ;; \
+    signoff-run-top) needs=top ;; \
+    *) needs= ;; \
+  esac; \
+  log=$(SIGNOFF_LOGS)/$$step.log; \
+  if [ -n "$$needs" ] && [[ "$$broken" == *" $$needs "* ]]; then \
+    echo "not run: $$needs did not build" > $$log; \
+    status=1; \
+  else \
+    echo "== $$step"; \
+    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step 2>&1 | tee $$log; \
+    status=$${PIPESTATUS[0]}; \
+  fi; \
+  case $$step in \
+    slice|top) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
+    *) line=$$(grep -E '^(PASS|FAIL|SIGNOFF|not run|check_floorplan:)' $$log | tail -n 1) ;; \
+  esac; \
+  if [ $$status -eq 0 ]; then \
+    passed=$$((passed + 1)); verdict=passed; \
+  else \
+    failed=$$((failed + 1)); verdict=failed; broken="$$broken$$step "; \
+  fi; \
+  summary="$$summary$$(printf '%-7s %-26s %s' $$verdict $$step "$${line:-see $$log}")"$$'\n'; \
+done; \
+echo; \
+printf '%s' "$$summary" | tee $(SIGNOFF_LOGS)/summary.txt; \
+echo "$$passed passed, $$failed failed$(if $(findstring n,$(firstword -$(MAKEFLAGS))), (dry run))" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+[ $$failed -eq 0 ]
+endef
+
+signoff:
+	+@$(call signoff_steps,$(SIGNOFF_FLOW) $(SIGNOFF_CHECKS))
+
+signoff-checks:
+	+@$(call signoff_steps,$(SIGNOFF_CHECKS))
+
+# Sign-off command, one whole run at a time
+# The top's configuration reads the slice's report from slice-full.
+signoff-run-slice:
+	$(SIGNOFF) run signoff/atu_slice.toml --out $(SIGNOFF_OUT)/slice-full -j 8
+
+signoff-run-top:
+	$(SIGNOFF) run signoff/atu_top.toml --out $(SIGNOFF_OUT)/top-full -j 8
+
+# Final results
+# The checks below read the routed results as they stand. Every layout
+# product is marked up to date for the makes they start, so a check never
+# starts a layout stage, and a missing result fails the check.
+SLICE_FINAL_DEF ?= $(SLICE_RESULTS)/6_final.def
+SLICE_FINAL_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+TOP_FINAL_DEF ?= $(TOP_RESULTS)/6_final.def
+TOP_FINAL_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_FINAL_SPEF ?= $(TOP_RESULTS)/6_final.spef
+
+LAYOUT_PRODUCTS = $(SLICE_BUILD)/platform.stamp $(SLICE_SYNTH)/atu_slice.v \
+  $(addprefix $(SLICE_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb \
+    5_1_grt.odb 5_route.odb 6_final.odb 6_final.gds) \
+  $(SLICE_VIEW_FILES) $(SLICE_BUILD)/atu_slice_placed.def $(TOP_SYNTH)/atu_top.v \
+  $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 2_floorplan.odb 3_place.odb 4_cts.odb \
+    5_1_grt.odb 5_route.odb 6_final.odb 6_final.gds)
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(addprefix -o ,$(LAYOUT_PRODUCTS))
+
+# Scan shift through every chain
+# The top's chains 2k+1:2k run through slice k, and 16 to 19 stay in the top.
+SCAN_SLICE_NETLISTS ?= $(SLICE_FINAL_NETLIST)
+SCAN_TOP_NETLISTS ?= $(TOP_FINAL_NETLIST) $(SLICE_VIEWS)/atu_slice.v
+
+check-scan-slice-routed:
+	+$(CHECK_MAKE) sim-scan-shift SHIFT_TOP=atu_slice SHIFT_CHAINS=0-1 \
+	  SHIFT_NETLISTS="$(SCAN_SLICE_NETLISTS)" SHIFT_WORK=$(CHECKS_BUILD)/scan/atu_slice_routed
+
+check-scan-top-routed:
+	+$(CHECK_MAKE) sim-scan-shift SHIFT_TOP=atu_top SHIFT_CHAINS=0-19 \
+	  SHIFT_NETLISTS="$(SCAN_TOP_NETLISTS)" SHIFT_WORK=$(CHECKS_BUILD)/scan/atu_top_routed
+
+# SLVT share
+# The whole design counts the top's cells and each slice instance's cells.
+check-slvt-slice-routed:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(SLICE_FINAL_DEF)
+
+check-slvt-top-routed:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(TOP_FINAL_DEF)
+
+check-slvt-design-routed:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(TOP_FINAL_DEF) --block atu_slice=$(SLICE_FINAL_DEF)
+
+# Channels, utilization and floorplan
+check-channels-routed:
+	+$(CHECK_MAKE) check-channels CHANNEL_DEF=$(TOP_FINAL_DEF)
+
+check-utilization-routed:
+	+$(CHECK_MAKE) check-utilization UTILIZATION_DEF=$(SLICE_FINAL_DEF)
+
+check-floorplan-routed:
+	CHECK_DEF=$(SLICE_FINAL_DEF) FLOW_CONFIG=$(SLICE_FLOW_DIR)/config.mk PLATFORM_DIR=$(SLICE_PLATFORM) \
+	  openroad -exit -no_init $(REPO_DIR)/scripts/check_floorplan.tcl
+
+# Withdrawn SRAM
+NO_256X128_NETLISTS ?= $(SLICE_SYNTH)/atu_slice.v $(SLICE_FINAL_NETLIST) $(TOP_SYNTH)/atu_top.v $(TOP_FINAL_NETLIST)
+
+check-no-256x128:
+	python3 $(REPO_DIR)/scripts/check_no_256x128.py $(NO_256X128_NETLISTS)
+
+# Flat clock report of the routed top with the slices' routed views
+clock-report-routed:
+	+$(CHECK_MAKE) sim-clock-report CLOCK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CLOCK_TOP_SPEF=$(TOP_FINAL_SPEF) \
+	  CLOCK_SLICE_NETLIST=$(SLICE_VIEWS)/atu_slice.v CLOCK_SLICE_SPEF=$(SLICE_VIEWS)/atu_slice.spef
