@@ -65,5 +65,50 @@ exist only from global and detailed routing on.
      - n/a
      - n/a
      - 5,099
+   * - slice-outline-52
+     - slice
+     - placement
+     - +72.1
+     - 0
+     - -11.5 (ideal)
+     - n/a
+     - n/a
+     - 4,792 (52.0% at the floorplan)
+   * - slice-tree-sram-sinks
+     - slice
+     - routed
+     - +71.6
+     - 0
+     - +5.3
+     - 1 edge
+     - 0
+     - 10,340 with macros
+   * - slice-routed
+     - slice
+     - routed, GDS, views
+     - +80.0
+     - 0
+     - +13.9 (FF)
+     - 3 edges, free tracks
+     - 0
+     - 10,344 with macros
+   * - top-tree
+     - top
+     - clock tree
+     - +133
+     - 0
+     - +2
+     - n/a
+     - n/a
+     - n/a
+   * - top-routed
+     - top
+     - routed, GDS
+     - +146.5
+     - 0
+     - +2.2 (FF)
+     - 4 edges, free tracks
+     - 0
+     - 3,842
 
 The records of these runs are in this folder, one file a run.
