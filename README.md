@@ -11,7 +11,7 @@ design is ASAP7 at 800 MHz: a top level (`atu_top`) with eight hardened slices
 (`atu_slice`, 72 SRAM macros in all) placed in two rows of four around a
 horizontal spine.
 
-![Top level placed](doc/images/atu_top_placed.png)
+![Top level routed: eight slices in two rows around the spine](doc/images/atu_top_routed.png)
 
 ## Targets and results
 
