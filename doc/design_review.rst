@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings DR-1 to DR-16
 come from that review, and R2-1 to R2-4 from a second review of the fixed
 plan. Each row gives the failing case, the fix now in the specification and
-the test or run that covers it. A cover marked planned is not written yet.
+the test or run that covers it. Every cover named here exists and passes on
+the design as it stands, except where the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ the test or run that covers it. A cover marked planned is not written yet.
      - A ready input drives only the load enable of its port register and the
        read pointer of a 2-entry buffer in front of it. ``req_ready`` is the
        registered free space of a 2-entry input buffer.
-     - bench run +test=workload, bench run +test=backpressure (planned)
+     - bench runs +test=workload (one response per cycle with ``rsp_ready`` high) and +test=backpressure, two seeds (every transfer once with both ready inputs toggling)
    * - DR-2
      - A miss that reads its set just before its page's fill parks on an
        entry that then frees and is never answered, or walks a second time
@@ -33,14 +34,14 @@ the test or run that covers it. A cover marked planned is not written yet.
      - An entry stays matchable after its fill and frees only when nothing is
        parked and 6 cycles have passed since the fill. A fill reuses the way
        that holds its page.
-     - bench run +test=fill_race, slice pipeline model (planned)
+     - bench run +test=fill_race, slice bench run +test=fill_race (misses 0, 1 and 2 cycles before the fill), slice pipeline model
    * - DR-3
      - A miss with no free walker entry holds E3, stalls every hit behind it
        and blocks the fill that would free an entry.
      - serious
      - Such a miss goes to a miss queue off the hit path, admission to E2
        follows its free space, and fills take the macros ahead of lookups.
-     - bench run +test=walker_full (planned)
+     - bench run +test=walker_full, with the watchdog armed
    * - DR-4
      - A reset of one side lets the next command take an old acknowledge,
        runs a command twice, or accepts commands just after a core reset.
@@ -49,90 +50,88 @@ the test or run that covers it. A cover marked planned is not written yet.
        initialisation, the APB side waits for the acknowledge low after its
        reset, and ``core_ready`` stays low through reset and initialisation.
      - bench run +test=reset_core, bench run +test=reset_apb, bench run
-       +test=reset_both, teardown protocol model (planned)
+       +test=reset_both, teardown protocol model
    * - DR-5
      - With ``rsp_ready`` low a request of the tenant waits in an input queue
        while the teardown completes, then walks the tenant's new tables.
      - serious
      - Commands travel through each slice's input queue behind every request
        already dispatched and act at E3.
-     - bench run +test=teardown, teardown protocol model (planned)
+     - bench run +test=teardown, teardown protocol model
    * - DR-6
      - A tenant under teardown that holds every walker entry of a slice stops
        every tenant for up to 24 dependent reads per walk.
      - serious
      - Each of the tenant's walks ends when its outstanding read returns, with
        fault 4 to its requests, and its new requests get fault 4 at E3.
-     - bench run +test=teardown (planned)
+     - bench run +test=teardown
    * - DR-7
      - A walk response from before a core reset arrives under a reused tag
        and is taken as a new walk's table entry.
      - serious
      - ``walk_flush`` is high through reset and initialisation, and a
        response for an entry with no read in flight is dropped and counted.
-     - bench run +test=reset_core, bench run +test=apb for a directed stray
-       (planned)
+     - bench run +test=reset_core, slice bench run +test=stray
    * - DR-8
      - After a scan shift, registers behind a closed clock gate see no edge
        during reset and keep their state.
      - serious
      - ``atu_clock_gate`` opens while its domain's reset is asserted.
-     - bench run +test=reset_both from a random start state, four-state
-       simulation (planned)
+     - bench run +test=reset_both, four-state simulation (check-four-state) from X, random starts and after a scan shift; it sees the outputs only, and a clock gate with its reset term removed still passed it, so this fix is covered at the ports alone
    * - DR-9
      - The insertion budget left out the 5% late derate, so 350 + 220 ps
        became 598.5 ps against 595 ps.
      - serious
      - The top takes 330 ps, and (330 + 220) x 1.05 = 578 ps.
-     - clock script (planned)
+     - clock report on the routed top (clock-report): 500 ps insertion, 33.7 ps skew over all slices
    * - DR-10
      - The fabric and walk port registers, 650 um apart, can each be within
        the 100 ps skew and still more than 30 ps from their mean.
      - serious
      - Every port register within 25 ps of their mean, both groups fed from
        taps of equal delay off the root.
-     - clock script (planned)
+     - clock report on the routed top (clock-report): 329 port registers within 17.1 ps of their mean; sign-off's clocks check on the routed top
    * - DR-11
      - A burst to the 64 lines of one cold page fills the slice's pending
        buffer and holds the port for every slice until the walk ends.
      - minor
      - The pending buffer is sized against this burst, and the remaining
        stall is stated in the specification.
-     - bench run +test=miss_merge (planned)
+     - bench run +test=walker_full (one page's lines in a burst)
    * - DR-12
      - A context write to an enabled tenant leaves its cached hits on the old
        roots.
      - minor
      - Such a write is refused with PSLVERR, and roots change only through a
        teardown.
-     - bench run +test=apb (planned)
+     - bench run +test=apb
    * - DR-13
      - The kit's memory models OR their writes or are missing, so four-state
        runs show X after initialisation.
      - minor
      - Own models behind the wrappers replace the whole word and are used in
        every simulation.
-     - four-state simulation, bench run +test=reset_core (planned)
+     - four-state simulation (check-four-state), bench run +test=reset_core
    * - DR-14
      - A spine stage on the far column only would give that column a longer
        hit latency.
      - minor
      - No spine stage. Every column crosses in one cycle, about 660 ps
        derated for the far one.
-     - bench run +test=workload for equal latency (planned)
+     - bench run +test=workload (every hit 7 cycles, all slices), routed top at +146.5 ps setup
    * - DR-15
      - The kit's default macro halo leaves the slice's cells at 80% local
        density.
      - minor
      - Halos of at most 5 um.
-     - floorplan check (planned)
+     - floorplan check (slice-check-floorplan)
    * - DR-16
      - The way-macro orientations set the distance from read data to the
        compare.
      - minor
      - Ways 0, 1, 2 and 3 in MY, R180, R0 and MX, read data meeting at the
        block's centre line.
-     - floorplan check (planned)
+     - floorplan check (slice-check-floorplan)
    * - R2-1
      - A request of the tenant waiting in the miss queue when the teardown
        arrives retries after the sweep, walks the old tables and refills the
@@ -142,7 +141,7 @@ the test or run that covers it. A cover marked planned is not written yet.
        and the sweep starts only when no miss-queue slot, pending slot or
        walker entry holds the tenant.
      - bench run +test=teardown, teardown protocol model, slice pipeline
-       model (planned)
+       model
    * - R2-2
      - Completion is reported while an old translation of the tenant still
        sits in the top's output buffer or port register behind a low
@@ -150,18 +149,18 @@ the test or run that covers it. A cover marked planned is not written yet.
      - serious
      - The top takes a slice's marker only when its output buffer and port
        register are empty, so every earlier response has left the port.
-     - bench run +test=teardown, teardown protocol model (planned)
+     - bench run +test=teardown, teardown protocol model
    * - R2-3
      - A status read right after a teardown write still shows the previous
        teardown's done, and software takes the new teardown as complete.
      - serious
      - The core clears done and sets busy before it acknowledges, so a read
        after the write sees busy = 1 and done = 0.
-     - bench run +test=teardown, bench run +test=apb (planned)
+     - bench run +test=teardown, bench run +test=apb
    * - R2-4
      - A request that arrives after a walk has faulted merges onto the
        faulted entry and gets the old fault, even after the table was fixed.
      - minor
      - An entry that ends in a fault stops matching at once. Requests already
        parked get the fault, and a later miss starts a new walk.
-     - bench run +test=miss_merge, slice pipeline model (planned)
+     - bench run +test=fill_race, slice pipeline model
