@@ -1,0 +1,16 @@
+name,figure,value
+atu_slice,bench_cycles,11038
+atu_slice,bench_hit_latency_cycles,7
+atu_slice,bench_translations_per_cycle,1
+atu_slice,cell_area_um2,5306.41
+atu_slice,core_area_um2,18739.2
+atu_slice,die_area_um2,19344
+atu_slice,excepted_endpoints,0
+atu_slice,exceptions,2
+atu_slice,hold_slack_ns,0.012646
+atu_slice,period_ns,1.25
+atu_slice,power_mw,38.2557
+atu_slice,setup_slack_ns,0.104194
+atu_slice,synth_cells,26836
+atu_slice,timed_endpoints,30450
+atu_slice,wire_length_um,324161
