@@ -110,5 +110,14 @@ exist only from global and detailed routing on.
      - 4 edges, free tracks
      - 0
      - 3,842
+   * - slice-signoff
+     - slice
+     - sign-off
+     - +104.2
+     - 0
+     - +12.6 (FF)
+     - n/a
+     - 0
+     - 5,306
 
 The records of these runs are in this folder, one file a run.
