@@ -1,7 +1,7 @@
-# Marseillaise-ATU: RTL to placed layout of both levels, sign-off and checks
+# Marseillaise-ATU: RTL to GDS of both levels, hand-off views, sign-off and checks
 
 SHELL := /bin/bash
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
 
 # Tool rules (synthesis, layout, equivalence) live in tools/
 include tools/tools.mk
@@ -14,12 +14,26 @@ include scripts/signoff.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: place slice top bench early ci model signoff clean
+.PHONY: all place handoff bench early ci model signoff clean
 
-# Layout of both levels through placement
-slice: slice-place slice-report slice-check-floorplan slice-picture slice-abstract
-top: slice-abstract top-place top-report top-picture
-place: slice top
+# Both levels to GDS (the slice first, since the top reads its views), then
+# the hand-off views
+all: handoff
+place: slice-place top-place
+
+# Hand-off views
+HANDOFF := build/handoff
+
+handoff: slice top
+	mkdir -p $(HANDOFF)/atu_slice $(HANDOFF)/atu_top
+	cp $(SLICE_VIEWS)/atu_slice.gds $(SLICE_VIEWS)/atu_slice.lef $(SLICE_VIEWS)/atu_slice_slow.lib \
+	  $(SLICE_VIEWS)/atu_slice_typ.lib $(SLICE_VIEWS)/atu_slice_fast.lib $(SLICE_VIEWS)/atu_slice.v \
+	  $(SLICE_VIEWS)/atu_slice.spef $(SLICE_VIEWS)/atu_slice.sdc $(HANDOFF)/atu_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/atu_top/atu_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/atu_top/atu_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/atu_top/atu_top.spef
+	cp constraints/atu_top.sdc constraints/atu_top_shift.sdc $(HANDOFF)/atu_top/
+	cp doc/macro_placement.rst $(HANDOFF)/
 
 # Testbench, through the sign-off command's own bench check
 bench:
@@ -50,8 +64,8 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	$(SIGNOFF) run signoff/atu_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top-bench
-	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/slice-bench
+	$(SIGNOFF) run signoff/atu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top-bench -j 8
+	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-bench -j 8
 
 ci-slice: slice-place slice-check-floorplan
 

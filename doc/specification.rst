@@ -712,6 +712,17 @@ planned 26,000, so we set the default to 24. The planned size therefore stands.
 Moving the miss-queue head off the merge match then added about 700 cells
 (26,845 at 24 entries).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit cd52c77. By then both levels had been taken to
+GDS, and the testbench covered at least 90% of the RTL's lines and branches
+at both levels in the sign-off runs. A later RTL change needs a reason from a
+report, a review or a failing test. The measured outline at the freeze is a
+die of 688.8 x 275.1 um (2.5 : 1) for the top, with slices of 164.7 x
+117.45 um in two rows of four, channels of 10.02 um between columns and a
+spine of 40.2 um.
+
 Model checking
 --------------
 

@@ -18,11 +18,53 @@ horizontal spine.
 Figures are from commit STATUS_COMMIT. "Placed" slack is at the SS corner
 with 5% derates and 40 ps setup uncertainty, before the top's clock tree.
 
-STATUS_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | core_clk 800 MHz, apb_clk 100 MHz | met at SS with 5% OCV and 40 ps uncertainty | sign-off, both levels |
+| Setup slack at SS, slice / top | 0 or more | +104.2 / +148.5 ps | slice-signoff, top-routed |
+| Hold slack at FF, slice / top | 0 or more | +12.6 / +1.0 ps | slice-signoff, top-routed |
+| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | bench run +test=workload |
+| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | bench run +test=workload |
+| Clock insertion from the corner pin | at most 595 ps | 500 ps (flat, SS, derated) | clock report on top-routed |
+| Skew across all slices | at most 100 ps | 33.7 ps | clock report on top-routed |
+| Port registers from their mean | 25 ps (plan), 30 ps (sign-off) | 17.1 ps | clock report on top-routed |
+| SLVT share | at most 28% of cells | 2.9% overall (slice 2.3%, top 10.3%) | make signoff-checks |
+| Channels between slices | at most 12 um | 10.02 um widest | make signoff-checks |
+| Slice utilization at the floorplan | 52% | 52.0% | slice-outline-52 |
+| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | top-routed |
+| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 0.49% | slice-signoff, top-routed |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | sign-off, both levels |
+| 256x128 instances | none in any netlist | none in the four netlists | make signoff-checks |
+| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | slice-signoff |
+| Top cells of its own | about 13,000 | 11,279 at synthesis, 20,812 routed | top-routed |
+
+The run names are the records in `runs/`. The SRAM views are the kit's
+fakeram models with a typical-only power figure, so the power and IR figures
+are estimates.
 
 ## What is closed and what is open
 
-STATUS_OPEN
+The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
+
+Closed:
+
+- Both levels are built at full size from RTL to GDS at 800 MHz, and the
+  slice's whole sign-off run passes every check but the mutants.
+- The testbench passes all eleven top runs and four slice runs, with the
+  stated latency and throughput. The protocol models (`make model`) pass with
+  the adopted rules, and the plan's first rules show the four counterexamples
+  recorded in the specification.
+- The project's own checks pass on the final layouts: scan shift through all
+  20 chains, four-state reset simulation, SLVT share, channels, utilization,
+  floorplan and scan targets, no 256x128 instance, and the flat clock report.
+
+Open (signoff/pending):
+
+- The slice's mutants: 83.3% of 30 (bar 85%) and 55% of 20 control mutants
+  (bar 70%). The survivors need better tests.
+- The top's levels check, which waits for a slice run that says PASS.
+- The design is therefore not signed off. The four-state check sees only the
+  ports, so a clock gate without its reset term (DR-8) is not caught by it.
 
 ## Layout of the repository
 
@@ -45,8 +87,8 @@ STATUS_OPEN
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the ASAP7 platform as installed in `$FLOW_HOME`, Verilator, Yosys, KLayout,
 Python 3, and the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`. `make` takes both levels through placement, `make model`
-runs the protocol models, and `make signoff` rebuilds and signs off every
+`tools/README.rst`. `make` takes both levels to GDS and collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in build/handoff, `make model`
+runs the protocol models (it needs Debian's package rumur), and `make signoff` rebuilds and signs off every
 level.
 
 The test command, which CI runs, is:
