@@ -119,5 +119,14 @@ exist only from global and detailed routing on.
      - n/a
      - 0
      - 5,306
+   * - top-signoff
+     - top
+     - sign-off
+     - +148.5
+     - 0
+     - +1.0
+     - n/a
+     - 0
+     - 3,875
 
 The records of these runs are in this folder, one file a run.
