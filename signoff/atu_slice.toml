@@ -52,7 +52,7 @@ reason = "scan flops are swapped in and chains stitched on the placed database"
 top = "atu_slice_tb"
 files = ["model/macros/fakeram_256x64.sv", "model/macros/fakeram7_128x64.sv", "model/atu_ref_model.sv", "tb/atu_tb_pkg.sv", "tb/ICGx1_ASAP7_75t_L.sv", "tb/atu_fabric_model.sv", "tb/atu_slice_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=hit", "+test=fill_race", "+test=stray", "+test=mix"]
+plusargs = ["+test=hit", "+test=fill_race", "+test=stray", "+test=mix", "+test=teardown_race"]
 
 # Table entries carry more than the walker reads
 [[allow]]
