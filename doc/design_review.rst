@@ -3,8 +3,8 @@ Marseillaise-ATU design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings DR-1 to DR-16
-come from that review, and R2-1 to R2-4 from a second review of the fixed
-plan. Each row gives the failing case, the fix now in the specification and
+come from that review, R2-1 to R2-4 from a second review of the fixed
+plan, and F-1 to F-4 from the protocol models. Each row gives the failing case, the fix now in the specification and
 the test or run that covers it. Every cover named here exists and passes on
 the design as it stands, except where the row says otherwise.
 
@@ -140,7 +140,9 @@ the design as it stands, except where the row says otherwise.
      - Requests of the tenant get fault 4 as they reach the miss queue head,
        and the sweep starts only when no miss-queue slot, pending slot or
        walker entry holds the tenant.
-     - bench run +test=teardown, teardown protocol model, slice pipeline
+     - bench run +test=teardown (a queued miss of the tenant while another
+       tenant holds every walker entry, then new roots must be walked), slice
+       bench run +test=teardown_race, teardown protocol model, slice pipeline
        model
    * - R2-2
      - Completion is reported while an old translation of the tenant still
@@ -149,18 +151,48 @@ the design as it stands, except where the row says otherwise.
      - serious
      - The top takes a slice's marker only when its output buffer and port
        register are empty, so every earlier response has left the port.
-     - bench run +test=teardown, teardown protocol model
+     - bench run +test=teardown (a hit held in the response queue behind
+       three others while its tenant is torn down), teardown protocol model
    * - R2-3
      - A status read right after a teardown write still shows the previous
        teardown's done, and software takes the new teardown as complete.
      - serious
      - The core clears done and sets busy before it acknowledges, so a read
        after the write sees busy = 1 and done = 0.
-     - bench run +test=teardown, bench run +test=apb
+     - bench runs +test=teardown and +test=apb (status read in the access
+       right after the write, with done = 1 before it)
    * - R2-4
      - A request that arrives after a walk has faulted merges onto the
        faulted entry and gets the old fault, even after the table was fixed.
      - minor
      - An entry that ends in a fault stops matching at once. Requests already
        parked get the fault, and a later miss starts a new walk.
-     - bench run +test=fill_race, slice pipeline model
+     - bench run +test=fill_race (a fault 4 held across the enabling
+       context write, at the port and parked on its entry), slice pipeline
+       model
+   * - F-1
+     - A teardown sweeps ahead of a fill owed by a finished walk of the
+       tenant (found by the teardown protocol model).
+     - serious
+     - The sweep waits until the tenant has no walker entry at all.
+     - slice bench run +test=teardown_race (31 timings), bench run
+       +test=teardown, teardown protocol model
+   * - F-2
+     - After an APB reset during a long context write, a new command takes
+       the old acknowledge (teardown protocol model).
+     - serious
+     - The core acknowledges only a request that never fell.
+     - bench run +test=reset_apb, teardown protocol model
+   * - F-3
+     - Busy and done change together and cross apart, so a status read shows
+       neither (teardown protocol model).
+     - serious
+     - Busy and done cross as one Gray-coded phase.
+     - bench run +test=apb checks the rule only, because a simulation without
+       delays cannot separate the two synchronizers; teardown protocol model
+   * - F-4
+     - A request from the miss queue parks on an entry in the cycle it is
+       freed (slice pipeline model).
+     - serious
+     - An entry is not freed in a cycle in which a request parks on it.
+     - slice bench run +test=fill_race (72 timings), slice pipeline model
