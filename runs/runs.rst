@@ -128,5 +128,14 @@ exist only from global and detailed routing on.
      - n/a
      - 0
      - 3,875
+   * - top-pdn
+     - top
+     - routed, GDS
+     - +164.0
+     - 0
+     - +2.0
+     - 4 edges, free tracks
+     - 0
+     - 3,875
 
 The records of these runs are in this folder, one file a run.
