@@ -25,7 +25,7 @@ atu_top,exceptions,20
 atu_top,hold_slack_ns,0.001032
 atu_top,max_delays_ns,11.25
 atu_top,period_ns,1.25
-atu_top,power_mw,312.225
+atu_top,power_mw,312.046
 atu_top,setup_slack_ns,0.148491
 atu_top,synth_cells,11279
 atu_top,timed_endpoints,26742
