@@ -59,3 +59,15 @@ The mutants check draws over the slice's modules and runs the top's bench at
 against 85%, and 55% of 20 control mutants against 70%). The survivors are
 listed in signoff/pending, each with what a better test must show. The top's
 whole run on the same RTL caught 90% and 75% of its own draw.
+
+A second whole run at commit 6104455, after the bench gained the directed
+cases for the second review, the model counterexamples and the mutant
+survivors, passed every check::
+
+   PASS  ir           2 of 2 items passed, 975 s
+   PASS  mutants      2 of 2 items passed, 1073 s
+   SIGNOFF PASS atu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its recorded figures equal the first run's, since the layout did not change.
+A run of the top's power, IR drop and levels checks then found the levels
+check satisfied by this run (top-ir-levels).
