@@ -3,6 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff-runs
 SIGNOFF_LOGS ?= $(REPO_DIR)/build/signoff-runs/logs
+SIGNOFF_FLAGS ?=
 
 SIGNOFF_FLOW := slice signoff-run-slice top signoff-run-top
 SIGNOFF_CHECKS := check-four-state check-scan-slice-routed check-scan-top-routed \
@@ -60,10 +61,10 @@ signoff-checks:
 # Sign-off command, one whole run at a time
 # The top's configuration reads the slice's report from slice-full.
 signoff-run-slice:
-	$(SIGNOFF) run signoff/atu_slice.toml --out $(SIGNOFF_OUT)/slice-full -j 8
+	$(SIGNOFF) run signoff/atu_slice.toml --out $(SIGNOFF_OUT)/slice-full -j 8 $(SIGNOFF_FLAGS)
 
 signoff-run-top:
-	$(SIGNOFF) run signoff/atu_top.toml --out $(SIGNOFF_OUT)/top-full -j 8
+	$(SIGNOFF) run signoff/atu_top.toml --out $(SIGNOFF_OUT)/top-full -j 8 $(SIGNOFF_FLAGS)
 
 # Final results
 # The checks below read the routed results as they stand. Every layout
