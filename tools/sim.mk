@@ -7,41 +7,135 @@ CHECKS_BUILD ?= $(REPO_DIR)/build/checks
 
 .PHONY: sim-four-state sim-scan-shift
 
-# Four-state simulation of atu_top through both resets
+# Four-state simulation of both levels through their resets
 # A file named in FOUR_STATE_SWAP takes the place of the RTL file of the same
-# name, so a changed copy can be run without touching rtl/.
+# name, and a patch named in FOUR_STATE_PATCH is applied to a copy of rtl/, so
+# a changed design can be run without touching rtl/.
 FOUR_STATE_WORK := $(CHECKS_BUILD)/four_state
 FOUR_STATE_SWAP ?=
-FOUR_STATE_RTL = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv $(REPO_DIR)/rtl/top/*.sv $(REPO_DIR)/rtl/slice/*.sv))
-FOUR_STATE_SOURCES = $(foreach file,$(FOUR_STATE_RTL),$(if $(filter $(notdir $(FOUR_STATE_SWAP)),$(notdir $(file))),$(abspath $(FOUR_STATE_SWAP)),$(file))) \
-  $(REPO_DIR)/model/macros/fakeram_256x64.sv $(REPO_DIR)/model/macros/fakeram7_128x64.sv \
-  $(REPO_DIR)/tb/ICGx1_ASAP7_75t_L.sv $(REPO_DIR)/tests/four_state_tb.sv
+FOUR_STATE_PATCH ?=
+FOUR_STATE_RTL_DIR = $(if $(FOUR_STATE_PATCH),$(FOUR_STATE_WORK)/rtl,$(REPO_DIR)/rtl)
+four_state_rtl = $(foreach file,$(sort $(wildcard $(addprefix $(REPO_DIR)/rtl/,$(addsuffix /*.sv,$(1))))), \
+  $(if $(filter $(notdir $(FOUR_STATE_SWAP)),$(notdir $(file))),$(abspath $(FOUR_STATE_SWAP)), \
+  $(patsubst $(REPO_DIR)/rtl/%,$(FOUR_STATE_RTL_DIR)/%,$(file))))
+FOUR_STATE_MACROS := $(REPO_DIR)/model/macros/fakeram_256x64.sv $(REPO_DIR)/model/macros/fakeram7_128x64.sv
+FOUR_STATE_GATE := $(REPO_DIR)/tb/ICGx1_ASAP7_75t_L.sv
+FOUR_STATE_OPEN_GATE := $(REPO_DIR)/tests/four_state_open_gate.sv
+FOUR_STATE_CHECKER := $(REPO_DIR)/tests/four_state_registers.sv
 
-FOUR_STATE_RUNS := unknown random_a random_b late_apb shift_unknown shift_random
+FOUR_STATE_LEVELS := atu_top atu_slice
+FOUR_STATE_atu_top_RTL := common slice top
+FOUR_STATE_atu_top_BENCH := four_state_tb
+FOUR_STATE_atu_top_RUNS := unknown random_a random_b late_apb shift_unknown shift_random gated_unknown
+FOUR_STATE_atu_slice_RTL := common slice
+FOUR_STATE_atu_slice_BENCH := four_state_slice_tb
+FOUR_STATE_atu_slice_RUNS := unknown random_a shift_unknown shift_random gated_unknown
+
 FOUR_STATE_unknown :=
-FOUR_STATE_random_a := --two-state=random:11 --two-state-module atu_top
-FOUR_STATE_random_b := --two-state=random:12 --two-state-module atu_top
-FOUR_STATE_late_apb := --two-state=random:13 --two-state-module atu_top +apb_offset=8.7
+FOUR_STATE_random_a = --two-state=random:11 --two-state-module $(level)
+FOUR_STATE_random_b = --two-state=random:12 --two-state-module $(level)
+FOUR_STATE_late_apb = --two-state=random:13 --two-state-module $(level) +apb_offset=8.7
 FOUR_STATE_shift_unknown := +scan_cycles=40
-FOUR_STATE_shift_random := --two-state=random:14 --two-state-module atu_top +scan_cycles=40
+FOUR_STATE_shift_random = --two-state=random:14 --two-state-module $(level) +scan_cycles=40
+FOUR_STATE_gated_unknown := +gated_unknown
+
+# Runs from an unknown start also check the registers against the level's
+# reference run, which holds every input but the clocks and resets unknown and
+# never closes a clock gate. Two-state runs can show no unknown register.
+FOUR_STATE_REGISTER_RUNS := unknown shift_unknown gated_unknown
+
+# Register list of a level, from its elaborated design
+# Each register is listed with its clock domain, whether its clock comes
+# through a clock gate, and whether its name ends in a control word. Registers
+# behind a gate are named once more for the run that makes them unknown.
+FOUR_STATE_CONTROL_WORDS := state|phase|valid|occupied|count|credits?|busy|done|head|tail|pointer|ptr
+four_state_list = NR == FNR { \
+    if ($$1 == "port" && $$4 == "in") port[$$7] = $$2; \
+    if ($$1 == "inst") { \
+      source = ""; \
+      for (i = 4; i <= NF; i++) { if ($$i == "CLK") source = $$(i + 3); if ($$i == "GCLK") gate[$$(i + 4)] = source } \
+    } \
+    next \
+  } \
+  $$1 == "reg" { \
+    clock = $$7; \
+    behind = clock in gate; \
+    while (clock in gate) clock = gate[clock]; \
+    if (port[clock] != "core_clk" && port[clock] != "apb_clk") { print "no clock port for " $$2 > "/dev/stderr"; bad = 1 } \
+    leaf = $$2; \
+    sub(/.*\./, "", leaf); \
+    named = leaf ~ /(^|_)($(FOUR_STATE_CONTROL_WORDS))$$/; \
+    line[lines++] = sprintf("`FOUR_STATE_REGISTER(%d, \"%s\", %s, %d, %d, %d)", count, $$2, $$2, port[clock] == "apb_clk", behind, named); \
+    if (behind) line[lines++] = sprintf("`FOUR_STATE_GATED(%s)", $$2); \
+    count++; \
+    gated += behind; \
+    names += named \
+  } \
+  END { \
+    print "`ifndef FOUR_STATE_REGISTER_COUNT"; \
+    print "`define FOUR_STATE_REGISTER_COUNT " count; \
+    print "`endif"; \
+    for (i = 0; i < lines; i++) print line[i]; \
+    printf "%d registers, %d behind clock gates, %d named as control\n", count, gated, names > summary; \
+    exit bad || count == 0 \
+  }
+
+# Elaboration, sources and reference run of one level
+define four_state_level
+mkdir -p $(FOUR_STATE_WORK)/$(1)
+$(GATESYN) elab --top $(1) --threads $(SIM_THREADS) \
+  --blackbox ICGx1_ASAP7_75t_L --blackbox fakeram_256x64 --blackbox fakeram7_128x64 \
+  -o $(FOUR_STATE_WORK)/$(1)/elaborated.v --dump-wir $(FOUR_STATE_WORK)/$(1)/elaborated.wir \
+  $(call four_state_rtl,$(FOUR_STATE_$(1)_RTL)) $(FOUR_STATE_MACROS) $(FOUR_STATE_GATE) \
+  > $(FOUR_STATE_WORK)/$(1)/elaborate.log 2>&1 \
+  || { tail -5 $(FOUR_STATE_WORK)/$(1)/elaborate.log; echo "FAIL four-state: $(1) did not elaborate"; exit 1; }
+@awk -v summary=$(FOUR_STATE_WORK)/$(1)/registers.txt '$(four_state_list)' \
+  $(FOUR_STATE_WORK)/$(1)/elaborated.wir $(FOUR_STATE_WORK)/$(1)/elaborated.wir \
+  > $(FOUR_STATE_WORK)/$(1)/four_state_register_list.svh \
+  || { echo "FAIL four-state: no register list of $(1)"; exit 1; }
+printf '%s\n' $(call four_state_rtl,$(FOUR_STATE_$(1)_RTL)) $(FOUR_STATE_MACROS) $(FOUR_STATE_CHECKER) \
+  $(REPO_DIR)/tests/$(FOUR_STATE_$(1)_BENCH).sv > $(FOUR_STATE_WORK)/$(1)/design.f
+{ cat $(FOUR_STATE_WORK)/$(1)/design.f; echo $(FOUR_STATE_GATE); } > $(FOUR_STATE_WORK)/$(1)/gated.f
+{ cat $(FOUR_STATE_WORK)/$(1)/design.f; echo $(FOUR_STATE_OPEN_GATE); } > $(FOUR_STATE_WORK)/$(1)/open.f
+$(call four_state_sim,open,reference) +register_reference=$(FOUR_STATE_WORK)/$(1)/reference.txt \
+  > $(FOUR_STATE_WORK)/$(1)/reference.log 2>&1; \
+  grep -q '^REFERENCE four-state' $(FOUR_STATE_WORK)/$(1)/reference.log \
+  || { grep -m 6 -E 'ERROR|FATAL|error' $(FOUR_STATE_WORK)/$(1)/reference.log; echo "FAIL four-state: no reference run of $(1)"; exit 1; }
+@echo "$(1): $$(cat $(FOUR_STATE_WORK)/$(1)/registers.txt), $$(sed -n 's/^REFERENCE four-state: //p' $(FOUR_STATE_WORK)/$(1)/reference.log)"
+
+endef
+
+four_state_sim = $(POPPY) sim -f $(FOUR_STATE_WORK)/$(level)/$(1).f +incdir+$(FOUR_STATE_WORK)/$(level) \
+  --top $(FOUR_STATE_$(level)_BENCH) --seed 1 --threads $(SIM_THREADS) $(FOUR_STATE_$(2))
+
+# One run of one level
+four_state_run = \
+  $(call four_state_sim,gated,$(run)) \
+    $(if $(filter $(run),$(FOUR_STATE_REGISTER_RUNS)),+register_expected=$(FOUR_STATE_WORK)/$(level)/reference.txt) \
+    > $(log).log 2>&1; \
+  if [ $$? -eq 0 ] && grep -q '^PASS four-state' $(log).log; then \
+    echo "  $(level) $(run): $$(grep -m 1 '^PASS' $(log).log)"; \
+  else \
+    failed=$$((failed + 1)); \
+    echo "  $(level) $(run): failed ($(log).log)"; \
+    grep -E 'ERROR|FATAL|error' $(log).log | head -n 12 | sed 's/^/    /'; \
+    unknown=$$(grep -c 'unknown after reset' $(log).log); \
+    [ $$unknown -eq 0 ] || echo "    $$unknown registers unknown after reset"; \
+  fi;
+
+FOUR_STATE_RUN_COUNT = $(words $(foreach level,$(FOUR_STATE_LEVELS),$(FOUR_STATE_$(level)_RUNS)))
 
 sim-four-state:
 	rm -rf $(FOUR_STATE_WORK)
 	mkdir -p $(FOUR_STATE_WORK)
-	printf '%s\n' $(FOUR_STATE_SOURCES) > $(FOUR_STATE_WORK)/sources.f
+	$(if $(FOUR_STATE_PATCH),cp -r $(REPO_DIR)/rtl $(FOUR_STATE_WORK)/rtl)
+	$(if $(FOUR_STATE_PATCH),patch -p1 -d $(FOUR_STATE_WORK) < $(abspath $(FOUR_STATE_PATCH)))
+	$(foreach level,$(FOUR_STATE_LEVELS),$(call four_state_level,$(level)))
 	@failed=0; \
-	$(foreach run,$(FOUR_STATE_RUNS), \
-	  $(POPPY) sim -f $(FOUR_STATE_WORK)/sources.f --top four_state_tb --seed 1 --threads $(SIM_THREADS) \
-	    $(FOUR_STATE_$(run)) > $(FOUR_STATE_WORK)/$(run).log 2>&1; \
-	  if [ $$? -eq 0 ] && grep -q '^PASS four-state' $(FOUR_STATE_WORK)/$(run).log; then \
-	    echo "  $(run): $$(grep '^PASS' $(FOUR_STATE_WORK)/$(run).log)"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "  $(run): failed ($(FOUR_STATE_WORK)/$(run).log)"; \
-	    grep -m 4 -E 'ERROR|FATAL|error' $(FOUR_STATE_WORK)/$(run).log | sed 's/^/    /'; \
-	  fi;) \
-	if [ $$failed -eq 0 ]; then echo "PASS four-state: $(words $(FOUR_STATE_RUNS)) runs"; \
-	else echo "FAIL four-state: $$failed of $(words $(FOUR_STATE_RUNS)) runs"; exit 1; fi
+	$(foreach level,$(FOUR_STATE_LEVELS),$(foreach run,$(FOUR_STATE_$(level)_RUNS), \
+	  $(foreach log,$(FOUR_STATE_WORK)/$(level)/$(run),$(four_state_run)))) \
+	if [ $$failed -eq 0 ]; then echo "PASS four-state: $(FOUR_STATE_RUN_COUNT) runs of $(words $(FOUR_STATE_LEVELS)) levels"; \
+	else echo "FAIL four-state: $$failed of $(FOUR_STATE_RUN_COUNT) runs"; exit 1; fi
 
 # Scan shift simulation of a stitched netlist
 # The kit's cell models carry the regular-Vt suffix, so a copy takes the
