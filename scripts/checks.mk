@@ -5,7 +5,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../tools/tools.mk)
 endif
 include $(TOOLS_DIR)/sim.mk
 
-.PHONY: checks check-four-state check-scan-slice check-slvt check-channels check-utilization clock-report
+.PHONY: checks check-four-state check-four-state-gate-fault check-scan-slice check-slvt check-channels check-utilization clock-report
 
 checks: check-four-state check-scan-slice check-slvt check-channels check-utilization
 
@@ -15,6 +15,11 @@ SLICE_MACRO_LEFS = $(SLICE_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_PLATFORM)/le
 
 # Unknown states after reset
 check-four-state: sim-four-state
+
+# Four-state check on a clock gate without its reset term, which must fail
+check-four-state-gate-fault:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-four-state \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/gate_fault FOUR_STATE_PATCH=$(REPO_DIR)/tests/cases/four_state_gate_without_reset.patch
 
 # Scan chains of the placed slice
 check-scan-slice:

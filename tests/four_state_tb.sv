@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// No unknown port state of atu_top after both resets at their minimum length
+// No unknown port or register state of atu_top after both resets at their minimum length
 module four_state_tb;
 
   localparam real CORE_HALF = 0.625;
@@ -48,6 +48,8 @@ module four_state_tb;
 
   atu_top dut (.*);
 
+  four_state_registers registers ();
+
   // Clocks
   // The APB clock starts at an odd offset so that its edges fall between
   // core edges.
@@ -67,6 +69,7 @@ module four_state_tb;
   int core_cycle = 0;
   bit request_sent = 1'b0;
   int responses = 0;
+  string register_summary;
 
   always @(negedge core_clk) begin
     if (core_checking) begin
@@ -149,7 +152,9 @@ module four_state_tb;
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
     #0.1;
     core_rst_n = 1'b1;
-    core_checking = 1'b1;
+    registers.sample(1'b0);
+    core_cycle = 0;
+    core_checking = !registers.reference();
   endtask
 
   task automatic apb_reset();
@@ -159,7 +164,24 @@ module four_state_tb;
     repeat (APB_RESET_CYCLES) @(posedge apb_clk);
     #0.1;
     apb_rst_n = 1'b1;
-    apb_checking = 1'b1;
+    registers.sample(1'b1);
+    apb_checking = !registers.reference();
+  endtask
+
+  // Initialisation after the core reset
+  task automatic wait_ready(output int ready_cycle);
+    ready_cycle = -1;
+    repeat (READY_LIMIT) begin
+      @(posedge core_clk);
+      if (req_ready === 1'b1) begin
+        ready_cycle = core_cycle;
+        break;
+      end
+    end
+    if (ready_cycle < 0) begin
+      errors++;
+      $error("req_ready still %b %0d core cycles after core reset", req_ready, READY_LIMIT);
+    end
   endtask
 
   // APB read, one wait state expected
@@ -192,6 +214,12 @@ module four_state_tb;
 
     if ($value$plusargs("apb_offset=%f", apb_offset)) begin
     end
+    // Reference run with unknown inputs
+    if (registers.reference()) begin
+      {req_valid, req_addr, req_tenant, req_tag, rsp_ready, walk_req_ready, walk_rsp_valid, walk_rsp_tag,
+       walk_rsp_data, walk_rsp_err, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, scan_en,
+       scan_in} = 'x;
+    end
     if ($value$plusargs("scan_cycles=%d", shift_cycles)) begin
       shift(shift_cycles);
     end
@@ -201,19 +229,22 @@ module four_state_tb;
       apb_reset();
     join
 
-    // Initialisation
-    ready_cycle = -1;
-    repeat (READY_LIMIT) begin
-      @(posedge core_clk);
-      if (req_ready === 1'b1) begin
-        ready_cycle = core_cycle;
-        break;
-      end
+    // Second reset with unknown registers behind closed gates
+    if ($test$plusargs("gated_unknown")) begin
+      wait_ready(ready_cycle);
+      repeat (8) @(posedge core_clk);
+      #0.1;
+      core_checking = 1'b0;
+      apb_checking = 1'b0;
+      registers.unknown_behind_gates();
+      fork
+        core_reset();
+        apb_reset();
+      join
     end
-    if (ready_cycle < 0) begin
-      errors++;
-      $error("req_ready still %b %0d core cycles after core reset", req_ready, READY_LIMIT);
-    end
+    registers.conclude(errors, register_summary);
+
+    wait_ready(ready_cycle);
     if (ready_cycle >= 0 && walk_flush !== 1'b0) begin
       errors++;
       $error("walk_flush %b with req_ready high", walk_flush);
@@ -243,10 +274,10 @@ module four_state_tb;
     repeat (TRAILING_CYCLES) @(posedge core_clk);
 
     if (errors) begin
-      $fatal(1, "FAIL four-state: %0d unknown or missing port values after reset", errors);
+      $fatal(1, "FAIL four-state: %0d unknown or missing values after reset; %s", errors, register_summary);
     end
-    $display("PASS four-state: ports known after reset, req_ready high %0d core cycles after core_rst_n rose",
-      ready_cycle);
+    $display("PASS four-state: ports known after reset, req_ready high %0d core cycles after core_rst_n rose; %s",
+      ready_cycle, register_summary);
     $finish;
   end
 
