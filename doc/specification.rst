@@ -144,48 +144,87 @@ between the top and a slice starts and ends at a flip-flop.
 Hit pipeline
 ------------
 
-A request moves through the edges below. Flow control across the spine uses
-credits, so no ready signal crosses the die.
+A request moves through the edges below. The table gives the design before
+the rebank, with two ways in each word of two 256x128 macros as first
+planned, beside this one, with one 256x64 macro per way. Flow control across
+the spine uses credits, so no ready signal crosses the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 8 33 33 26
 
    * - Edge
-     - Step
+     - Before the rebank
+     - This design
      - Place
    * - E0
      - request taken into the top's 2-entry input buffer
+     - the same
      - top, west end
    * - E1
      - slice hash and credit check on the buffer head, broadcast along the
        spine, captured in the slice's input queue
+     - the same
      - slice pin edge
    * - E2
-     - set index formed, address captured by the four way macros
+     - set index formed, address captured by the two 256x128 macros
+     - set index formed, address captured by the four 256x64 macros
      - slice, way block
    * - E3
-     - read, four-way tag compare and way select, captured as hit, miss or
-       fault 4
+     - read of two 128-bit words of two ways each, four-way tag compare and
+       way select, captured as hit, miss or fault 4
+     - read of four 64-bit words of one way each, four-way tag compare and
+       way select, captured as hit, miss or fault 4
      - slice, centre of the way block
    * - E4
      - response in the slice output register
+     - the same
      - slice pin edge
    * - E5
      - across the spine into the top's response queue for that slice
+     - the same
      - top
    * - E6
      - round-robin merge into the response output buffer and port register
+     - the same
      - top, west end
    * - E7
      - response taken at the port
+     - the same
      - west edge
+   * - Hit latency
+     - 7 cycles
+     - 7 cycles
+     -
 
-A hit is taken seven cycles after its request, one below the limit of eight,
-and the latency is the same for every slice because every column crosses the
-spine in one cycle. ``req_ready`` is the registered condition that the input
-buffer holds at most one entry. A request that finds the input queue empty
-passes straight on to E2.
+Only E2 and E3 change. The four macros capture one set address at E2 and are
+read in the next cycle, as the two were, and the compare sees the same four
+64-bit entries, now on four buses instead of two. So in both designs a hit is
+taken seven cycles after its request, one below the limit of eight, and the
+latency is the same for every slice because every column crosses the spine in
+one cycle. ``req_ready`` is the registered condition that the input buffer
+holds at most one entry. A request that finds the input queue empty passes
+straight on to E2.
+
+The top's testbench measures the latency and the rate in its sustained
+workload (``+test=workload``). After a warm-up that caches 40 pages in every
+slice, it offers 4,000 hits, one per cycle and to the slices in turn, with
+``rsp_ready`` held high. It fails the run if ``req_ready`` falls once in that
+window or if any hit is not taken exactly seven cycles after its request. It
+then prints these lines, here from the sign-off runs top-signoff and
+slice-signoff.
+
+::
+
+   FIGURE translations_per_cycle 1.000
+   FIGURE hit_latency_cycles 7
+
+The latency line is the largest latency over all hits of the run, one figure
+for all slices, and the rate is the requests taken over the cycles from the
+first to the last. So every slice is checked at seven cycles, but at one
+request in eight cycles. The slice's own testbench covers one request per
+cycle into a single slice: it sends 600 hits back to back and checks each at
+four cycles at the slice's ports, from E1 to E5.
 
 The input queue pops into E2 only when the slice has more response credits
 than requests in E2 and E3, has more free miss-queue slots than requests in E2
@@ -581,10 +620,10 @@ along the pin edge.
 Power grid
 ----------
 
-Slices carry M1 and M2 rails and M5 and M6 straps, and the M5 and M6 straps
-are the slice's supply pins. The top adds M7 straps over the whole die, and
-M8 and M9 as a mesh fed at bump sites on a 50 um pitch per rail. The IR-drop
-analysis takes its sources on the M9 straps under each bump.
+Slices carry M1 and M2 rails and M5 and M6 straps, and the M6 straps are the
+slice's supply pins. The top adds M7 straps over the whole die, and M8 and M9
+as a mesh fed at bump sites on a 50 um pitch per rail. The IR-drop analysis
+takes its sources on the M9 straps under each bump.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add: 1.0% inside the slice and 2.0% at the top. Every macro counts
@@ -592,6 +631,22 @@ as active, at 2.0 mW per 256x64 and 1.2 mW per 128x64, which is 14.8 mW per
 slice. The first estimate of 165 mW in all is 236 mA per rail at 0.7 V, so the
 top may have at most about 59 milliohm from the bumps to any slice pin (2% of
 0.7 V over 236 mA). At 0.63 V the same power gives about 48 milliohm.
+
+The sign-off power check adds these figures to each SRAM's own Liberty power
+instead of replacing it. The kit's views already give every SRAM 2.28 mW at
+800 MHz, nearly all of it from the clock pin (1.345 pJ on each edge, about
+2.15 mW), so the SRAMs count about twice. On the testbench's sustained
+workload at the typical corner a slice takes 38.3 mW, of which 35.3 mW is its
+nine SRAMs (20.5 mW from Liberty and the 14.8 mW added), and the die takes
+312 mW (run top-signoff), eight slices and 6.2 mW of the top's own cells.
+Counted once, by the SRAMs' Liberty power alone or by the figures above alone,
+the die would take about 194 mW or 148 mW. The first estimate of 165 mW
+counted every SRAM once, by the figures above, which is why it lies near
+148 mW and about half of the 312 mW measured. The 312 mW and the drops that
+rest on it are pessimistic estimates, and so is the first estimate, since
+its SRAM figures are the specification's allowances, not measured power. At 0.70 V, where the power is computed, 312 mW is 446 mA
+per rail, and the top's 2.0% then allows about 31 milliohm from the bumps to
+any slice pin.
 
 Sizes and margins
 -----------------
