@@ -219,7 +219,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_PICTURES := $(TOP_BUILD)/pictures
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_SOURCES = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv) $(wildcard $(REPO_DIR)/rtl/top/*.sv))
-TOP_HOOKS = $(sort $(wildcard $(REPO_DIR)/flow/top/*.mk $(REPO_DIR)/flow/top/*.tcl)) $(REPO_DIR)/flow/common/scan_swap.tcl
+TOP_HOOKS = $(sort $(filter-out %/abstract.tcl,$(wildcard $(REPO_DIR)/flow/top/*.mk $(REPO_DIR)/flow/top/*.tcl))) $(REPO_DIR)/flow/common/scan_swap.tcl
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(REPO_DIR)/flow/top/config.mk \

@@ -4,7 +4,7 @@
 TOP_ROUTED_DEF := $(TOP_BUILD)/atu_top_routed.def
 TOP_FLOW += PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/top_route.tcl
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-routed-def top-routed-picture top-timing
+.PHONY: top-cts top-grt top-route top-final top-gds top-views top-routed-def top-routed-picture top-timing
 
 top: top-gds top-timing top-routed-picture
 
@@ -32,6 +32,45 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
+
+# Hand-off views
+# LEF abstract and one Liberty model a corner, each written by the router in
+# a session with only that corner loaded, from the functional constraints
+# without set_driving_cell. The sessions run in a work folder of their own
+# inside the new views, so that the top's own logs stay as the flow left
+# them. Files are moved in once all are written, as for the slice.
+TOP_VIEWS ?= $(TOP_BUILD)/views
+TOP_VIEWS_SCRIPT ?= $(REPO_DIR)/flow/top/abstract.tcl
+TOP_VIEWS_STAMP ?= $(TOP_STAMPS)/views
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/atu_top,.lef _slow.lib _typ.lib _fast.lib _model.sdc)
+
+$(call update_stamp,$(TOP_VIEWS_STAMP),$(TOP_VIEWS_SCRIPT) $(REPO_DIR)/constraints/atu_top.sdc)
+
+# The flow's configuration has no typical corner, so it is named here.
+TOP_VIEWS_FLOW = $(TOP_FLOW) WORK_HOME=$(TOP_VIEWS).new/flow \
+  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/atu_slice_typ.lib'
+
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS_STAMP) \
+  $(addprefix $(SLICE_VIEWS)/atu_slice_,slow.lib typ.lib fast.lib)
+	rm -rf $(TOP_VIEWS).new
+	mkdir -p $(TOP_VIEWS).new $(TOP_VIEWS)
+	grep -v set_driving_cell $(REPO_DIR)/constraints/atu_top.sdc > $(TOP_VIEWS).new/atu_top_model.sdc
+	for corner in slow typ fast; do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_VIEWS).new ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb \
+	  ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef ABSTRACT_SDC=$(TOP_VIEWS).new/atu_top_model.sdc \
+	  ABSTRACT_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  $(TOP_VIEWS_FLOW) run RUN_SCRIPT=$(TOP_VIEWS_SCRIPT) RUN_LOG_NAME_STEM=abstract_$$corner \
+	    > $(TOP_VIEWS).new/abstract_$$corner.log 2>&1 \
+	  && test -s $(TOP_VIEWS).new/atu_top_$$corner.lib \
+	  || { tail -20 $(TOP_VIEWS).new/abstract_$$corner.log; exit 1; }; \
+	done
+	test -s $(TOP_VIEWS).new/atu_top.lef
+	rm -rf $(TOP_VIEWS).new/flow
+	for file in $(TOP_VIEWS).new/*; do mv -f $$file $(TOP_VIEWS)/; done
+	rmdir $(TOP_VIEWS).new
+	touch $(TOP_VIEW_FILES)
 
 # Routed timing with extracted parasitics and the clock tree's figures
 top-timing: $(TOP_RESULTS)/6_final.odb
