@@ -24,11 +24,13 @@ place: slice-place top-place
 # Hand-off views
 HANDOFF := build/handoff
 
-handoff: slice top
+handoff: slice top top-views
 	mkdir -p $(HANDOFF)/atu_slice $(HANDOFF)/atu_top
 	cp $(SLICE_VIEWS)/atu_slice.gds $(SLICE_VIEWS)/atu_slice.lef $(SLICE_VIEWS)/atu_slice_slow.lib \
 	  $(SLICE_VIEWS)/atu_slice_typ.lib $(SLICE_VIEWS)/atu_slice_fast.lib $(SLICE_VIEWS)/atu_slice.v \
 	  $(SLICE_VIEWS)/atu_slice.spef $(SLICE_VIEWS)/atu_slice.sdc $(HANDOFF)/atu_slice/
+	cp $(TOP_VIEWS)/atu_top.lef $(TOP_VIEWS)/atu_top_slow.lib $(TOP_VIEWS)/atu_top_typ.lib \
+	  $(TOP_VIEWS)/atu_top_fast.lib $(HANDOFF)/atu_top/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/atu_top/atu_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/atu_top/atu_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/atu_top/atu_top.spef

@@ -120,10 +120,26 @@ check-floorplan-routed:
 	  openroad -exit -no_init $(REPO_DIR)/scripts/check_floorplan.tcl
 
 # Withdrawn SRAM
+# Netlists, final GDS of both levels, and the hand-off LEF and Liberty views.
+# The sign-off flow does not build the top's views, so the check first brings
+# them up to date from the final database.
 NO_256X128_NETLISTS ?= $(SLICE_SYNTH)/atu_slice.v $(SLICE_FINAL_NETLIST) $(TOP_SYNTH)/atu_top.v $(TOP_FINAL_NETLIST)
+NO_256X128_GDS ?= $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+NO_256X128_LEFS ?= $(SLICE_VIEWS)/atu_slice.lef $(TOP_VIEWS)/atu_top.lef
+NO_256X128_LIBS ?= $(foreach corner,slow typ fast,$(SLICE_VIEWS)/atu_slice_$(corner).lib $(TOP_VIEWS)/atu_top_$(corner).lib)
 
 check-no-256x128:
-	python3 $(REPO_DIR)/scripts/check_no_256x128.py $(NO_256X128_NETLISTS)
+	+$(CHECK_MAKE) top-views
+	python3 $(REPO_DIR)/scripts/check_no_256x128.py $(NO_256X128_NETLISTS) $(NO_256X128_GDS) \
+	  $(NO_256X128_LEFS) $(NO_256X128_LIBS)
+
+# A GDS whose top cell places the withdrawn macro, on which the check must fail
+.PHONY: check-no-256x128-bad
+
+check-no-256x128-bad:
+	mkdir -p $(CHECKS_BUILD)/no_256x128
+	python3 $(REPO_DIR)/tests/cases/write_bad_gds.py $(CHECKS_BUILD)/no_256x128/bad_top.gds
+	python3 $(REPO_DIR)/scripts/check_no_256x128.py $(CHECKS_BUILD)/no_256x128/bad_top.gds
 
 # Flat clock report of the routed top with the slices' routed views
 clock-report-routed:
