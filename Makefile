@@ -9,6 +9,7 @@ include tools/equivalence.mk
 include tools/top.mk
 include tools/versions.mk
 include scripts/checks.mk
+include tools/timing.mk
 include scripts/signoff.mk
 
 SIGNOFF ?= signoff

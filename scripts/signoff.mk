@@ -9,7 +9,7 @@ SIGNOFF_FLOW := slice signoff-run-slice top signoff-run-top
 SIGNOFF_CHECKS := check-four-state check-scan-slice-routed check-scan-top-routed \
   check-slvt-slice-routed check-slvt-top-routed check-slvt-design-routed \
   check-channels-routed check-utilization-routed check-no-256x128 check-floorplan-routed \
-  clock-report-routed
+  clock-report-routed check-flat-timing
 
 .PHONY: signoff signoff-checks signoff-run-slice signoff-run-top $(SIGNOFF_CHECKS)
 
@@ -145,3 +145,8 @@ check-no-256x128-bad:
 clock-report-routed:
 	+$(CHECK_MAKE) sim-clock-report CLOCK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CLOCK_TOP_SPEF=$(TOP_FINAL_SPEF) \
 	  CLOCK_SLICE_NETLIST=$(SLICE_VIEWS)/atu_slice.v CLOCK_SLICE_SPEF=$(SLICE_VIEWS)/atu_slice.spef
+
+# Flat setup and hold of the routed top with the slices' routed netlists and parasitics
+check-flat-timing:
+	+$(CHECK_MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
+	  FLAT_SLICE_NETLIST=$(SLICE_VIEWS)/atu_slice.v FLAT_SLICE_SPEF=$(SLICE_VIEWS)/atu_slice.spef
