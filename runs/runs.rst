@@ -137,5 +137,14 @@ exist only from global and detailed routing on.
      - 4 edges, free tracks
      - 0
      - 3,875
+   * - flat-timing
+     - both, flat
+     - routed, timed flat
+     - +80.0
+     - 0
+     - +2.4
+     - n/a
+     - n/a
+     - 3,875 top, 8 slices
 
 The records of these runs are in this folder, one file a run.
