@@ -146,5 +146,14 @@ exist only from global and detailed routing on.
      - n/a
      - n/a
      - 3,875 top, 8 slices
+   * - signoff-clean
+     - both
+     - clean rebuild, whole sign-off
+     - +164.0 top, +104.2 slice
+     - 0
+     - +2.0 top, +12.6 slice
+     - 0
+     - 0
+     - 3,842 top, 5,306 slice
 
 The records of these runs are in this folder, one file a run.

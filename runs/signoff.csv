@@ -17,16 +17,16 @@ atu_slice,wire_length_um,324161
 atu_top,bench_cycles,11038
 atu_top,bench_hit_latency_cycles,7
 atu_top,bench_translations_per_cycle,1
-atu_top,cell_area_um2,3874.56
+atu_top,cell_area_um2,3842.37
 atu_top,core_area_um2,26223.5
 atu_top,die_area_um2,189516
 atu_top,excepted_endpoints,821
 atu_top,exceptions,20
-atu_top,hold_slack_ns,0.001032
+atu_top,hold_slack_ns,0.002027
 atu_top,max_delays_ns,11.25
 atu_top,period_ns,1.25
 atu_top,power_mw,312.046
-atu_top,setup_slack_ns,0.148491
+atu_top,setup_slack_ns,0.16395
 atu_top,synth_cells,11279
 atu_top,timed_endpoints,26742
-atu_top,wire_length_um,509015
+atu_top,wire_length_um,513384
