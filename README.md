@@ -16,33 +16,52 @@ horizontal spine.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`), on
-the RTL frozen at commit cd52c77 and the layout scripts of commit 6fe6970.
-Slack is at the SS corner with 5% derates and 40 ps setup uncertainty.
+the RTL frozen at commit cd52c77 and the layout of commit 4e13d00, which a
+clean `make signoff` rebuilt bit for bit (run signoff-clean). Slack is at
+the SS corner for setup and the FF corner for hold, with 5% derates and the
+specification's uncertainties.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 800 MHz, apb_clk 100 MHz | met at SS with 5% OCV and 40 ps uncertainty | sign-off, both levels |
-| Setup slack at SS, slice / top | 0 or more | +104.2 / +164.0 ps | slice-signoff, top-pdn |
-| Hold slack at FF, slice / top | 0 or more | +12.6 / +2.0 ps | slice-signoff, top-pdn |
+| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | signoff-clean, both levels |
+| Setup slack, slice / top | 0 or more | +104.2 / +164.0 ps | signoff-clean |
+| Hold slack, slice / top | 0 or more | +12.6 / +2.0 ps | signoff-clean |
+| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +2.4 ps | flat-timing |
 | Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | bench run +test=workload |
 | Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | bench run +test=workload |
-| Clock insertion from the corner pin | at most 595 ps | 500 ps (flat, SS, derated) | clock report on top-routed |
-| Skew across all slices | at most 100 ps | 33.7 ps | clock report on top-routed |
-| Port registers from their mean | 25 ps (plan), 30 ps (sign-off) | 17.1 ps | clock report on top-routed |
-| SLVT share | at most 28% of cells | 2.9% overall (slice 2.3%, top 10.3%) | make signoff-checks |
-| Channels between slices | at most 12 um | 10.02 um widest | make signoff-checks |
-| Slice utilization at the floorplan | 52% | 52.0% | slice-outline-52 |
-| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | top-routed |
-| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.45% VDD, 1.69% VSS | slice-signoff, top-pdn |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | sign-off, both levels |
-| 256x128 instances | none in any netlist | none in the four netlists | make signoff-checks |
-| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | slice-signoff |
-| Top cells of its own | about 13,000 | 11,279 at synthesis, 20,812 routed | top-routed |
-| Cells in all levels | about 221,000 | 225,938 | top-signoff |
+| Clock insertion from the corner pin | at most 595 ps | 504.1 ps (flat, SS, derated) | signoff-clean, clock report |
+| Skew across all slices | at most 100 ps | 33.3 ps | signoff-clean, clock report |
+| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 24.8 ps (flat), 11.8 ps (top's sign-off) | signoff-clean |
+| SLVT share | at most 28% of cells | 2.5% overall (slice 2.3%, top 5.2%) | signoff-clean |
+| Channels between slices | at most 12 um | 10.02 um widest | signoff-clean |
+| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | slice-outline-52, signoff-clean |
+| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | signoff-clean |
+| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail | signoff-clean |
+| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | signoff-clean |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | signoff-clean |
+| 256x128 instances | none in any netlist | none in the four netlists, both GDS and every hand-off LEF and Liberty | make signoff-checks |
+| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | signoff-clean |
+| Top cells of its own | about 13,000 | 11,279 at synthesis, 20,735 routed | signoff-clean |
+| Cells in all levels | about 221,000 | 225,967 at synthesis | signoff-clean |
 
-The run names are the records in `runs/`. The SRAM views are the kit's
-fakeram models with a typical-only power figure, so the power and IR figures
-are estimates.
+The SRAM views are the kit's fakeram models, which exist at the typical
+corner only, so every path through an SRAM and every power and IR figure is
+an estimate. The power check adds the specification's 2.0 mW per 256x64 and
+1.2 mW per 128x64 to each SRAM's own Liberty power (its clock pin alone gives
+about 2.15 mW at 800 MHz), so the SRAMs count about twice: 35.3 of the
+38.3 mW of a slice. The 312 mW and the drops that rest on it are therefore
+pessimistic. Counted once, the die would take about 148 to 194 mW, near the
+first estimate of 165 mW (see the specification, Power grid).
+
+The workload run of the top's testbench prints these lines (runs
+signoff-clean, both levels):
+
+    FIGURE translations_per_cycle 1.000
+    FIGURE hit_latency_cycles 7
+
+It offers 4,000 hits, one per cycle to the slices in turn, and fails if any
+hit is not taken exactly seven cycles after its request or if `req_ready`
+falls once (see the specification, Hit pipeline).
 
 ## What is closed and what is open
 
@@ -50,35 +69,36 @@ The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 
 Closed:
 
-- Both levels are built at full size from RTL to GDS at 800 MHz. The slice's
-  whole sign-off run says SIGNOFF PASS (27 checks, run slice-signoff at commit
-  6104455).
-- The testbench passes all eleven top runs and five slice runs with the
-  stated latency and throughput, covers 100% of the RTL's lines at both
-  levels, and catches the mutants above both bars at both levels. The
-  protocol models (`make model`) pass with the adopted rules, and the plan's
-  first rules show the four counterexamples recorded in the specification.
-- The project's own checks pass on the final layouts: scan shift through all
-  20 chains, four-state reset simulation, SLVT share, channels, utilization,
-  floorplan and scan targets, no 256x128 instance, and the flat clock report.
+- One `make signoff` from a clean checkout of commit 4e13d00 gave SIGNOFF
+  PASS at both levels (28 checks for the slice, 29 for the top) and passed
+  all eleven of the project's own checks then in it, in 72 minutes (run
+  signoff-clean).
+- The hierarchy is timed flat (`make check-flat-timing`): both levels'
+  routed netlists and parasitics, SS and FF, both modes, setup and hold all
+  positive and equal to each level alone (run flat-timing).
+- The four-state check reads the control registers inside both levels after
+  reset, not only the ports, and fails on a clock gate without its reset
+  term (DR-8).
+- The testbench passes all top and slice runs with the stated latency and
+  throughput, covers 100% of the RTL's lines at both levels, and catches the
+  mutants above both bars at both levels. The protocol models (`make model`)
+  pass with the adopted rules, and the plan's first rules show the four
+  counterexamples recorded in the specification.
+- `make handoff` builds the views of both levels, the top's LEF abstract and
+  three Liberty models included (see the integration notes).
 
 Open:
 
-- The top is not signed off. Its whole run on the first grid (top-signoff)
-  passed 27 checks and failed the static drop (3.72% VDD, 5.23% VSS against
-  2.0%) once the slices counted with their own power. The redesigned grid
-  (top-pdn) passed power, IR drop (1.69% worst, run top-ir-levels), levels,
-  routing, grid, LVS and slack in runs of those checks alone; its DRC run and a whole run of the top on it
-  have not finished yet, so the top has no SIGNOFF PASS.
-- VSS keeps 0.3 points of margin at the top (1.69%). More needs bump sites
-  nearer the slices' middles.
-- Judged by the top's bench alone at `u_slice0`, which binds at a release,
-  the slice's mutants are at 83.3% and 55%; the slice's own bench brings them
-  over the bars.
-- The four-state check sees only the ports, so a clock gate without its reset
-  term (DR-8) is not caught by it.
-- `make signoff` was assembled and run in parts (each level's build, each
-  whole sign-off run and the own checks), not yet once from a clean checkout.
+- Release. Judged by the top's bench alone at `u_slice0`, which binds at a
+  release, the slice's mutants were at 83.3% and 55% in signoff-clean
+  against 85% and 70%, so `signoff run --release` has not passed yet.
+- VSS keeps 0.3 points of margin at the top (1.69% of 2.0%). More needs bump
+  sites nearer the slices' middles.
+- The top's own registers spread by 77.8 ps on `core_clk` because the trees
+  under its clock gates are not balanced (run top-clock-skew). It is inside
+  every limit.
+- The four-state check reads RTL, not the final netlists, and a register
+  that loses its reset is caught only when its name marks it as control.
 
 ## Layout of the repository
 
@@ -92,7 +112,7 @@ Open:
 | `flow/` | floorplan, macro, pin, grid, scan, clock and routing scripts of each level |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations with the specification's locked limits, design descriptions |
-| `doc/` | specification, interface, design review, macro placement note |
+| `doc/` | specification, interface, design review, integration notes, macro placement note |
 | `runs/` | table and records of the runs |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 
@@ -101,9 +121,15 @@ Open:
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the ASAP7 platform as installed in `$FLOW_HOME`, Verilator, Yosys, KLayout,
 Python 3, and the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`. `make` takes both levels to GDS and collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in build/handoff, `make model`
-runs the protocol models (it needs Debian's package rumur), and `make signoff` rebuilds and signs off every
-level.
+`tools/README.rst`.
+
+- `make` takes both levels to GDS and collects the hand-off views in
+  `build/handoff` (see the integration notes).
+- `make signoff` rebuilds both levels, runs the whole sign-off of each, then
+  the project's own checks, and ends with a summary in
+  `build/signoff-runs/logs/summary.txt`. `SIGNOFF_FLAGS` passes flags to the
+  two whole runs (`--record`, `--release`).
+- `make model` runs the protocol models (it needs Debian's package rumur).
 
 The test command, which CI runs, is:
 
