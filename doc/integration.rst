@@ -10,11 +10,9 @@ the height of the west and east ports. What the block does at its ports and
 registers is given in *Marseillaise-ATU interface*. This note gives what the
 parent needs to place, connect, time, power and test it.
 
-The top is not yet signed off as a whole. Its last whole sign-off run (run
-top-signoff) passed 27 checks and failed the static drop, and the supply grid
-redesigned after it passed the drop, grid, routing, LVS and slack checks in
-runs of those checks alone (run top-pdn). The figures below are from that
-final layout unless a run is named.
+Both levels are signed off on the layout described here (run
+signoff-clean), and the figures below are from that layout unless a run is
+named.
 
 Outline and pins
 ----------------
@@ -474,5 +472,7 @@ SRAMs count about twice (35.3 of the 38.3 mW of each slice). The 312 mW and
 the currents and drops above rest on it and are pessimistic estimates.
 *Marseillaise-ATU specification*, section Power grid, gives the figures.
 
-The top's slack in sign-off is timed with the slices by their Liberty views,
-not flat. Only the clock report times the whole hierarchy flat.
+The top's slack in sign-off is timed with the slices by their Liberty views.
+The project's flat timing check times the whole hierarchy from the routed
+netlists and parasitics of both levels, and agrees with the views on the
+binding paths (run flat-timing).
