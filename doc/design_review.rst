@@ -77,13 +77,13 @@ the design as it stands, except where the row says otherwise.
        during reset and keep their state.
      - serious
      - ``atu_clock_gate`` opens while its domain's reset is asserted.
-     - bench run +test=reset_both, four-state simulation (check-four-state) from X, random starts and after a scan shift; it sees the outputs only, and a clock gate with its reset term removed still passed it, so this fix is covered at the ports alone
+     - bench run +test=reset_both, and the four-state simulation of both levels (check-four-state) from X, random starts, after a scan shift and with every register behind a gate made unknown; after each reset at its minimum length it reads the ports and every register that the resets alone set (4,146 at the top, 487 in the slice), and a clock gate without its reset term fails it on 638 to 683 registers at the top and 68 to 71 in the slice (check-four-state-gate-fault)
    * - DR-9
      - The insertion budget left out the 5% late derate, so 350 + 220 ps
        became 598.5 ps against 595 ps.
      - serious
      - The top takes 330 ps, and (330 + 220) x 1.05 = 578 ps.
-     - clock report on the routed top (clock-report): 500 ps insertion, 33.7 ps skew over all slices
+     - clock report on the routed top (clock-report): 504.1 ps insertion, 33.3 ps skew over all slices (signoff-clean)
    * - DR-10
      - The fabric and walk port registers, 650 um apart, can each be within
        the 100 ps skew and still more than 30 ps from their mean.
