@@ -84,7 +84,8 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=apb",
-      "+test=fill_race"
+      "+test=fill_race",
+      "+test=cache_maintenance"
     ]
   },
   "spec": "doc/specification.rst",
