@@ -605,9 +605,13 @@ where requests, responses and commands meet on one address or resource.
    * - Case
      - Outcome
    * - Two requests to one page of one tenant
-     - Both get the same translation or fault. While a walk for the page runs,
-       or its finished entry is still held, the later request waits on it and
-       no second walk starts. The order of their responses is free.
+     - Both get the same translation or fault when the tables did not change
+       in between. While a walk for the page runs, or its finished entry is
+       still held, the later request waits on it in a pending slot and no
+       second walk starts. When every pending slot is taken, the later request
+       waits in the miss queue instead, and if the walk's entry has been
+       released by the time it leaves, it walks the page again (the walk reads
+       are repeated). The order of their responses is free.
    * - A miss in the cycle in which its page is filled into the cache
      - The request gets the translation, either from the cache or from the
        walker entry that made the fill. It is never lost and never walked a
