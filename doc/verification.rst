@@ -1,0 +1,146 @@
+Marseillaise-ATU verification
+=============================
+
+The top's testbench (``atu_top_tb``) drives the block only through its
+ports. Its scoreboard is the reference model, which takes every request,
+walk read and APB command as the testbench sees it and predicts each
+response, each walk read and each register value from the specification and
+*Marseillaise-ATU interface*. The sign-off command runs it on the RTL and on
+both netlists, measures its coverage and judges it against mutants of the
+RTL. The slice is judged by the same testbench through ``u_slice0`` to
+``u_slice7``, and the slice's own testbench (``atu_slice_tb``) adds runs at
+the slice's ports that count for its sign-off but not at a release.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Top run
+     - What it drives and checks
+   * - ``workload``
+     - 4,000 hits spread over the slices at one request per cycle after a
+       warm-up. Every hit must take exactly seven cycles and ``req_ready``
+       must stay high. It gives the latency and rate figures and the
+       activity for power.
+   * - ``miss_merge``
+     - misses, merges onto one walk, faults and walk read errors
+   * - ``backpressure``, twice
+     - random ready on both output ports, withdrawn requests, stray walk
+       responses
+   * - ``teardown``
+     - teardown with traffic, with a full walker and with the response port
+       held
+   * - ``walker_full``
+     - every walker entry and pending slot of every slice taken twice, then
+       a burst on one page
+   * - ``reset_core``, ``reset_apb``, ``reset_both``
+     - each reset alone in mid-traffic and in every cycle of a command
+       crossing, both together from a random state, and an access in the
+       first cycle after each reset
+   * - ``apb``
+     - register map, access timing and command refusals
+   * - ``fill_race``
+     - misses in the cycles around the fill of their page, and faults
+       followed by table changes
+   * - ``cache_maintenance``
+     - walk-cache replacement in both stage-2 sets, a second fill of a page
+       already cached, a teardown while the walker is idle, a second
+       teardown with a walk read held for 2,000 cycles, and a teardown with
+       the response port stepped one transfer at a time
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Slice run
+     - What it drives and checks
+   * - ``hit``
+     - hits back to back at the slice's own latency of four cycles,
+       walk-cache ways, a teardown behind the hits
+   * - ``fill_race``
+     - misses in each cycle around the fill of their cache entry
+   * - ``stray``
+     - walk responses for entries with no read in flight
+   * - ``mix``
+     - misses, merges, faults, evictions, slow credits, a context write
+       racing walks of its tenant, a teardown with every entry taken
+   * - ``teardown_race``
+     - teardowns that meet a walk of their tenant as it starts and as it
+       ends
+
+All twelve top runs take about 30 s of simulation together, inside the
+bench's budget of 40 s.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic, and the bars are 85% and 70% caught. The figures below count
+the top's testbench alone, which is what a release counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Survivors
+   * - atu_top
+     - 90.0%
+     - 85.0%
+     - 2, 15, 19, 95, 100, 102
+   * - atu_slice
+     - 90.0%
+     - 85.0%
+     - 7, 20, 21, 94, 104, 107
+
+The run ``cache_maintenance`` was written for eight slice mutants that the
+top's testbench had missed (11, 26, 90, 95, 99, 100, 109, 112 of the
+slice's draw), and catches all of them. The slice's six survivors cannot be
+seen at the block's ports, for the reasons below. Each was also run against
+``cache_maintenance`` with four seeds on the mutated netlist and passed, as
+the reasoning predicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Why no port sees it
+   * - 7
+     - ``u_tc_sweep.slot_count``: bit 2 of its next value inverted
+     - The mutated count equals the original when the original is odd and
+       differs in bit 2 when it is even, so it is 7 exactly when the
+       original is. The count is only compared with 7.
+   * - 20
+     - context SRAM's chip enable held at 1
+     - This adds only reads in cycles without a context access. The result
+       register samples the read data only in the cycle after a real
+       context read, when both designs hold that read's word, and no write
+       is added.
+   * - 21
+     - ``dpage_next`` bit 18 inverted when a killed walk's read returns
+     - That branch ends the entry with fault 4 and no fill. A finished
+       entry takes no step or fill, a faulted response carries address 0,
+       and a reallocated entry writes ``dpage`` before any step reads it.
+   * - 94
+     - walker sweep's done no longer limited to its write state
+     - The only new pulse comes in the last set, at most about 17 cycles
+       early, when the tenant's context word is already zero, so its walks
+       fault without any walk-cache lookup. A new context write for the
+       tenant takes far longer to arrive, and the sweep still finishes.
+   * - 104
+     - translation-cache initialisation done forced to 1 out of reset
+     - The slice's ``init_done`` is the AND with the walker's own
+       initialisation, which is reset by the same reset and counts the same
+       256 cycles, so ``init_done`` does not move.
+   * - 107
+     - a fill no longer dropped when a context write of its tenant is at E3
+     - This needs a second context write of an enabled tenant while its
+       fill is pending. The top refuses a context write to an enabled
+       tenant and any command while one is in flight, and a teardown drains
+       the tenant's entries before it clears the context.

@@ -79,7 +79,7 @@ Closed:
 - The four-state check reads the control registers inside both levels after
   reset, not only the ports, and fails on a clock gate without its reset
   term (DR-8).
-- The testbench passes all top and slice runs with the stated latency and
+- The testbench passes all twelve top runs and five slice runs with the stated latency and
   throughput, covers 100% of the RTL's lines at both levels, and catches the
   mutants above both bars at both levels. The protocol models (`make model`)
   pass with the adopted rules, and the plan's first rules show the four
@@ -112,7 +112,7 @@ Open:
 | `flow/` | floorplan, macro, pin, grid, scan, clock and routing scripts of each level |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations with the specification's locked limits, design descriptions |
-| `doc/` | specification, interface, design review, integration notes, macro placement note |
+| `doc/` | specification, interface, design review, verification, integration notes, macro placement note |
 | `runs/` | table and records of the runs |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 
