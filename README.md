@@ -53,6 +53,16 @@ about 2.15 mW at 800 MHz), so the SRAMs count about twice: 35.3 of the
 pessimistic. Counted once, the die would take about 148 to 194 mW, near the
 first estimate of 165 mW (see the specification, Power grid).
 
+Flat timing of the whole hierarchy (`make check-flat-timing`, run
+flat-timing) against each level timed alone, setup / hold in ps:
+
+| Corner, mode | Flat, whole design | Flat, inside slices | Flat, top to slice | Top alone (slice model) | Slice alone |
+|---|---|---|---|---|---|
+| SS func | +80.0 / +9.3 | +80.0 / +34.4 | +233.5 / +33.9 | +164.5 / +9.3 | +80.0 / +28.1 |
+| SS shift | +982.5 / +9.3 | +8830.0 / +34.4 | +5054.2 / +33.9 | | |
+| FF func | +359.5 / +2.4 | +598.0 / +13.9 | +665.5 / +11.5 | +358.5 / +2.4 | +181.2 / +13.9 |
+| FF shift | +1083.9 / +2.4 | +9348.0 / +13.9 | +5385.7 / +11.5 | | |
+
 The workload run of the top's testbench prints these lines (runs
 signoff-clean, both levels):
 
