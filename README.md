@@ -54,7 +54,9 @@ pessimistic. Counted once, the die would take about 148 to 194 mW, near the
 first estimate of 165 mW (see the specification, Power grid).
 
 Flat timing of the whole hierarchy (`make check-flat-timing`, run
-flat-timing) against each level timed alone, setup / hold in ps:
+flat-timing) against each level timed alone, setup / hold in ps. All of
+these use the layout flow's extraction, on which the slice reads +80.0 ps;
+the sign-off command's own extraction reads the same slice at +104.2 ps.
 
 | Corner, mode | Flat, whole design | Flat, inside slices | Flat, top to slice | Top alone (slice model) | Slice alone |
 |---|---|---|---|---|---|
