@@ -36,7 +36,7 @@ handoff: slice top top-views
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/atu_top/atu_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/atu_top/atu_top.spef
 	cp constraints/atu_top.sdc constraints/atu_top_shift.sdc $(HANDOFF)/atu_top/
-	cp doc/macro_placement.rst $(HANDOFF)/
+	cp doc/macro_placement.rst doc/integration.rst $(HANDOFF)/
 
 # Testbench, through the sign-off command's own bench check
 bench:
