@@ -71,7 +71,7 @@ Runs
      - teardowns that meet a walk of their tenant as it starts and as it
        ends
 
-All twelve top runs take about 30 s of simulation together, inside the
+All twelve top runs take about 35 s of simulation together, inside the
 bench's budget of 40 s.
 
 Mutants
@@ -89,9 +89,9 @@ the top's testbench alone, which is what a release counts.
      - Control
      - Survivors
    * - atu_top
-     - 90.0%
+     - 96.7%
      - 85.0%
-     - 2, 15, 19, 95, 100, 102
+     - 19, 95, 100, 102
    * - atu_slice
      - 90.0%
      - 85.0%
@@ -144,3 +144,44 @@ the reasoning predicts.
        fill is pending. The top refuses a context write to an enabled
        tenant and any command while one is in flight, and a teardown drains
        the tenant's entries before it clears the context.
+
+The top's draw puts each slice mutant into one slice instance. Two of its
+survivors were caught by two cases added to the end of ``miss_merge``: a
+faulted walk in entry 3 of slice 3 held by 20 parked requests, followed by a
+table repair and a new request for the page (mutant 2), and a miss queued
+behind a running walk of its page in entry 21 of slice 5 with the walker
+full (mutant 15). Of the remaining four, two cannot be seen at the ports and
+two are real faults that the testbench does not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Status
+   * - 100
+     - slice 0, entry 7: bit 1 of ``s1_level`` cleared when a stage-1 entry
+       comes back not present
+     - Not observable. The entry is done with fault 1 in that cycle, and
+       ``s1_level`` is not read again until a context hit loads it with 0.
+   * - 95
+     - slice 1, entry 0 ignores context writes
+     - Not observable against the interface. Such an entry belongs to a
+       disabled tenant, and the only change is the new word's translation in
+       place of fault 4 for requests taken before the write ended, which the
+       interface allows ("A context write racing a walk of the same tenant").
+   * - 19
+     - slice 0: the fill engine always reports idle
+     - Not caught, a real fault. The sweep can then read a set while a fill
+       of that set is between its decision and its write, and invalidate
+       the way that the fill has just written, so a later request walks
+       where it should hit. The testbench does not build a sweep that reads
+       that set in that one cycle.
+   * - 102
+     - slice 4, entry 21 takes every offered fill as accepted
+     - Not caught, a real fault. When a teardown's sweep holds the fill's
+       set behind a stream of lookups for more than about five cycles, the
+       entry is freed early and a request that read the set before the
+       write walks the page a second time. The testbench does not build
+       that race.
