@@ -15,9 +15,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # is therefore not redone, and make -n shows only what would be. A missing
 # input removes the stamp, so the stage stops with make's own error.
 update_stamp = $(shell mkdir -p $(dir $(1)) && cd $(REPO_DIR) \
-  && sha256sum $(patsubst $(REPO_DIR)/%,%,$(2)) > $(1).new \
-  && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); } \
-  || rm -f $(1) $(1).new)
+  && sha256sum $(patsubst $(REPO_DIR)/%,%,$(2)) > $(1).new.$$$$ \
+  && { cmp -s $(1).new.$$$$ $(1) && rm -f $(1).new.$$$$ || mv -f $(1).new.$$$$ $(1); } \
+  || rm -f $(1) $(1).new.$$$$)
 
 # Build folders
 SLICE_BUILD := $(REPO_DIR)/build/slice
