@@ -55,20 +55,46 @@ clean:
 	rm -rf build/slice build/top build/signoff build/signoff-runs
 
 # Continuous integration: bench, slice placement with its checks, equivalence, early sign-off
-CI_STEPS := ci-bench ci-slice ci-equivalence ci-early ci-checks
+# The steps run in three lanes side by side, since the benches' mutant runs
+# take most of the time: the top's bench, the slice's bench, and the slice
+# flow with the quick checks, equivalence and the early runs. The benches'
+# jobs fill the 15 cores of the build machine, and the flow's 8 threads
+# overlap them only for its first minutes. Each step's log is printed once
+# every lane has ended.
+CI_LOGS := build/ci
+CI_LANES := "ci-bench-top" "ci-bench-slice" "ci-slice ci-checks ci-equivalence ci-early"
+CI_BENCH_JOBS_TOP ?= 9
+CI_BENCH_JOBS_SLICE ?= 6
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	for lane in $(CI_LANES); do \
+	  ( for step in $$lane; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then status=passed; else status=FAILED; fi; \
+	      echo "CI step $$step $$status in $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$$step.status; \
+	    done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI step $$step passed"; \
-	  else failed=$$((failed + 1)); echo "CI step $$step FAILED"; fi; \
+	  echo "== $$step"; cat $(CI_LOGS)/$$step.log; \
+	  line=$$(cat $(CI_LOGS)/$$step.status 2>/dev/null || echo "CI step $$step FAILED without a status"); \
+	  echo "$$line"; \
+	  case "$$line" in *" passed in "*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench:
-	$(SIGNOFF) run signoff/atu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top-bench -j 8
-	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-bench -j 8
+CI_STEPS := ci-bench-top ci-bench-slice ci-checks ci-slice ci-equivalence ci-early
+
+ci-bench: ci-bench-top ci-bench-slice
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/atu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top-bench -j $(CI_BENCH_JOBS_TOP)
+
+ci-bench-slice:
+	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-bench -j $(CI_BENCH_JOBS_SLICE)
 
 ci-slice: slice-place slice-check-floorplan
 
