@@ -155,5 +155,14 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,842 top, 5,306 slice
+   * - signoff-release
+     - both
+     - clean rebuild, whole sign-off at the release bars
+     - +164.0 top, +104.2 slice
+     - 0
+     - +2.0 top, +12.6 slice
+     - 0
+     - 0
+     - 3,842 top, 5,306 slice
 
 The records of these runs are in this folder, one file a run.
