@@ -81,36 +81,42 @@ The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 
 Closed:
 
-- One `make signoff` from a clean checkout of commit 4e13d00 gave SIGNOFF
-  PASS at both levels (28 checks for the slice, 29 for the top) and passed
-  all eleven of the project's own checks then in it, in 72 minutes (run
-  signoff-clean).
+- Release bars. `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of commit 3e5ea0c gave SIGNOFF PASS at both levels (29 checks for
+  the slice, 30 for the top, with the top's testbench alone) and passed all
+  twelve of the project's own checks, in 78 minutes (run signoff-release).
+  The earlier clean run at 4e13d00 (run signoff-clean) gave the same
+  layouts and figures. `signoff/pending` is empty.
 - The hierarchy is timed flat (`make check-flat-timing`): both levels'
   routed netlists and parasitics, SS and FF, both modes, setup and hold all
   positive and equal to each level alone (run flat-timing).
 - The four-state check reads the control registers inside both levels after
   reset, not only the ports, and fails on a clock gate without its reset
   term (DR-8).
-- The testbench passes all twelve top runs and five slice runs with the stated latency and
-  throughput, covers 100% of the RTL's lines at both levels, and catches the
-  mutants above both bars at both levels. The protocol models (`make model`)
-  pass with the adopted rules, and the plan's first rules show the four
-  counterexamples recorded in the specification.
+- The testbench passes all twelve top runs and five slice runs with the
+  stated latency and throughput, covers 100% of the RTL's lines at both
+  levels, and catches the mutants above both bars at both levels with the
+  top's testbench alone (see the verification note). The protocol models
+  (`make model`) pass with the adopted rules, and the plan's first rules
+  show the four counterexamples recorded in the specification.
 - `make handoff` builds the views of both levels, the top's LEF abstract and
   three Liberty models included (see the integration notes).
 
 Open:
 
-- Release. Judged by the top's bench alone at `u_slice0`, which binds at a
-  release, the slice's mutants were at 83.3% and 55% in signoff-clean
-  against 85% and 70%, so `signoff run --release` has not passed yet.
+- Two of the top's surviving mutants (19 and 102 of its draw) are real
+  faults of a fill racing a teardown's sweep by a cycle or a few, which the
+  testbench does not build. Two more (95 and 100) cannot be seen at the
+  ports. The verification note gives the reasons.
 - VSS keeps 0.3 points of margin at the top (1.69% of 2.0%). More needs bump
   sites nearer the slices' middles.
 - The top's own registers spread by 77.8 ps on `core_clk` because the trees
   under its clock gates are not balanced (run top-clock-skew). It is inside
-  every limit.
+  every limit, and it sets the worst hold path (+2.0 ps).
 - The four-state check reads RTL, not the final netlists, and a register
   that loses its reset is caught only when its name marks it as control.
+- The power and drop figures rest on typical-only SRAM views that the power
+  check counts about twice, so they are pessimistic estimates.
 
 ## Layout of the repository
 
