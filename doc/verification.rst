@@ -48,8 +48,10 @@ Runs
    * - ``cache_maintenance``
      - walk-cache replacement in both stage-2 sets, a second fill of a page
        already cached, a teardown while the walker is idle, a second
-       teardown with a walk read held for 2,000 cycles, and a teardown with
-       the response port stepped one transfer at a time
+       teardown with a walk read held for 2,000 cycles, a teardown with
+       the response port stepped one transfer at a time, and a teardown
+       whose sweep meets fills of another tenant's pages into the same sets,
+       each fill two cycles later against the sweep than the one before
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +91,9 @@ the top's testbench alone, which is what a release counts.
      - Control
      - Survivors
    * - atu_top
-     - 96.7%
+     - 100%
      - 85.0%
-     - 19, 95, 100, 102
+     - 95, 100, 102
    * - atu_slice
      - 90.0%
      - 85.0%
@@ -150,8 +152,11 @@ survivors were caught by two cases added to the end of ``miss_merge``: a
 faulted walk in entry 3 of slice 3 held by 20 parked requests, followed by a
 table repair and a new request for the page (mutant 2), and a miss queued
 behind a running walk of its page in entry 21 of slice 5 with the walker
-full (mutant 15). Of the remaining four, two cannot be seen at the ports and
-two are real faults that the testbench does not reach.
+full (mutant 15). A third was caught by a last case of
+``cache_maintenance``, in which a teardown's sweep meets fills of another
+tenant into eight sets of slice 0, and every page of that tenant must still
+hit in seven cycles with no walk read afterwards (mutant 19). The remaining
+three cannot be seen at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -171,17 +176,11 @@ two are real faults that the testbench does not reach.
        disabled tenant, and the only change is the new word's translation in
        place of fault 4 for requests taken before the write ended, which the
        interface allows ("A context write racing a walk of the same tenant").
-   * - 19
-     - slice 0: the fill engine always reports idle
-     - Not caught, a real fault. The sweep can then read a set while a fill
-       of that set is between its decision and its write, and invalidate
-       the way that the fill has just written, so a later request walks
-       where it should hit. The testbench does not build a sweep that reads
-       that set in that one cycle.
    * - 102
      - slice 4, entry 21 takes every offered fill as accepted
-     - Not caught, a real fault. When a teardown's sweep holds the fill's
-       set behind a stream of lookups for more than about five cycles, the
-       entry is freed early and a request that read the set before the
-       write walks the page a second time. The testbench does not build
-       that race.
+     - Not observable. The entry's release age restarts on each accept it
+       sees, and the waiting fill is dropped the cycle after the real
+       accept, so the age still starts there. Only when a teardown of the
+       entry's tenant withdraws its fill is the entry freed about ten cycles
+       later, which moves the time of the teardown's completion and of the
+       entry's reuse, and the interface fixes neither.
