@@ -164,5 +164,14 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,842 top, 5,306 slice
+   * - ci-lanes
+     - both
+     - CI on a fresh clone, 727 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are in this folder, one file a run.

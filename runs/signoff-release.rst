@@ -59,3 +59,34 @@ figures repeat it exactly. What changed is the testbench and the checks.
 The survivors at the top were 2, 15, 19, 95, 100 and 102 of its draw. The
 two cases added to ``miss_merge`` after this run catch 2 and 15; the
 others are listed with their reasons in the verification note.
+
+Release commit
+--------------
+
+The same command on a fresh clone of commit 18ccd16, which adds the two
+``miss_merge`` cases, the CI lanes and the concurrency fix of the content
+stamps, took 66 minutes 42 seconds at a peak of 10.0 GB and gave the same
+verdicts: SIGNOFF PASS atu_slice (29 checks) and atu_top (30 checks) at the
+release bars, and 16 steps passed, 0 failed. The top's mutants read 96.7%
+and 85.0% there.
+
+Commit 172a902 then added one case to ``cache_maintenance`` (a teardown's
+sweep against fills of another tenant), which changes only the testbench.
+It was judged by the checks that read the testbench, not by a whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+   * - tb5-top
+     - top: lock, design, bench, coverage, mutants
+     - pass; mutants 100% and 85.0%, lines 100%, branches 99.8%
+   * - final-bench-top
+     - top: lock, design, bench, gatesim
+     - pass; 24 of 24 gate-level runs
+   * - final-bench-slice
+     - slice with the top's testbench alone: lock, design, bench,
+       coverage, mutants, gatesim
+     - pass; mutants 90.0% and 85.0%, lines 100%, branches 99.7%

@@ -1,0 +1,31 @@
+ci-lanes: CI time
+=================
+
+The CI of the first release ran its steps one after another and took about
+23 minutes on a fresh clone (1,436 s on the last landing), against an aim
+of 20. Most of it was the two sign-off runs of the testbench with coverage
+and mutants, each at 8 jobs, one after the other, followed by the slice
+flow.
+
+``make ci`` now runs three lanes side by side: the top's testbench at 9
+jobs, the slice's testbench at 6, and the slice flow with the quick checks,
+equivalence and the early runs. No step was dropped. Two makes reading the
+rules at once removed a content stamp (each wrote the same temporary file),
+which the first trial showed as ``No rule to make target
+.../stamps/platform``; each make now writes its own temporary file.
+
+A fresh clone of commit 172a902 ran ``.ci/run`` with an empty home in
+727 s, while the last minutes of a whole top sign-off run (its DRC) were
+still using two cores:
+
+::
+
+   CI step ci-bench-top passed in 723 s
+   CI step ci-bench-slice passed in 509 s
+   CI step ci-checks passed in 10 s
+   CI step ci-slice passed in 37 s
+   CI step ci-equivalence passed in 7 s
+   CI step ci-early passed in 167 s
+   6 passed, 0 failed
+
+The top's testbench lane now sets the time, and its mutants take most of it.
