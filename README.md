@@ -16,8 +16,9 @@ horizontal spine.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`), on
-the RTL frozen at commit cd52c77 and the layout of commit 4e13d00, which a
-clean `make signoff` rebuilt bit for bit (run signoff-clean). Slack is at
+the RTL frozen at commit cd52c77 and the layout first built at commit
+4e13d00. The clean rebuilds at 3e5ea0c and 18ccd16 gave the same final DEF
+of both levels (runs signoff-clean and signoff-release). Slack is at
 the SS corner for setup and the FF corner for hold, with 5% derates and the
 specification's uncertainties.
 
@@ -82,11 +83,12 @@ The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 Closed:
 
 - Release bars. `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout of commit 3e5ea0c gave SIGNOFF PASS at both levels (29 checks for
+  checkout of commit 18ccd16 gave SIGNOFF PASS at both levels (29 checks for
   the slice, 30 for the top, with the top's testbench alone) and passed all
-  twelve of the project's own checks, in 78 minutes (run signoff-release).
-  The earlier clean run at 4e13d00 (run signoff-clean) gave the same
-  layouts and figures. `signoff/pending` is empty.
+  twelve of the project's own checks, in 67 minutes (run signoff-release,
+  which also holds the same result at 3e5ea0c). The first clean run at
+  4e13d00 (run signoff-clean) gave the same layouts and figures.
+  `signoff/pending` is empty.
 - The hierarchy is timed flat (`make check-flat-timing`): both levels'
   routed netlists and parasitics, SS and FF, both modes, setup and hold all
   positive and equal to each level alone (run flat-timing).
@@ -95,19 +97,21 @@ Closed:
   term (DR-8).
 - The testbench passes all twelve top runs and five slice runs with the
   stated latency and throughput, covers 100% of the RTL's lines at both
-  levels, and catches the mutants above both bars at both levels with the
-  top's testbench alone (see the verification note). The protocol models
-  (`make model`) pass with the adopted rules, and the plan's first rules
-  show the four counterexamples recorded in the specification.
+  levels, and with the top's testbench alone catches 100% and 85% of the
+  top's mutants and 90% and 85% of the slice's (bars 85% and 70%). Every
+  survivor is argued unobservable at the ports in the verification note.
+  The protocol models (`make model`) pass with the adopted rules, and the
+  plan's first rules show the four counterexamples recorded in the
+  specification.
 - `make handoff` builds the views of both levels, the top's LEF abstract and
   three Liberty models included (see the integration notes).
+- CI runs in 727 s on a fresh clone (run ci-lanes).
 
 Open:
 
-- Two of the top's surviving mutants (19 and 102 of its draw) are real
-  faults of a fill racing a teardown's sweep by a cycle or a few, which the
-  testbench does not build. Two more (95 and 100) cannot be seen at the
-  ports. The verification note gives the reasons.
+- The last testbench case (commit 172a902) came after the release run and
+  was judged by the checks that read the testbench (bench, coverage,
+  mutants, gate-level runs at both levels), not by a whole run.
 - VSS keeps 0.3 points of margin at the top (1.69% of 2.0%). More needs bump
   sites nearer the slices' middles.
 - The top's own registers spread by 77.8 ps on `core_clk` because the trees
@@ -117,6 +121,25 @@ Open:
   that loses its reset is caught only when its name marks it as control.
 - The power and drop figures rest on typical-only SRAM views that the power
   check counts about twice, so they are pessimistic estimates.
+
+## Release 1.0
+
+Release 1.0 is commit 18ccd16. At that commit a clean `make signoff
+SIGNOFF_FLAGS=--release` signs off both levels at the release bars, the
+project's own checks pass, and `make handoff` builds every view. The
+figures in the table above are from its layout, whose final DEFs equal
+those of the runs signoff-clean and signoff-release.
+
+`make` (or `make handoff`) puts the views in `build/handoff`:
+
+| Level | Views |
+|---|---|
+| `atu_top` | `atu_top.gds` (slices merged), `atu_top.v`, `atu_top.spef`, `atu_top.sdc`, `atu_top_shift.sdc`, `atu_top.lef`, `atu_top_slow.lib`, `atu_top_typ.lib`, `atu_top_fast.lib` |
+| `atu_slice` | `atu_slice.gds`, `atu_slice.v`, `atu_slice.spef`, `atu_slice.sdc`, `atu_slice.lef`, `atu_slice_slow.lib`, `atu_slice_typ.lib`, `atu_slice_fast.lib` |
+| notes | `integration.rst`, `macro_placement.rst` |
+
+Nothing is listed in `signoff/pending`. The estimates named above (SRAM
+timing and power) come with the kit's SRAM views and stay estimates.
 
 ## Layout of the repository
 
@@ -153,8 +176,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the testbench at both levels through the sign-off command's bench
-check, the slice flow through placement with the floorplan and scan check,
-the equivalence check of the placed slice against its RTL, the early sign-off
-of both levels and the quick project checks, and ends with a line
-`N passed, N failed`.
+It runs the testbench at both levels through the sign-off command's bench,
+coverage and mutant checks, the slice flow through placement with the
+floorplan and scan check, the equivalence check of the placed slice against
+its RTL, the early sign-off of both levels and the quick project checks, in
+three lanes side by side, and ends with a line `N passed, N failed`.
