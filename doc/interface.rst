@@ -9,7 +9,8 @@ tables in device memory, read over the walk port on the east edge. Tenant
 contexts and teardowns are set up through APB3 registers in the ``apb_clk``
 domain. This document gives what is seen at these ports and registers, in
 enough detail to predict every response from a page-table image and the
-sequence of register writes.
+sequence of register writes. It describes revision 2 of the design (release
+1.1). Revision 1 differs only in the two registers given in `Revisions`_.
 
 Ports
 -----
@@ -426,7 +427,7 @@ The APB3 registers are 32 bits wide and decoded on the whole 12-bit address.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4154_5501
+     - revision code (see `Revisions`_)
    * - 0x004
      - ``STATUS``
      - RO
@@ -451,12 +452,75 @@ The APB3 registers are 32 bits wide and decoded on the whole 12-bit address.
    * - 0x018
      - ``STRAY_COUNT``
      - RO
-     - [7:0] dropped walk responses, wraps from 255 to 0
+     - [7:0] dropped walk responses (see `Revisions`_)
 
 Bits not listed read 0 and are ignored on writes. Writes to the read-only
 registers are ignored and complete with ``apb_pslverr`` = 0. An access to any
 other address completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and
 changes nothing.
+
+Revisions
+~~~~~~~~~
+
+Software tells the revisions apart by ``ID``. The ports, the other registers
+and every other behaviour in this document are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - Revision
+     - ``ID``
+     - Release
+     - Change
+   * - 1
+     - 0x4154_5501
+     - 1.0
+     - first release
+   * - 2
+     - 0x4154_5502
+     - 1.1
+     - ``STRAY_COUNT`` saturates at 255 instead of wrapping to 0
+
+The two registers that differ read as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - Offset
+     - Name
+     - Revision
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - 1
+     - RO
+     - 0x4154_5501
+   * - 0x000
+     - ``ID``
+     - 2
+     - RO
+     - 0x4154_5502
+   * - 0x018
+     - ``STRAY_COUNT``
+     - 1
+     - RO
+     - [7:0] dropped walk responses, wraps from 255 to 0
+   * - 0x018
+     - ``STRAY_COUNT``
+     - 2
+     - RO
+     - [7:0] dropped walk responses, holds at 255 until a core reset
+
+Let N be the number of stray responses since the last core reset that a read
+includes (see `Access timing`_). A read of ``STRAY_COUNT`` returns N modulo
+256 in revision 1 and min(N, 255) in revision 2. After 300 strays, for
+example, revision 1 reads 44 and revision 2 reads 255. Software can take 255
+in revision 2 as 255 or more. Once the count is 255 it no longer changes, so
+its Gray code stays the same and the crossing carries no new code. The Gray
+code and its crossing are otherwise as in revision 1.
 
 Access timing
 ~~~~~~~~~~~~~
@@ -476,7 +540,8 @@ next command.
 
 ``STRAY_COUNT`` is counted in the core domain and Gray-coded across the
 crossing. A read that starts at least 8 ``apb_clk`` cycles after a stray
-response includes it. A core reset clears the count.
+response includes it. A core reset clears the count to 0, and an APB reset
+alone does not clear it (see `APB reset`_).
 
 Commands
 ~~~~~~~~
@@ -572,9 +637,11 @@ A command that the core had accepted before the APB reset completes in every
 slice (a teardown runs to its end and shows in ``STATUS``), but it is not
 acknowledged. A command not yet accepted never runs. For a context write the
 outcome is therefore all eight slices or none, with the data of the write.
-After the APB reset, ``STATUS`` shows the core's state again within 3
-``apb_clk`` cycles, and commands are refused until core ready is seen and the
-old handshake has returned. Requests, responses and walks are not affected.
+After the APB reset, ``STATUS`` and ``STRAY_COUNT`` show the core's state
+again within 3 ``apb_clk`` cycles, and commands are refused until core ready
+is seen and the old handshake has returned. The stray count itself is kept in
+the core domain, so it keeps counting through an APB reset and is not
+cleared. Requests, responses and walks are not affected.
 
 Both resets
 ~~~~~~~~~~~

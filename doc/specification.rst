@@ -322,6 +322,44 @@ response for an entry with no read in flight is dropped, and the slice pulses
 ``stray``. The top counts these in an 8-bit counter, Gray-coded and
 synchronized to the APB side.
 
+Stray counter and ID
+~~~~~~~~~~~~~~~~~~~~
+
+The top registers the eight ``stray`` pulses and adds their OR to the count.
+Only one walk response arrives per cycle, and every slice drops one with the
+same delay, so at most one pulse is high in a cycle. The Gray copy is
+registered from the same next count, so it changes in one bit per increment,
+and the APB side reads it through a two-flop synchronizer. The ``ID``
+register is a constant on the APB side. The two revisions of the design
+differ only here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 64
+
+   * - Revision
+     - Release
+     - ``ID``
+     - Stray counter
+   * - 1
+     - 1.0
+     - 0x4154_5501
+     - counts modulo 256, wrapping from 255 to 0
+   * - 2
+     - 1.1
+     - 0x4154_5502
+     - saturates at 255 and holds until a core reset
+
+In revision 2 the increment is gated by the count being full (all eight bits
+set). At 255 the count and its Gray copy both load their own value, so they
+hold, and the APB side sees no new code. The Gray code, the synchronizer and
+the read path are those of revision 1. A core reset clears the count and its
+Gray copy to 0. An APB reset clears only the synchronizer, which shows the
+count again once the APB side leaves reset. Software polls the count as a
+health figure, and with the wrap a burst of 256 strays read as none and a
+longer burst as its length modulo 256, so revision 2 saturates instead.
+*Marseillaise-ATU interface*, section Revisions, gives what a read returns.
+
 Merge and fill
 --------------
 
@@ -777,6 +815,31 @@ report, a review or a failing test. The measured outline at the freeze is a
 die of 688.8 x 275.1 um (2.5 : 1) for the top, with slices of 164.7 x
 117.45 um in two rows of four, channels of 10.02 um between columns and a
 spine of 40.2 um.
+
+ECO 1
+~~~~~
+
+Release 1.0 is commit 18ccd16. Release 1.1 adds ECO 1, a functional change
+of the top level that makes the stray counter saturate and sets ``ID`` to
+revision 2 (see `Stray counter and ID`_). The slices are untouched, no
+register is added and the scan chains stay as they are.
+
+The release's RTL, testbench, constraints and flow scripts stay as they are,
+so the build still makes the 1.0 database from them. The change is kept as
+patches that the build applies to a copy of the sources, and as a scripted
+stage that runs on the routed 1.0 database of the top. The layout is frozen,
+so the stage keeps the top's ports and their pins, the pin order, the
+outline, the clock tree and the placement of every 1.0 cell. Each new cell
+takes the place of filler and decap cells of exactly its width next to the
+cells it connects, its name starts with ``eco1_``, and only the nets whose
+pins changed are routed again. The ECO has its own sign-off configuration
+with the top's limits. Its equivalence check compares the changed layout's
+netlist with the synthesis of the patched RTL, and its frozen check compares
+the frozen items with the routed 1.0 layout.
+
+The sign-off command's frozen check measured 11 cells added, none moved and 34
+nets rerouted (run eco1-frozen). The ECO's slack and its other cell figures
+are kept in the run records.
 
 Model checking
 --------------
