@@ -52,25 +52,31 @@ TOP_VIEWS_FLOW = $(TOP_FLOW) WORK_HOME=$(TOP_VIEWS).new/flow \
 
 top-views: $(TOP_VIEW_FILES)
 
+# Views of a routed top: $(1) is its results folder, $(2) the views folder,
+# $(3) the flow call whose work folder lies inside the new views.
+define write_top_views
+rm -rf $(2).new
+mkdir -p $(2).new $(2)
+grep -v set_driving_cell $(REPO_DIR)/constraints/atu_top.sdc > $(2).new/atu_top_model.sdc
+for corner in slow typ fast; do \
+  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(2).new ABSTRACT_DB=$(1)/6_final.odb \
+  ABSTRACT_SPEF=$(1)/6_final.spef ABSTRACT_SDC=$(2).new/atu_top_model.sdc \
+  ABSTRACT_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+  $(3) run RUN_SCRIPT=$(TOP_VIEWS_SCRIPT) RUN_LOG_NAME_STEM=abstract_$$corner \
+    > $(2).new/abstract_$$corner.log 2>&1 \
+  && test -s $(2).new/atu_top_$$corner.lib \
+  || { tail -20 $(2).new/abstract_$$corner.log; exit 1; }; \
+done
+test -s $(2).new/atu_top.lef
+rm -rf $(2).new/flow
+for file in $(2).new/*; do mv -f $$file $(2)/; done
+rmdir $(2).new
+touch $(addprefix $(2)/atu_top,.lef _slow.lib _typ.lib _fast.lib _model.sdc)
+endef
+
 $(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS_STAMP) \
   $(addprefix $(SLICE_VIEWS)/atu_slice_,slow.lib typ.lib fast.lib)
-	rm -rf $(TOP_VIEWS).new
-	mkdir -p $(TOP_VIEWS).new $(TOP_VIEWS)
-	grep -v set_driving_cell $(REPO_DIR)/constraints/atu_top.sdc > $(TOP_VIEWS).new/atu_top_model.sdc
-	for corner in slow typ fast; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_VIEWS).new ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb \
-	  ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef ABSTRACT_SDC=$(TOP_VIEWS).new/atu_top_model.sdc \
-	  ABSTRACT_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
-	  $(TOP_VIEWS_FLOW) run RUN_SCRIPT=$(TOP_VIEWS_SCRIPT) RUN_LOG_NAME_STEM=abstract_$$corner \
-	    > $(TOP_VIEWS).new/abstract_$$corner.log 2>&1 \
-	  && test -s $(TOP_VIEWS).new/atu_top_$$corner.lib \
-	  || { tail -20 $(TOP_VIEWS).new/abstract_$$corner.log; exit 1; }; \
-	done
-	test -s $(TOP_VIEWS).new/atu_top.lef
-	rm -rf $(TOP_VIEWS).new/flow
-	for file in $(TOP_VIEWS).new/*; do mv -f $$file $(TOP_VIEWS)/; done
-	rmdir $(TOP_VIEWS).new
-	touch $(TOP_VIEW_FILES)
+	$(call write_top_views,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_VIEWS_FLOW))
 
 # Routed timing with extracted parasitics and the clock tree's figures
 top-timing: $(TOP_RESULTS)/6_final.odb
