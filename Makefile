@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/equivalence.mk
 include tools/top.mk
+include tools/eco.mk
 include tools/versions.mk
 include scripts/checks.mk
 include tools/timing.mk
@@ -17,26 +18,37 @@ SIGNOFF_OUT := build/signoff-runs
 
 .PHONY: all place handoff bench early ci model signoff clean
 
-# Both levels to GDS (the slice first, since the top reads its views), then
-# the hand-off views
-all: handoff
+# Both levels to GDS (the slice first, since the top reads its views), the
+# ECO on the top's layout, then the hand-off views of both releases
+all: handoff handoff-1.0
 place: slice-place top-place
 
 # Hand-off views
+# make handoff gives release 1.1, whose top is the ECO's layout, and
+# make handoff-1.0 the views of release 1.0. The slice is the same in both.
 HANDOFF := build/handoff
+HANDOFF_1_0 := build/handoff-1.0
 
-handoff: slice top top-views
-	mkdir -p $(HANDOFF)/atu_slice $(HANDOFF)/atu_top
-	cp $(SLICE_VIEWS)/atu_slice.gds $(SLICE_VIEWS)/atu_slice.lef $(SLICE_VIEWS)/atu_slice_slow.lib \
-	  $(SLICE_VIEWS)/atu_slice_typ.lib $(SLICE_VIEWS)/atu_slice_fast.lib $(SLICE_VIEWS)/atu_slice.v \
-	  $(SLICE_VIEWS)/atu_slice.spef $(SLICE_VIEWS)/atu_slice.sdc $(HANDOFF)/atu_slice/
-	cp $(TOP_VIEWS)/atu_top.lef $(TOP_VIEWS)/atu_top_slow.lib $(TOP_VIEWS)/atu_top_typ.lib \
-	  $(TOP_VIEWS)/atu_top_fast.lib $(HANDOFF)/atu_top/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/atu_top/atu_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/atu_top/atu_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/atu_top/atu_top.spef
-	cp constraints/atu_top.sdc constraints/atu_top_shift.sdc $(HANDOFF)/atu_top/
-	cp doc/macro_placement.rst doc/integration.rst $(HANDOFF)/
+define copy_handoff
+mkdir -p $(1)/atu_slice $(1)/atu_top
+cp $(SLICE_VIEWS)/atu_slice.gds $(SLICE_VIEWS)/atu_slice.lef $(SLICE_VIEWS)/atu_slice_slow.lib \
+  $(SLICE_VIEWS)/atu_slice_typ.lib $(SLICE_VIEWS)/atu_slice_fast.lib $(SLICE_VIEWS)/atu_slice.v \
+  $(SLICE_VIEWS)/atu_slice.spef $(SLICE_VIEWS)/atu_slice.sdc $(1)/atu_slice/
+cp $(2)/atu_top.lef $(2)/atu_top_slow.lib $(2)/atu_top_typ.lib $(2)/atu_top_fast.lib $(1)/atu_top/
+cp $(3)/6_final.gds $(1)/atu_top/atu_top.gds
+cp $(3)/6_final.v $(1)/atu_top/atu_top.v
+cp $(3)/6_final.spef $(1)/atu_top/atu_top.spef
+cp constraints/atu_top.sdc constraints/atu_top_shift.sdc $(1)/atu_top/
+cp doc/macro_placement.rst doc/integration.rst $(1)/
+endef
+
+.PHONY: handoff-1.0
+
+handoff: slice eco1 eco1-views
+	$(call copy_handoff,$(HANDOFF),$(ECO1_VIEWS),$(ECO1_RESULTS))
+
+handoff-1.0: slice top top-views
+	$(call copy_handoff,$(HANDOFF_1_0),$(TOP_VIEWS),$(TOP_RESULTS))
 
 # Testbench, through the sign-off command's own bench check
 bench:
@@ -52,17 +64,17 @@ early: slice-check-floorplan top-place
 -include murphi/model.mk
 
 clean:
-	rm -rf build/slice build/top build/signoff build/signoff-runs
+	rm -rf build/slice build/top build/eco1 build/signoff build/signoff-runs
 
 # Continuous integration: bench, slice placement with its checks, equivalence, early sign-off
 # The steps run in three lanes side by side, since the benches' mutant runs
-# take most of the time: the top's bench, the slice's bench, and the slice
-# flow with the quick checks, equivalence and the early runs. The benches'
-# jobs fill the 15 cores of the build machine, and the flow's 8 threads
-# overlap them only for its first minutes. Each step's log is printed once
-# every lane has ended.
+# take most of the time: the top's bench followed by the ECO's, the slice's
+# bench, and the slice flow with the quick checks, equivalence and the early
+# runs. The benches' jobs fill the 15 cores of the build machine, and the
+# flow's 8 threads overlap them only for its first minutes. Each step's log
+# is printed once every lane has ended.
 CI_LOGS := build/ci
-CI_LANES := "ci-bench-top" "ci-bench-slice" "ci-slice ci-checks ci-equivalence ci-early"
+CI_LANES := "ci-bench-top ci-bench-eco1" "ci-bench-slice" "ci-slice ci-checks ci-equivalence ci-early"
 CI_BENCH_JOBS_TOP ?= 9
 CI_BENCH_JOBS_SLICE ?= 6
 
@@ -86,12 +98,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-CI_STEPS := ci-bench-top ci-bench-slice ci-checks ci-slice ci-equivalence ci-early
+CI_STEPS := ci-bench-top ci-bench-eco1 ci-bench-slice ci-checks ci-slice ci-equivalence ci-early
 
 ci-bench: ci-bench-top ci-bench-slice
 
 ci-bench-top:
 	$(SIGNOFF) run signoff/atu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top-bench -j $(CI_BENCH_JOBS_TOP)
+
+# The ECO's patched testbench on its patched RTL
+ci-bench-eco1: eco1-source
+	$(SIGNOFF) run signoff/atu_top_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco1-bench
 
 ci-bench-slice:
 	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-bench -j $(CI_BENCH_JOBS_SLICE)

@@ -5,11 +5,13 @@ SIGNOFF_OUT ?= build/signoff-runs
 SIGNOFF_LOGS ?= $(REPO_DIR)/build/signoff-runs/logs
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_FLOW := slice signoff-run-slice top signoff-run-top
+SIGNOFF_FLOW := slice signoff-run-slice top signoff-run-top eco1 signoff-run-eco1
 SIGNOFF_CHECKS := check-four-state check-scan-slice-routed check-scan-top-routed \
   check-slvt-slice-routed check-slvt-top-routed check-slvt-design-routed \
   check-channels-routed check-utilization-routed check-no-256x128 check-floorplan-routed \
   clock-report-routed check-flat-timing
+SIGNOFF_CHECKS_ECO1 := check-four-state-eco1 check-scan-eco1-routed check-slvt-eco1-routed \
+  check-slvt-design-eco1-routed check-channels-eco1-routed clock-report-eco1-routed check-flat-timing-eco1
 
 .PHONY: signoff signoff-checks signoff-run-slice signoff-run-top $(SIGNOFF_CHECKS)
 
@@ -23,7 +25,8 @@ passed=0; failed=0; broken=" "; summary=; \
 for step in $(1); do \
   case $$step in \
     signoff-run-slice|top) needs=slice ;; \
-    signoff-run-top) needs=top ;; \
+    signoff-run-top|eco1) needs=top ;; \
+    signoff-run-eco1|*eco1*) needs=eco1 ;; \
     *) needs= ;; \
   esac; \
   log=$(SIGNOFF_LOGS)/$$step.log; \
@@ -36,7 +39,7 @@ for step in $(1); do \
     status=$${PIPESTATUS[0]}; \
   fi; \
   case $$step in \
-    slice|top) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
+    slice|top|eco1) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
     *) line=$$(grep -E '^(PASS|FAIL|SIGNOFF|not run|check_floorplan:)' $$log | tail -n 1) ;; \
   esac; \
   if [ $$status -eq 0 ]; then \
@@ -53,10 +56,10 @@ echo "$$passed passed, $$failed failed$(if $(findstring n,$(firstword -$(MAKEFLA
 endef
 
 signoff:
-	+@$(call signoff_steps,$(SIGNOFF_FLOW) $(SIGNOFF_CHECKS))
+	+@$(call signoff_steps,$(SIGNOFF_FLOW) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO1))
 
 signoff-checks:
-	+@$(call signoff_steps,$(SIGNOFF_CHECKS))
+	+@$(call signoff_steps,$(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO1))
 
 # Sign-off command, one whole run at a time
 # The top's configuration reads the slice's report from slice-full.
@@ -65,6 +68,9 @@ signoff-run-slice:
 
 signoff-run-top:
 	$(SIGNOFF) run signoff/atu_top.toml --out $(SIGNOFF_OUT)/top-full -j 8 $(SIGNOFF_FLAGS)
+
+signoff-run-eco1:
+	$(SIGNOFF) run signoff/atu_top_eco1.toml --out $(SIGNOFF_OUT)/eco1-full -j 8 $(SIGNOFF_FLAGS)
 
 # Final results
 # The checks below read the routed results as they stand. Every layout
@@ -75,13 +81,18 @@ SLICE_FINAL_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 TOP_FINAL_DEF ?= $(TOP_RESULTS)/6_final.def
 TOP_FINAL_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_FINAL_SPEF ?= $(TOP_RESULTS)/6_final.spef
+ECO1_FINAL_DEF ?= $(ECO1_RESULTS)/6_final.def
+ECO1_FINAL_NETLIST ?= $(ECO1_RESULTS)/6_final.v
+ECO1_FINAL_SPEF ?= $(ECO1_RESULTS)/6_final.spef
 
 LAYOUT_PRODUCTS = $(SLICE_BUILD)/platform.stamp $(SLICE_SYNTH)/atu_slice.v \
   $(addprefix $(SLICE_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb \
     5_1_grt.odb 5_route.odb 6_final.odb 6_final.gds) \
   $(SLICE_VIEW_FILES) $(SLICE_BUILD)/atu_slice_placed.def $(TOP_SYNTH)/atu_top.v \
   $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 2_floorplan.odb 3_place.odb 4_cts.odb \
-    5_1_grt.odb 5_route.odb 6_final.odb 6_final.gds)
+    5_1_grt.odb 5_route.odb 6_final.odb 6_final.gds) \
+  $(ECO1_SOURCE)/patched $(ECO1_SYNTH)/atu_top.v \
+  $(addprefix $(ECO1_RESULTS)/,6_eco_start.odb 6_1_fill.odb 6_final.odb 6_final.gds)
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(addprefix -o ,$(LAYOUT_PRODUCTS))
 
 # Scan shift through every chain
@@ -123,13 +134,15 @@ check-floorplan-routed:
 # Netlists, final GDS of both levels, and the hand-off LEF and Liberty views.
 # The sign-off flow does not build the top's views, so the check first brings
 # them up to date from the final database.
-NO_256X128_NETLISTS ?= $(SLICE_SYNTH)/atu_slice.v $(SLICE_FINAL_NETLIST) $(TOP_SYNTH)/atu_top.v $(TOP_FINAL_NETLIST)
-NO_256X128_GDS ?= $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
-NO_256X128_LEFS ?= $(SLICE_VIEWS)/atu_slice.lef $(TOP_VIEWS)/atu_top.lef
-NO_256X128_LIBS ?= $(foreach corner,slow typ fast,$(SLICE_VIEWS)/atu_slice_$(corner).lib $(TOP_VIEWS)/atu_top_$(corner).lib)
+NO_256X128_NETLISTS ?= $(SLICE_SYNTH)/atu_slice.v $(SLICE_FINAL_NETLIST) $(TOP_SYNTH)/atu_top.v $(TOP_FINAL_NETLIST) \
+  $(ECO1_SYNTH)/atu_top.v $(ECO1_FINAL_NETLIST)
+NO_256X128_GDS ?= $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds
+NO_256X128_LEFS ?= $(SLICE_VIEWS)/atu_slice.lef $(TOP_VIEWS)/atu_top.lef $(ECO1_VIEWS)/atu_top.lef
+NO_256X128_LIBS ?= $(foreach corner,slow typ fast,$(SLICE_VIEWS)/atu_slice_$(corner).lib $(TOP_VIEWS)/atu_top_$(corner).lib \
+  $(ECO1_VIEWS)/atu_top_$(corner).lib)
 
 check-no-256x128:
-	+$(CHECK_MAKE) top-views
+	+$(CHECK_MAKE) top-views eco1-views
 	python3 $(REPO_DIR)/scripts/check_no_256x128.py $(NO_256X128_NETLISTS) $(NO_256X128_GDS) \
 	  $(NO_256X128_LEFS) $(NO_256X128_LIBS)
 
@@ -150,3 +163,34 @@ clock-report-routed:
 check-flat-timing:
 	+$(CHECK_MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
 	  FLAT_SLICE_NETLIST=$(SLICE_VIEWS)/atu_slice.v FLAT_SLICE_SPEF=$(SLICE_VIEWS)/atu_slice.spef
+
+# The same checks on the ECO's layout
+# Each runs the release 1.0 check with the ECO top's results in place of the
+# 1.0 top's, with the 1.0 slices, in a check folder of its own. The slice is
+# unchanged, so its utilization and floorplan checks above stand for both.
+ECO1_CHECKS_BUILD = $(CHECKS_BUILD)/eco1
+ECO1_AS_TOP = TOP_FINAL_DEF=$(ECO1_FINAL_DEF) TOP_FINAL_NETLIST=$(ECO1_FINAL_NETLIST) \
+  TOP_FINAL_SPEF=$(ECO1_FINAL_SPEF) CHECKS_BUILD=$(ECO1_CHECKS_BUILD)
+
+.PHONY: $(SIGNOFF_CHECKS_ECO1)
+
+check-four-state-eco1:
+	+$(CHECK_MAKE) sim-four-state CHECKS_BUILD=$(ECO1_CHECKS_BUILD) FOUR_STATE_PATCH=$(ECO1_RTL_PATCH)
+
+check-scan-eco1-routed:
+	+$(CHECK_MAKE) check-scan-top-routed $(ECO1_AS_TOP)
+
+check-slvt-eco1-routed:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(ECO1_FINAL_DEF)
+
+check-slvt-design-eco1-routed:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(ECO1_FINAL_DEF) --block atu_slice=$(SLICE_FINAL_DEF)
+
+check-channels-eco1-routed:
+	+$(CHECK_MAKE) check-channels-routed $(ECO1_AS_TOP)
+
+clock-report-eco1-routed:
+	+$(CHECK_MAKE) clock-report-routed $(ECO1_AS_TOP)
+
+check-flat-timing-eco1:
+	+$(CHECK_MAKE) check-flat-timing $(ECO1_AS_TOP)
