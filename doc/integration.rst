@@ -376,10 +376,11 @@ Registers. Each copy of the block needs its own APB select.
 Hand-off views
 --------------
 
-``make handoff`` collects the views below in ``build/handoff/atu_top`` and
-``build/handoff/atu_slice``. The parent needs only the first set, and the
-slice's views serve a tool that opens the top's hierarchy. Every view is
-written from the final routed layout. The corners are SS (0.63 V, 100 C), TT
+``make handoff`` collects the views of release 1.1 below in
+``build/handoff/atu_top`` and ``build/handoff/atu_slice``, and
+``make handoff-1.0`` those of release 1.0 in ``build/handoff-1.0``. The parent
+needs only the first set, and the slice's views serve a tool that opens the
+top's hierarchy. Every view is written from the final routed layout. The corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 .. list-table::
@@ -438,6 +439,30 @@ loaded, because with several corners loaded every view takes the slow
 corner's clock to output. The SDC read there has no ``set_driving_cell``,
 which would otherwise be added to every arc. The slice's views keep the
 clock's insertion inside the slice in their arcs.
+
+The two releases differ only in the top. Release 1.1 is revision 2 of the
+design (``ID`` reads 0x4154_5502, ``STRAY_COUNT`` holds at 255), and its top's
+GDS, netlist, parasitics, LEF and Liberty are written from the layout of
+ECO 1, which adds 11 gates to the 1.0 layout and moves no cell. The slice's
+views, the SDC files, the outline and the pins are the same in both
+releases, and the top's two LEF abstracts are identical. The top's Liberty
+views of the two releases differ slightly in their table indices and values,
+since they are written from each release's own extraction. The register
+changes are given in *Marseillaise-ATU interface*, section Revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Folder
+     - Revision
+     - Top level
+   * - ``build/handoff``
+     - 2 (release 1.1)
+     - ECO 1 on the routed 1.0 top
+   * - ``build/handoff-1.0``
+     - 1 (release 1.0)
+     - the routed 1.0 top
 
 The views leave out the following.
 

@@ -173,5 +173,14 @@ exist only from global and detailed routing on.
      - n/a
      - n/a
      - n/a
+   * - eco1
+     - top
+     - ECO 1 on the routed 1.0 top, whole sign-off (eco1-full)
+     - +164.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 3,843
 
 The records of these runs are in this folder, one file a run.

@@ -30,3 +30,19 @@ atu_top,setup_slack_ns,0.16395
 atu_top,synth_cells,11279
 atu_top,timed_endpoints,26742
 atu_top,wire_length_um,513384
+atu_top_eco1,bench_cycles,11038
+atu_top_eco1,bench_hit_latency_cycles,7
+atu_top_eco1,bench_translations_per_cycle,1
+atu_top_eco1,cell_area_um2,3843.48
+atu_top_eco1,core_area_um2,26223.5
+atu_top_eco1,die_area_um2,189516
+atu_top_eco1,excepted_endpoints,821
+atu_top_eco1,exceptions,20
+atu_top_eco1,hold_slack_ns,0.002027
+atu_top_eco1,max_delays_ns,11.25
+atu_top_eco1,period_ns,1.25
+atu_top_eco1,power_mw,312.046
+atu_top_eco1,setup_slack_ns,0.163951
+atu_top_eco1,synth_cells,11291
+atu_top_eco1,timed_endpoints,26742
+atu_top_eco1,wire_length_um,513499
