@@ -29,3 +29,10 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 30
+
+# The drawn mutants seldom touch the one new term, so the saturation is
+# planted out once by hand. The bench's stray cases must catch the wrap.
+[[fault]]
+name = "stray_count_wraps"
+patch = "tests/cases/eco1_stray_count_wraps.patch"
+fails = "bench"
