@@ -838,7 +838,7 @@ netlist with the synthesis of the patched RTL, and its frozen check compares
 the frozen items with the routed 1.0 layout.
 
 The sign-off command's frozen check measured 11 cells added, none moved and 34
-nets rerouted (run eco1-frozen). The ECO's slack and its other cell figures
+nets rerouted (run eco1-full). The ECO's slack and its other cell figures
 are kept in the run records.
 
 Model checking
