@@ -184,3 +184,21 @@ three cannot be seen at the ports.
        entry's tenant withdraws its fill is the entry freed about ten cycles
        later, which moves the time of the teardown's completion and of the
        entry's reuse, and the interface fixes neither.
+
+Release 1.1
+-----------
+
+ECO 1 changes the testbench by a patch (``eco/atu_top_eco1_tb.patch``), which
+make applies to a copy together with the RTL patch. The ``apb`` run then
+expects ``ID`` 0x4154_5502 and a stray count that holds at 255. Its stray
+cases send 100 strays and read 100, start a core reset of the minimum length
+while 16 more arrive and read 0 and the new ``ID`` after it, then send 300
+strays with a read after each (1 to 255, then 255 for 45 more) and 100 more
+back to back, after which the count still reads 255. The run grows from
+about 8,400 to 35,300 cycles, and the twelve runs took about 37 s together.
+
+With the patched testbench the top's mutants reach 100% and 85% (run
+eco1-full), with the three survivors above. The draw holds no mutant of the
+saturation compare, so the ECO's configuration plants the wrap as a fault,
+and the ``apb`` run catches it (run eco1-faults). On the unpatched RTL the
+patched testbench fails the ``apb``, ``reset_apb`` and ``reset_both`` runs.
