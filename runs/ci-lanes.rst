@@ -29,3 +29,18 @@ still using two cores:
    6 passed, 0 failed
 
 The top's testbench lane now sets the time, and its mutants take most of it.
+
+With the ECO's testbench added after the top's in the same lane
+(``ci-bench-eco1``, bench only), ``.ci/run`` on a fresh clone of commit
+cb76526 with an empty environment passed in 973 s:
+
+::
+
+   CI step ci-bench-top passed in 787 s
+   CI step ci-bench-eco1 passed in 183 s
+   CI step ci-bench-slice passed in 504 s
+   CI step ci-checks passed in 10 s
+   CI step ci-slice passed in 46 s
+   CI step ci-equivalence passed in 9 s
+   CI step ci-early passed in 174 s
+   7 passed, 0 failed

@@ -112,7 +112,7 @@ Closed:
   specification.
 - `make handoff` builds the views of both levels, the top's LEF abstract and
   three Liberty models included (see the integration notes).
-- CI runs in 727 s on a fresh clone (run ci-lanes).
+- CI runs in 973 s on a fresh clone, the ECO's testbench included (run ci-lanes).
 
 Open:
 
