@@ -26,7 +26,9 @@ $(call update_stamp,$(ECO1_STAMPS)/script,$(ECO1_SCRIPT) $(ECO1_RTL_PATCH))
 
 .PHONY: eco1 eco1-source eco1-synth eco1-route eco1-final eco1-gds eco1-timing
 
-eco1: eco1-gds eco1-timing
+# The ECO's sign-off reads the patched sources and their synthesis, which the
+# ECO stage itself does not need, so they are built here too.
+eco1: eco1-synth eco1-gds eco1-timing
 
 # Patched copy of the RTL, testbench and reference model
 eco1-source: $(ECO1_SOURCE)/patched
