@@ -26,10 +26,13 @@ place: slice-place top-place
 # Hand-off views
 # make handoff gives release 1.1, whose top is the ECO's layout, and
 # make handoff-1.0 the views of release 1.0. The slice is the same in both.
+# Each release ships the notes that went out with it, kept under
+# doc/releases, and a manifest of every file with its size and SHA-256.
 HANDOFF := build/handoff
 HANDOFF_1_0 := build/handoff-1.0
 
 define copy_handoff
+rm -rf $(1)
 mkdir -p $(1)/atu_slice $(1)/atu_top
 cp $(SLICE_VIEWS)/atu_slice.gds $(SLICE_VIEWS)/atu_slice.lef $(SLICE_VIEWS)/atu_slice_slow.lib \
   $(SLICE_VIEWS)/atu_slice_typ.lib $(SLICE_VIEWS)/atu_slice_fast.lib $(SLICE_VIEWS)/atu_slice.v \
@@ -39,16 +42,22 @@ cp $(3)/6_final.gds $(1)/atu_top/atu_top.gds
 cp $(3)/6_final.v $(1)/atu_top/atu_top.v
 cp $(3)/6_final.spef $(1)/atu_top/atu_top.spef
 cp constraints/atu_top.sdc constraints/atu_top_shift.sdc $(1)/atu_top/
-cp doc/macro_placement.rst doc/integration.rst $(1)/
+cp doc/releases/$(4)/macro_placement.rst doc/releases/$(4)/integration.rst $(1)/
+python3 scripts/handoff_manifest.py $(1) $(4) $(1)/MANIFEST.tsv
 endef
 
-.PHONY: handoff-1.0
+.PHONY: handoff-1.0 handoff-manifests
 
 handoff: slice eco1 eco1-views
-	$(call copy_handoff,$(HANDOFF),$(ECO1_VIEWS),$(ECO1_RESULTS))
+	$(call copy_handoff,$(HANDOFF),$(ECO1_VIEWS),$(ECO1_RESULTS),1.1)
 
 handoff-1.0: slice top top-views
-	$(call copy_handoff,$(HANDOFF_1_0),$(TOP_VIEWS),$(TOP_RESULTS))
+	$(call copy_handoff,$(HANDOFF_1_0),$(TOP_VIEWS),$(TOP_RESULTS),1.0)
+
+# The committed manifests are copies of those of a clean build.
+handoff-manifests: handoff handoff-1.0
+	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.1/manifest.tsv
+	cp $(HANDOFF_1_0)/MANIFEST.tsv doc/releases/1.0/manifest.tsv
 
 # Testbench, through the sign-off command's own bench check
 bench:

@@ -464,6 +464,21 @@ changes are given in *Marseillaise-ATU interface*, section Revisions.
      - 1 (release 1.0)
      - the routed 1.0 top
 
+Each folder also holds the notes that went out with its release, kept
+unchanged under ``doc/releases`` in the repository, and ``MANIFEST.tsv``,
+which lists every file of the folder with its size and SHA-256. The
+manifests of the clean build of release 1.1 are committed as
+``doc/releases/1.0/manifest.tsv`` and ``doc/releases/1.1/manifest.tsv``.
+
+Two builds of the same commit give the same bytes in every view except the
+top's GDS. The GDS merge writes the date of the merge into the header of the
+library and of each structure, so two copies of ``atu_top.gds`` differ in
+those date fields and nowhere else (148 records of each release's two
+builds, all of them library and structure headers). The slice's GDS is
+written again without dates, so it repeats. A manifest names the commit it
+was built from in its header, so its own bytes change with the commit, and it
+does not list itself.
+
 The views leave out the following.
 
 - The LEF abstract has no antenna figures and no power view. It blocks M1 to
