@@ -10,9 +10,11 @@ the height of the west and east ports. What the block does at its ports and
 registers is given in *Marseillaise-ATU interface*. This note gives what the
 parent needs to place, connect, time, power and test it.
 
-Both levels are signed off on the layout described here (run
-signoff-clean), and the figures below are from that layout unless a run is
-named.
+Both levels are signed off on the layout described here. Release 1.0 was
+signed off by the runs signoff-clean and signoff-release, and release 1.1,
+whose top is ECO 1 on the 1.0 layout, by the clean release run release-1.1
+of the slice, the 1.0 top and the ECO top. The figures below are from the
+layout of signoff-clean unless a run is named.
 
 Outline and pins
 ----------------

@@ -182,5 +182,23 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,843
+   * - release-1.1
+     - all
+     - clean rebuild of aa70a46, three whole runs at the release bars: ECO top failed, its sources not built
+     - +164.0 top, +104.2 slice
+     - 0
+     - +2.0 top, +12.6 slice
+     - 0
+     - 0
+     - 3,843 ECO top, 5,306 slice
+   * - release-1.1
+     - all
+     - clean rebuild of d7e869d, three whole runs at the release bars, all passed (8,115 s)
+     - +164.0 top, +104.2 slice
+     - 0
+     - +2.0 top, +12.6 slice
+     - 0
+     - 0
+     - 3,843 ECO top, 5,306 slice
 
 The records of these runs are in this folder, one file a run.

@@ -194,3 +194,13 @@ clock-report-eco1-routed:
 
 check-flat-timing-eco1:
 	+$(CHECK_MAKE) check-flat-timing $(ECO1_AS_TOP)
+
+# Windows of the ECO top's sign-off DRC that hold the ECO's cells and rerouted nets
+# The deck checks a drawn fifth of the die's 10 um squares, so this tells whether it saw the ECO.
+.PHONY: eco1-drc-windows
+
+eco1-drc-windows:
+	mkdir -p $(ECO1_REPORTS)
+	$${PYTHON_EXE:-python3} $(REPO_DIR)/scripts/eco_drc_windows.py $(SIGNOFF_OUT)/eco1-full/drc \
+	  $(ECO1_RESULTS)/6_final.def $(ECO1_REPORTS)/eco1.log > $(ECO1_REPORTS)/drc_windows.txt
+	grep -v '^  window' $(ECO1_REPORTS)/drc_windows.txt

@@ -16,36 +16,37 @@ horizontal spine.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
-The slice's are from the clean release runs of 1.0 (signoff-clean at
-4e13d00, signoff-release at 3e5ea0c and 18ccd16, which gave the same final
-DEFs), and the top's from the whole run of release 1.1's ECO (run
-eco1-full), whose top figures equal release 1.0's. Slack is at the SS corner
+They are from the clean release run of release 1.1 (run release-1.1 at
+commit d7e869d), which signed off the slice, the 1.0 top and the ECO top.
+Its slice and top figures equal those of the release runs of 1.0
+(signoff-clean at 4e13d00, signoff-release at 3e5ea0c and 18ccd16), and the
+ECO top's equal the 1.0 top's. Slack is at the SS corner
 for setup and the FF corner for hold, with 5% derates and the
 specification's uncertainties.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | signoff-clean, both levels |
-| Setup slack, slice / top | 0 or more | +104.2 / +164.0 ps | signoff-clean, eco1-full |
-| Hold slack, slice / top | 0 or more | +12.6 / +2.0 ps | signoff-clean, eco1-full |
-| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +2.4 ps (1.0 and 1.1) | flat-timing, eco1 |
+| Setup slack, slice / top | 0 or more | +104.2 / +164.0 ps | release-1.1 |
+| Hold slack, slice / top | 0 or more | +12.6 / +2.0 ps | release-1.1 |
+| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +2.4 ps (1.0 and 1.1) | release-1.1, flat timing of both tops |
 | Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | bench run +test=workload |
 | Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | bench run +test=workload |
 | Clock insertion from the corner pin | at most 595 ps | 504.1 ps (flat, SS, derated) | signoff-clean, clock report |
 | Skew across all slices | at most 100 ps | 33.3 ps | signoff-clean, clock report |
-| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 24.8 ps (flat), 18.4 ps (top's sign-off, SS) | signoff-release, eco1-full |
-| SLVT share | at most 28% of cells | 2.5% overall (slice 2.3%, top 5.2%) | signoff-clean, eco1 |
+| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 24.8 ps (flat), 18.4 ps (top's sign-off, SS) | signoff-release, release-1.1 |
+| SLVT share | at most 28% of cells | 2.5% overall (slice 2.3%, top 5.2%) | release-1.1 |
 | Channels between slices | at most 12 um | 10.02 um widest | signoff-clean |
 | Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | slice-outline-52, signoff-clean |
 | Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | signoff-clean |
-| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | signoff-clean, eco1-full |
-| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | signoff-clean, eco1-full |
+| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | release-1.1 |
+| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | release-1.1 |
 | Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | signoff-clean |
 | 256x128 instances | none in any netlist | none in the six netlists, the three GDS and every hand-off LEF and Liberty | make signoff-checks |
 | Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | signoff-clean |
 | Top cells of its own | about 13,000 | 11,279 at synthesis (11,291 patched), 20,735 routed in 1.0, 20,746 after ECO 1 | signoff-clean, eco1 |
 | Cells in all levels | about 221,000 | 225,967 at synthesis | signoff-clean |
-| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted | eco1-full |
+| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted | release-1.1 |
 
 The SRAM views are the kit's fakeram models, which exist at the typical
 corner only, so every path through an SRAM and every power and IR figure is
@@ -84,11 +85,14 @@ The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 
 Closed:
 
-- Release 1.1 (ECO 1 on the frozen top): the ECO's whole sign-off run gave
-  SIGNOFF PASS with 30 checks, the frozen check and its goals among them,
-  and the project's own checks passed on its layout (run eco1-full, record
-  eco1). The run also closes, for the top, the last testbench case of
-  release 1.0 (commit 172a902), which the patched testbench contains.
+- Release 1.1 (ECO 1 on the frozen top) is commit d7e869d. A clean
+  `make signoff SIGNOFF_FLAGS=--release` of it gave SIGNOFF PASS for the
+  slice (29 checks), the 1.0 top (30) and the ECO top (32, the frozen check,
+  its goals and the planted wrap of `STRAY_COUNT` among them), and all 19 of
+  the project's own checks passed, in 2 h 15 min (run release-1.1). The
+  slice's run includes the last testbench case of release 1.0 (commit
+  172a902). The kit's DRC deck ran on 387 of the die's 1,932 windows, and
+  these held all 11 of the ECO's cells and all 34 rerouted nets.
 - Release bars. `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout of commit 18ccd16 gave SIGNOFF PASS at both levels (29 checks for
   the slice, 30 for the top, with the top's testbench alone) and passed all
@@ -116,15 +120,6 @@ Closed:
 
 Open:
 
-- No clean `make signoff SIGNOFF_FLAGS=--release` has run yet with ECO 1 in
-  it. Run eco1-full was a whole run of the ECO top in the working build with
-  `--record`, and the slice and the 1.0 top rest on the release runs of 1.0.
-  So the slice's whole run with the last testbench case of 1.0 (commit
-  172a902) and the ECO at the release bars are still to come.
-- The ECO's planted fault (the wrap) was added after run eco1-full started
-  and was judged by an `--only faults` run (run eco1-faults).
-- The kit's DRC deck ran on 387 of 1,932 windows drawn by the sign-off
-  command, and it was not determined whether they held the ECO's cells.
 - VSS keeps 0.3 points of margin at the top (1.69% of 2.0%). More needs bump
   sites nearer the slices' middles.
 - The top's own registers spread by 77.8 ps on `core_clk` because the trees
@@ -165,20 +160,29 @@ the scripted stage `eco/atu_top_eco1.tcl` on a copy of the 1.0 final
 database (run record eco1). It adds 11 gates in place of filler and decap
 cells, moves no cell and routes 34 nets again. The slices are unchanged.
 
-Release 1.1 is commit 145fa3e, which holds the patches, the ECO script and
-its make rules. Later commits add the ECO's planted fault, the run records
-and documents. The whole sign-off run at 145fa3e (run eco1-full,
-`make signoff-run-eco1 SIGNOFF_FLAGS=--record` in the working build) gave
-SIGNOFF PASS for the ECO top with 30 checks, the frozen check among them
-(cells added 11 of at most 30, cells moved 0 of at most 0). The project's
-own checks passed on its layout (four-state on the patched RTL, scan shift
-through all 20 chains, SLVT, channels, clock report, flat timing with the 1.0
-slices, and no 256x128 in its netlists, GDS or views). The slice and the 1.0
-top keep their whole passes of the release 1.0 runs.
+Release 1.1 is commit d7e869d. A clean `make signoff SIGNOFF_FLAGS=--release`
+of it, on a fresh clone with an empty build folder, signed off all three
+configurations at the release bars (run release-1.1, 2 h 15 min):
+
+| Level | Verdict | Checks | Setup SS / hold FF |
+|---|---|---|---|
+| `atu_slice` | SIGNOFF PASS | 29 passed, 5 not applicable | +104.2 / +12.6 ps |
+| `atu_top` (1.0) | SIGNOFF PASS | 30 passed, 4 not applicable | +164.0 / +2.0 ps |
+| `atu_top_eco1` (1.1) | SIGNOFF PASS | 32 passed, 2 not applicable | +164.0 / +2.0 ps |
+
+The ECO top's frozen check found no change against the 1.0 routed DEF, with
+11 cells added and none moved, removed or resized, and 34 nets rerouted. Its
+faults check planted the wrap of `STRAY_COUNT`, which the bench's apb run
+caught. The project's own checks passed on both top layouts, flat timing of
+the ECO top with the 1.0 slices included. A first attempt at aa70a46 failed
+the ECO top because `make eco1` did not build the patched sources and their
+synthesis that its configuration reads. Commit 25e4236 fixed that (see the
+run record).
 
 `make handoff` puts the views of release 1.1 in `build/handoff`, and
 `make handoff-1.0` those of release 1.0 in `build/handoff-1.0`, with the same
-files as in the table above. The top's GDS (slices merged), netlist, SPEF,
+files as in the table above, the notes that went out with each release and a
+manifest of every file (`MANIFEST.tsv`, committed under `doc/releases`). The top's GDS (slices merged), netlist, SPEF,
 LEF and Liberty views of release 1.1 are written from the ECO's layout. The
 slice's views, the SDC files and the top's LEF abstract are the same in both
 releases (see the integration notes, Hand-off views).
