@@ -8,9 +8,12 @@ include tools/tools.mk
 include tools/equivalence.mk
 include tools/top.mk
 include tools/eco.mk
+include tools/top12.mk
+include tools/register_skew.mk
 include tools/versions.mk
 include scripts/checks.mk
 include tools/timing.mk
+include tools/analysis.mk
 include scripts/signoff.mk
 
 SIGNOFF ?= signoff

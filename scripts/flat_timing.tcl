@@ -264,6 +264,10 @@ set missing {}
 foreach name [dict get $listed unannotated] {
   set pin [get_pins -quiet [string map {\\ {}} $name]]
   set net [get_nets -quiet -of_objects $pin]
+  if {[llength $pin] == 1 && ![llength $net]} {
+    incr without_wire
+    continue
+  }
   if {[llength $pin] != 1 || [llength $net] != 1} {
     lappend missing $name
     continue
@@ -323,6 +327,18 @@ dict for {what count} $gap_counts {
     }
     {^input ports? missing set_input_delay$} {
       puts "note: $count input ports without an input delay: [join [dict get $gap_items $what] {, }]"
+    }
+    {^unclocked register/latch pins?\.?$} {
+      # Spare flops have their clock tied low until a change takes them.
+      set unclocked_spares 0
+      foreach name [dict get $gap_items $what] {
+        if {![string match spare_* $name]} {
+          lappend failures "check_setup: unclocked register pin $name"
+        } else {
+          incr unclocked_spares
+        }
+      }
+      puts "note: $unclocked_spares spare flops without a clock"
     }
     default {
       lappend failures "check_setup: $count $what"

@@ -25,7 +25,8 @@ passed=0; failed=0; broken=" "; summary=; \
 for step in $(1); do \
   case $$step in \
     signoff-run-slice|top) needs=slice ;; \
-    signoff-run-top|eco1) needs=top ;; \
+    signoff-run-top|eco1|top12) needs=top ;; \
+    signoff-run-top12|*top12*) needs=top12 ;; \
     signoff-run-eco1|*eco1*) needs=eco1 ;; \
     *) needs= ;; \
   esac; \
@@ -92,7 +93,9 @@ LAYOUT_PRODUCTS = $(SLICE_BUILD)/platform.stamp $(SLICE_SYNTH)/atu_slice.v \
   $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 2_floorplan.odb 3_place.odb 4_cts.odb \
     5_1_grt.odb 5_route.odb 6_final.odb 6_final.gds) \
   $(ECO1_SOURCE)/patched $(ECO1_SYNTH)/atu_top.v \
-  $(addprefix $(ECO1_RESULTS)/,6_eco_start.odb 6_1_fill.odb 6_final.odb 6_final.gds)
+  $(addprefix $(ECO1_RESULTS)/,6_eco_start.odb 6_1_fill.odb 6_final.odb 6_final.gds) \
+  $(addprefix $(TOP12_RESULTS)/,1_2_yosys.v 2_floorplan.odb 3_place.odb 4_cts.odb \
+    5_1_grt.odb 5_route.odb 6_final.odb 6_final.gds)
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(addprefix -o ,$(LAYOUT_PRODUCTS))
 
 # Scan shift through every chain
@@ -204,3 +207,67 @@ eco1-drc-windows:
 	$${PYTHON_EXE:-python3} $(REPO_DIR)/scripts/eco_drc_windows.py $(SIGNOFF_OUT)/eco1-full/drc \
 	  $(ECO1_RESULTS)/6_final.def $(ECO1_REPORTS)/eco1.log > $(ECO1_REPORTS)/drc_windows.txt
 	grep -v '^  window' $(ECO1_REPORTS)/drc_windows.txt
+
+# Release 1.2
+# The slice of release 1.0, the top of release 1.0 as the start that the
+# frozen check compares with, revision 2's synthesis, and the 1.2 top. The
+# own checks run on the 1.2 top as on the others, with the skew of the top's
+# registers, the spare cells and the slices' places added.
+TOP12_FINAL_DEF ?= $(TOP12_RESULTS)/6_final.def
+TOP12_FINAL_NETLIST ?= $(TOP12_RESULTS)/6_final.v
+TOP12_FINAL_SPEF ?= $(TOP12_RESULTS)/6_final.spef
+TOP12_CHECKS_BUILD = $(CHECKS_BUILD)/top12
+TOP12_AS_TOP = TOP_FINAL_DEF=$(TOP12_FINAL_DEF) TOP_FINAL_NETLIST=$(TOP12_FINAL_NETLIST) \
+  TOP_FINAL_SPEF=$(TOP12_FINAL_SPEF) CHECKS_BUILD=$(TOP12_CHECKS_BUILD)
+
+SIGNOFF_FLOW_1_2 := slice signoff-run-slice top eco1-source top12 signoff-run-top12
+SIGNOFF_CHECKS_1_2 := check-four-state-eco1 check-scan-top12-routed check-slvt-top12-routed \
+  check-slvt-design-top12-routed check-channels-top12-routed check-utilization-routed check-floorplan-routed \
+  check-slice-places-top12 check-no-256x128-top12 clock-report-top12-routed check-flat-timing-top12 \
+  check-register-skew-top12 check-spares-top12
+
+.PHONY: signoff-1.2 signoff-run-top12 $(SIGNOFF_CHECKS_1_2)
+
+signoff-1.2:
+	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_2) $(SIGNOFF_CHECKS_1_2))
+
+signoff-run-top12:
+	$(SIGNOFF) run signoff/atu_top_rel12.toml --out $(SIGNOFF_OUT)/top12-full -j 8 $(SIGNOFF_FLAGS)
+
+check-scan-top12-routed:
+	+$(CHECK_MAKE) check-scan-top-routed $(TOP12_AS_TOP)
+
+check-slvt-top12-routed:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(TOP12_FINAL_DEF)
+
+check-slvt-design-top12-routed:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(TOP12_FINAL_DEF) --block atu_slice=$(SLICE_FINAL_DEF)
+
+check-channels-top12-routed:
+	+$(CHECK_MAKE) check-channels-routed $(TOP12_AS_TOP)
+
+check-slice-places-top12:
+	python3 $(REPO_DIR)/scripts/check_slice_places.py $(TOP_FINAL_DEF) $(TOP12_FINAL_DEF)
+
+check-no-256x128-top12:
+	+$(CHECK_MAKE) top12-views
+	python3 $(REPO_DIR)/scripts/check_no_256x128.py $(ECO1_SYNTH)/atu_top.v $(TOP12_FINAL_NETLIST) \
+	  $(TOP12_RESULTS)/6_final.gds $(TOP12_VIEWS)/atu_top.lef $(addprefix $(TOP12_VIEWS)/atu_top_,slow.lib typ.lib fast.lib)
+
+clock-report-top12-routed:
+	+$(CHECK_MAKE) clock-report-routed $(TOP12_AS_TOP)
+
+check-flat-timing-top12:
+	+$(CHECK_MAKE) check-flat-timing $(TOP12_AS_TOP)
+
+check-register-skew-top12:
+	+$(CHECK_MAKE) top-register-skew SKEW_RESULTS=$(TOP12_RESULTS) SKEW_WORK=$(TOP12_CHECKS_BUILD)/skew
+
+check-spares-top12:
+	+$(CHECK_MAKE) top12-spares
+
+# A top whose slice stands turned, on which the check must fail
+.PHONY: check-slice-places-bad
+
+check-slice-places-bad:
+	python3 $(REPO_DIR)/scripts/check_slice_places.py $(TOP_FINAL_DEF) $(REPO_DIR)/tests/cases/slice_turned.def

@@ -1,0 +1,176 @@
+# Clock trim on the routed top: delay buffers ahead of the clock gates whose registers the extracted
+# layout clocks early
+
+# The clock script balances the gated trees on estimates, and the routed means still spread by
+# 40 ps or so, because each tap's wire comes out faster or slower than estimated. Here the trees
+# are measured on the extracted routes, the early gates get delay buffers, and only the nets that
+# this touches are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] .. top clock_procs.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+set block [ord::get_db_block]
+set ::delay_cell BUFx4f_ASAP7_75t_L
+
+# A script of its own gets none of the flow's settings, so the barred cells are barred here.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Routed parasitics, extracted as the flow's final report does
+proc extract_routed {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/5_4_clock_trim.spef
+  read_spef $::env(RESULTS_DIR)/5_4_clock_trim.spef
+}
+extract_routed
+set_propagated_clock [all_clocks]
+
+# Groups of core_clk: every clock gate, and every tap of plain registers
+# Every group is brought to within this much of the latest one, which leaves room for the spread
+# under one gate (about 6 ps) and half a buffer inside the bar on the top's skew (35 ps).
+set window 15.0
+set core_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  dict set core_pins [get_full_name $pin] 1
+}
+set groups {}
+set index 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set registers [gate_registers $inst]
+    if {[dict exists $core_pins [get_full_name [lindex $registers 0]]]} {
+      lappend groups [list t$index [sta_pin $inst CLK] $registers]
+      incr index
+    }
+  } elseif {[regexp {^clock_.*_registers$} [$inst getName]]} {
+    lappend groups [list [$inst getName] [sta_pin $inst A] [tap_registers [[[$inst findITerm Y] getNet] getName]]]
+  }
+}
+set latest 0.0
+foreach group $groups {
+  set latest [expr {max($latest, [clock_arrival [lindex $group 2]])}]
+}
+lassign [slice_clock] slice_arrival slice_slew
+set slices [expr {$slice_arrival + [slice_latency $slice_slew]}]
+set target [expr {max($slices, $latest - $window)}]
+utl::info FLW 720 [format "routed: latest group %.1f ps, slices' registers %.1f ps, target %.1f ps" \
+  $latest $slices $target]
+
+# Pads
+# The fillers go first, so that the new buffers and the cells that the legaliser moves for them
+# find room, and come back once routing is done. Each round pads the groups that are early by more
+# than half a buffer, routes what that touched, and extracts again. A buffer ahead of a gate adds
+# about 12 ps, and each group's own step is measured after its first.
+# Legalise, then route again the nets of every cell that is new or moved since the locations given
+proc route_changes {before} {
+  set block [ord::get_db_block]
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+  extract_routed
+  return [dict size $touched]
+}
+
+proc locations {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  return $before
+}
+
+proc pad_round {groups target steps_name} {
+  upvar $steps_name steps
+  set before [locations]
+  global_route -start_incremental
+  set pads 0
+  set padded {}
+  foreach group $groups {
+    lassign $group label load_pins registers
+    set arrival [clock_arrival $registers]
+    set step [expr {[dict exists $steps $label] ? [dict get $steps $label] : 12.0}]
+    if {$target - $arrival <= $step / 2} {
+      continue
+    }
+    set count [expr {max(1, int(round(($target - $arrival) / $step)))}]
+
+    # The clock script's own buffers are dont_touch, and a buffer cannot go in front of them so.
+    set load_cell [get_cells -of_objects [lindex $load_pins 0]]
+    unset_dont_touch $load_cell
+    set location [sta_location $load_cell]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $::delay_cell -load_pins $load_pins -location $location \
+        -buffer_name clock_trim_$label -net_name core_clk_trim_$label
+    }
+    if {[string match clock_* [get_full_name $load_cell]]} {
+      set_dont_touch $load_cell
+    }
+    lappend padded [list $label $registers $arrival $count]
+    incr pads $count
+  }
+  set touched [route_changes $before]
+  foreach entry $padded {
+    lassign $entry label registers arrival count
+    dict set steps $label [expr {max(4.0, ([clock_arrival $registers] - $arrival) / $count)}]
+  }
+  utl::info FLW 721 "clock trim round: $pads delay buffers, $touched nets routed again"
+  return $pads
+}
+
+remove_fillers
+set steps {}
+for {set round 0} {$round < 3} {incr round} {
+  if {![pad_round $groups $target steps]} {
+    break
+  }
+}
+# Hold
+# Later clocks at the padded gates take hold from the paths that they capture, and the routed
+# extraction finds a few ends under the margin that the estimates of the routing stage passed. They
+# are mended here on the extracted layout, with the delay cells free as after the tree.
+set before [locations]
+global_route -start_incremental
+set delay_cells [get_lib_cells HB*xp67*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $delay_cells
+utl::info FLW 723 "hold after the trim: [route_changes $before] nets routed again"
+
+filler_placement [concat {*}[lmap suffix {L SL} {lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat ${name}_ASAP7_75t_$suffix}}]]
+check_placement
+
+# Result on the new routes
+set means {}
+foreach group $groups {
+  lappend means [clock_arrival [lindex $group 2]]
+}
+set means [lsort -real $means]
+utl::info FLW 722 [format "routed groups of core_clk after the trim: %.1f to %.1f ps" [lindex $means 0] [lindex $means end]]
+
+foreach inst [$block getInsts] {
+  if {[string match clock_trim_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
