@@ -187,6 +187,28 @@ LEF and Liberty views of release 1.1 are written from the ECO's layout. The
 slice's views, the SDC files and the top's LEF abstract are the same in both
 releases (see the integration notes, Hand-off views).
 
+## Release 1.2 (in progress)
+
+Release 1.2 lays out the top again at revision 2, with the slices, outline,
+ports and clock entry of release 1.0, as the flow variant `flow/top12`
+(`make top12`). `flow/top/`, `eco/` and the make rules of 1.0 and 1.1 are
+unchanged, so both releases still rebuild. Its sign-off configuration is
+`signoff/atu_top_rel12.toml`, and `make signoff-1.2` builds the slice, the
+1.0 top as the frozen check's start and the 1.2 top, runs both whole
+sign-offs and the own checks on the new layout. `make signoff` and
+`make handoff` stay with release 1.1 until 1.2 is signed off.
+
+The best layout so far (run top12-layout, r8, in the working build) has
+the top's registers within 26.5 ps on `core_clk` and 9.5 ps on `apb_clk`
+(81.2 and 99.2 ps in 1.1), +154.7 ps of setup at the top, 220 spare cells in
+ten groups along the spine, and hold repaired once on the extracted routes
+at a margin of +5 ps. It does not yet meet the job: flat hold top to top is
++3.0 ps at FF (goal +5 ps), flat setup across the boundary +214.4 ps (goal
++220 ps), and it has 3,939 hold cells and 20,959 own cells without the
+spares, against 3,750 and 20,746 in 1.1. No sign-off run of the 1.2 top has
+been made. The analysis of 1.1's cells and power by class is in run record
+top-cells-power-1.1.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -196,11 +218,12 @@ releases (see the integration notes, Hand-off views).
 | `tb/`, `tests/` | testbench of the top and of the slice, the project's own checks and their test inputs (`tests/cases/`) |
 | `murphi/` | protocol models of the teardown and of the slice pipeline (`make model`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, macro, pin, grid, scan, clock and routing scripts of each level |
+| `flow/` | floorplan, macro, pin, grid, scan, clock and routing scripts of each level, and of the 1.2 top (`top12/`) |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations with the specification's locked limits, design descriptions |
 | `doc/` | specification, interface, design review, verification, integration notes, macro placement note |
 | `eco/` | ECO 1 of the top: RTL and testbench patches, the ECO stage script, its path report |
+| `doc/releases/` | the integration notes and macro placement note as each release shipped them, and each hand-off's manifest |
 | `runs/` | table and records of the runs |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 
