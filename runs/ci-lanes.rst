@@ -44,3 +44,18 @@ cb76526 with an empty environment passed in 973 s:
    CI step ci-equivalence passed in 9 s
    CI step ci-early passed in 174 s
    7 passed, 0 failed
+
+With the 1.2 top's make rules included (CI runs none of them), ``.ci/run``
+on a fresh clone of commit 585ac1a with an empty environment passed in
+1,068 s, while nothing else ran on the machine:
+
+::
+
+   CI step ci-bench-top passed in 864 s
+   CI step ci-bench-eco1 passed in 200 s
+   CI step ci-bench-slice passed in 624 s
+   CI step ci-checks passed in 14 s
+   CI step ci-slice passed in 46 s
+   CI step ci-equivalence passed in 10 s
+   CI step ci-early passed in 246 s
+   7 passed, 0 failed

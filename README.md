@@ -116,7 +116,7 @@ Closed:
   specification.
 - `make handoff` builds the views of both levels, the top's LEF abstract and
   three Liberty models included (see the integration notes).
-- CI runs in 973 s on a fresh clone, the ECO's testbench included (run ci-lanes).
+- CI runs in 1,068 s on a fresh clone of 585ac1a, the ECO's testbench included (run ci-lanes).
 
 Open:
 
