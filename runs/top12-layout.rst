@@ -176,8 +176,8 @@ and the 256x128 check passes on the netlist, GDS and views.
 Open
 ----
 
-- Hold: the flat check finds +3.0 ps top to top at FF func, under the +5 ps
-  that the job asks, and the top has 189 more hold cells than 1.1. The
+- Hold: the flat check finds +3.0 ps top to top at FF func and the sign-off
+  command +0.6 ps, under the +5 ps that the job asks, and the top has 189 more hold cells than 1.1. The
   count is set by the shift paths, one cell each. Ordering each chain so
   that a register's successor is clocked no later than itself was not tried.
 - Boundary: flat setup across the boundary fell from +233.5 to +214.4 ps,
@@ -186,4 +186,28 @@ Open
   down to the slices'.
 - Cells: 213 more than 1.1 without the spares, from the hold cells and the
   balancing's 152 clock cells, against 78 um2 less area.
-- No sign-off run of this layout has been made.
+- The sign-off command's own extraction reads hold 5.5 ps worse than the
+  flow's, so the hold repair needs that much more margin (see below).
+
+Partial sign-off (top12-partial)
+--------------------------------
+
+``signoff run signoff/atu_top_rel12.toml`` ran on r10, which is r8 with the
+spare groups' tie nets renamed, in the working build, without the bench,
+coverage, mutants, gate-level simulation, RTL and DRC checks. Its first
+try stopped in every check that reads the netlist: each group's tie cell and
+tie net had the same name (``spare_0_tie``), which the netlist reader
+refuses, and the tie nets came out without parasitics. With the nets named
+``spare_<group>_low`` the run gave:
+
+::
+
+   SIGNOFF FAIL atu_top_rel12 (not signed off): 20 passed; failed: power, ir, levels, goals
+   fail hold_slack_ns: 0.000575 (at least 0.005)
+
+Frozen (ports, pins, pin order, outline), equivalence with revision 2's
+synthesis, structure, crossings, placement, grid, routing, LVS, slack and
+the electrical checks passed. Setup is +170.6 ps at SS func, hold +0.6 ps at
+FF func and +4.2 ps at FF shift, the command's clock skew 33.9 ps and port
+skew 21.1 ps. Power, IR drop and the levels check stopped because the
+slice's whole run was not in this build, and the goals on them with it.

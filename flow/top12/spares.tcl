@@ -197,7 +197,7 @@ set group 0
 foreach point $points {
   lassign $point centre_x centre_y
   set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
-  set tie_net [odb::dbNet_create $block spare_${group}_tie]
+  set tie_net [odb::dbNet_create $block spare_${group}_low]
   foreach term [$tie getITerms] {
     if {[$term isOutputSignal]} {
       $term connect $tie_net

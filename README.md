@@ -205,8 +205,12 @@ ten groups along the spine, and hold repaired once on the extracted routes
 at a margin of +5 ps. It does not yet meet the job: flat hold top to top is
 +3.0 ps at FF (goal +5 ps), flat setup across the boundary +214.4 ps (goal
 +220 ps), and it has 3,939 hold cells and 20,959 own cells without the
-spares, against 3,750 and 20,746 in 1.1. No sign-off run of the 1.2 top has
-been made. The analysis of 1.1's cells and power by class is in run record
+spares, against 3,750 and 20,746 in 1.1. A partial sign-off run without
+the bench, mutants, coverage and DRC (run top12-layout, top12-partial)
+passed the frozen check, equivalence, LVS and the timing checks, with setup
++170.6 ps, but reads hold at +0.6 ps at FF, under the goal of +5 ps. These
+misses are listed here and in the run record, not in `signoff/pending`,
+since `make signoff` still signs off release 1.1 at the release bars. The analysis of 1.1's cells and power by class is in run record
 top-cells-power-1.1.
 
 ## Layout of the repository
