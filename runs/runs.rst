@@ -200,5 +200,23 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,843 ECO top, 5,306 slice
+   * - top12-layout
+     - top
+     - 1.2 top laid out again (r1 to r10), flow extraction; best r8
+     - +154.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,765
+   * - top12-layout
+     - top
+     - partial sign-off of r10 (no bench, mutants, coverage, DRC): goals fail on hold
+     - +170.6
+     - 0
+     - +0.6
+     - 0
+     - n/a
+     - 3,765
 
 The records of these runs are in this folder, one file a run.
