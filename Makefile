@@ -9,6 +9,7 @@ include tools/equivalence.mk
 include tools/top.mk
 include tools/eco.mk
 include tools/top12.mk
+include tools/top13.mk
 include tools/register_skew.mk
 include tools/versions.mk
 include scripts/checks.mk
@@ -22,19 +23,21 @@ SIGNOFF_OUT := build/signoff-runs
 .PHONY: all place handoff bench early ci model signoff clean
 
 # Both levels to GDS (the slice first, since the top reads its views), the
-# ECO on the top's layout, the 1.2 top, then the hand-off views of the three
-# releases
-all: handoff handoff-1.1 handoff-1.0
+# ECO on the top's layout, the 1.2 and 1.3 tops, then the hand-off views of
+# the four releases
+all: handoff handoff-1.2 handoff-1.1 handoff-1.0
 place: slice-place top-place
 
 # Hand-off views
-# make handoff gives release 1.2, whose top is laid out again by the flow
-# variant of flow/top12, with the list of its spare cells; make handoff-1.1
-# gives release 1.1, whose top is the ECO's layout, and make handoff-1.0 the
-# views of release 1.0. The slice is the same in all three. Each release
-# ships the notes that went out with it, kept under doc/releases, and a
-# manifest of every file with its size and SHA-256.
+# make handoff gives release 1.3, whose top is laid out again by the flow
+# variant of flow/top13, with the list of its spare cells; make handoff-1.2
+# gives release 1.2 (flow/top12, with its spare cells), make handoff-1.1
+# release 1.1, whose top is the ECO's layout, and make handoff-1.0 the views
+# of release 1.0. The slice is the same in all four. Each release ships the
+# notes that went out with it, kept under doc/releases, and a manifest of
+# every file with its size and SHA-256.
 HANDOFF := build/handoff
+HANDOFF_1_2 := build/handoff-1.2
 HANDOFF_1_1 := build/handoff-1.1
 HANDOFF_1_0 := build/handoff-1.0
 
@@ -54,10 +57,13 @@ $(if $(5),cp $(5) $(1)/atu_top/)
 python3 scripts/handoff_manifest.py $(1) $(4) $(1)/MANIFEST.tsv
 endef
 
-.PHONY: handoff-1.1 handoff-1.0 handoff-manifests
+.PHONY: handoff-1.2 handoff-1.1 handoff-1.0 handoff-manifests
 
-handoff: slice top12 top12-views top12-spares
-	$(call copy_handoff,$(HANDOFF),$(TOP12_VIEWS),$(TOP12_RESULTS),1.2,$(TOP12_REPORTS)/spare_cells.txt)
+handoff: slice top13 top13-views top13-spares
+	$(call copy_handoff,$(HANDOFF),$(TOP13_VIEWS),$(TOP13_RESULTS),1.3,$(TOP13_REPORTS)/spare_cells.txt)
+
+handoff-1.2: slice top12 top12-views top12-spares
+	$(call copy_handoff,$(HANDOFF_1_2),$(TOP12_VIEWS),$(TOP12_RESULTS),1.2,$(TOP12_REPORTS)/spare_cells.txt)
 
 handoff-1.1: slice eco1 eco1-views
 	$(call copy_handoff,$(HANDOFF_1_1),$(ECO1_VIEWS),$(ECO1_RESULTS),1.1)
@@ -65,9 +71,10 @@ handoff-1.1: slice eco1 eco1-views
 handoff-1.0: slice top top-views
 	$(call copy_handoff,$(HANDOFF_1_0),$(TOP_VIEWS),$(TOP_RESULTS),1.0)
 
-# The committed manifests are copies of those of a clean build.
-handoff-manifests: handoff handoff-1.1 handoff-1.0
-	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.2/manifest.tsv
+# The committed manifests are copies of those of a clean build, each in its release's folder.
+handoff-manifests: handoff handoff-1.2 handoff-1.1 handoff-1.0
+	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.3/manifest.tsv
+	cp $(HANDOFF_1_2)/MANIFEST.tsv doc/releases/1.2/manifest.tsv
 	cp $(HANDOFF_1_1)/MANIFEST.tsv doc/releases/1.1/manifest.tsv
 	cp $(HANDOFF_1_0)/MANIFEST.tsv doc/releases/1.0/manifest.tsv
 

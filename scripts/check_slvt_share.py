@@ -51,6 +51,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="DEF (.def) or Verilog netlist (.v)")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="percent")
+    parser.add_argument("--max-count", type=int, default=None, metavar="N",
+                        help="also fail when the SLVT cells outnumber N")
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=DESIGN",
                         help="count every instance of MASTER as the standard cells of DESIGN")
     args = parser.parse_args()
@@ -86,6 +88,11 @@ def main():
     print(f"{design}: {total} standard cells ({counts}), taps and fill left out")
     verdict = "PASS" if share <= args.limit else "FAIL"
     print(f"{verdict} SLVT share {share:.1f}% ({slvt} of {total}, at most {args.limit:g}%)")
+    if args.max_count is not None:
+        count_verdict = "PASS" if slvt <= args.max_count else "FAIL"
+        print(f"{count_verdict} SLVT count {slvt} (at most {args.max_count})")
+        if count_verdict == "FAIL":
+            verdict = "FAIL"
     return 0 if verdict == "PASS" else 1
 
 

@@ -25,8 +25,9 @@ passed=0; failed=0; broken=" "; summary=; \
 for step in $(1); do \
   case $$step in \
     signoff-run-slice|top) needs=slice ;; \
-    signoff-run-top|eco1|top12) needs=top ;; \
+    signoff-run-top|eco1|top12|top13) needs=top ;; \
     signoff-run-top12|*top12*) needs=top12 ;; \
+    signoff-run-top13|*top13*) needs=top13 ;; \
     signoff-run-eco1|*eco1*) needs=eco1 ;; \
     *) needs= ;; \
   esac; \
@@ -40,7 +41,7 @@ for step in $(1); do \
     status=$${PIPESTATUS[0]}; \
   fi; \
   case $$step in \
-    slice|top|eco1) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
+    slice|top|eco1|top12|top13) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
     *) line=$$(grep -E '^(PASS|FAIL|SIGNOFF|not run|check_floorplan:)' $$log | tail -n 1) ;; \
   esac; \
   if [ $$status -eq 0 ]; then \
@@ -56,16 +57,22 @@ echo "$$passed passed, $$failed failed$(if $(findstring n,$(firstword -$(MAKEFLA
 [ $$failed -eq 0 ]
 endef
 
-# make signoff signs off the current release, 1.2 (its steps are listed below, with its checks).
-# make signoff-1.1 remakes release 1.1: the slice, the 1.0 top and the ECO top, each by a whole run,
-# with the own checks on the 1.0 and ECO layouts.
+# make signoff signs off the current release, 1.3 (its steps are listed at the end, with its checks).
+# make signoff-1.2 remakes release 1.2, and make signoff-1.1 release 1.1: the slice, the 1.0 top and
+# the ECO top, each by a whole run, with the own checks on the 1.0 and ECO layouts.
 signoff:
+	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_3) $(SIGNOFF_CHECKS_1_3))
+
+signoff-1.2:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_2) $(SIGNOFF_CHECKS_1_2))
 
 signoff-1.1:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO1))
 
 signoff-checks:
+	+@$(call signoff_steps,$(SIGNOFF_CHECKS_1_3))
+
+signoff-checks-1.2:
 	+@$(call signoff_steps,$(SIGNOFF_CHECKS_1_2))
 
 signoff-checks-1.1:
@@ -217,7 +224,7 @@ eco1-drc-windows:
 	  $(ECO1_RESULTS)/6_final.def $(ECO1_REPORTS)/eco1.log > $(ECO1_REPORTS)/drc_windows.txt
 	grep -v '^  window' $(ECO1_REPORTS)/drc_windows.txt
 
-# Release 1.2, which make signoff runs
+# Release 1.2, which make signoff-1.2 runs
 # The slice of release 1.0, the top of release 1.0 as the start that the
 # frozen check compares with, revision 2's synthesis, and the 1.2 top. The
 # own checks run on the 1.2 top as on the others, with the skew of the top's
@@ -225,7 +232,7 @@ eco1-drc-windows:
 TOP12_FINAL_DEF ?= $(TOP12_RESULTS)/6_final.def
 TOP12_FINAL_NETLIST ?= $(TOP12_RESULTS)/6_final.v
 TOP12_FINAL_SPEF ?= $(TOP12_RESULTS)/6_final.spef
-TOP12_CHECKS_BUILD = $(CHECKS_BUILD)/top12
+TOP12_CHECKS_BUILD = $(CHECKS_BUILD)/$(TOP12_NAME)
 TOP12_AS_TOP = TOP_FINAL_DEF=$(TOP12_FINAL_DEF) TOP_FINAL_NETLIST=$(TOP12_FINAL_NETLIST) \
   TOP_FINAL_SPEF=$(TOP12_FINAL_SPEF) CHECKS_BUILD=$(TOP12_CHECKS_BUILD)
 
@@ -235,9 +242,7 @@ SIGNOFF_CHECKS_1_2 := check-four-state-eco1 check-scan-top12-routed check-slvt-t
   check-slice-places-top12 check-no-256x128-top12 clock-report-top12-routed check-flat-timing-top12 \
   check-register-skew-top12 check-spares-top12
 
-.PHONY: signoff-1.2 signoff-run-top12 $(SIGNOFF_CHECKS_1_2)
-
-signoff-1.2: signoff
+.PHONY: signoff-1.2 signoff-checks-1.2 signoff-run-top12 $(SIGNOFF_CHECKS_1_2)
 
 signoff-run-top12:
 	$(SIGNOFF) run signoff/atu_top_rel12.toml --out $(SIGNOFF_OUT)/top12-full -j 8 $(SIGNOFF_FLAGS)
@@ -282,3 +287,79 @@ check-spares-top12:
 
 check-slice-places-bad:
 	python3 $(REPO_DIR)/scripts/check_slice_places.py $(TOP_FINAL_DEF) $(REPO_DIR)/tests/cases/slice_turned.def
+
+# Release 1.3, which make signoff runs
+# The slice of release 1.0, the top of release 1.0 as the frozen start, revision 2's synthesis, and
+# the 1.3 top. Its layout checks are release 1.2's, run on the 1.3 layout in a make of its own
+# (tools/top13.mk), with checks added for the goals that the sign-off command gives no figure for:
+# SLVT cells and hold buffers at most release 1.2's, the drop on each rail at most release 1.1's,
+# and the flat timing's floors.
+SIGNOFF_FLOW_1_3 := slice signoff-run-slice top eco1-source top13 signoff-run-top13
+SIGNOFF_CHECKS_1_3_LAYOUT := check-scan-top13-routed check-slvt-top13-routed check-slvt-design-top13-routed \
+  check-channels-top13-routed check-slice-places-top13 check-no-256x128-top13 clock-report-top13-routed \
+  check-flat-timing-top13 check-register-skew-top13 check-spares-top13
+SIGNOFF_CHECKS_1_3 := check-four-state-eco1 $(SIGNOFF_CHECKS_1_3_LAYOUT) check-utilization-routed \
+  check-floorplan-routed check-slvt-count-top13 check-hold-buffers-top13 check-flat-floors-top13 \
+  check-ir-rails-top13
+
+TOP13_FINAL_DEF ?= $(TOP13_RESULTS)/6_final.def
+TOP13_CHECKS_BUILD = $(CHECKS_BUILD)/top13
+
+# Goals of release 1.3
+# Release 1.2's SLVT cells (3,413) and hold buffers (1,155) in the top's final DEF; release 1.1's
+# drop on each rail in its release run (1.4493% VDD, 1.6883% VSS); flat setup at SS func of +150 ps
+# from the top's registers to its own and +220 ps across the boundary, and flat hold at FF of
+# +5 ps in both modes.
+GOAL_SLVT_CELLS := 3413
+GOAL_HOLD_BUFFERS := 1155
+GOAL_RAIL_DROPS := --max VDD=1.4493 --max VSS=1.6883
+GOAL_FLAT_FLOORS := --min ss_func.top_setup=150 --min ss_func.boundary_setup=220 \
+  --min ff_func.hold_wns=5 --min ff_shift.hold_wns=5
+
+.PHONY: signoff-run-top13 $(SIGNOFF_CHECKS_1_3_LAYOUT) check-slvt-count-top13 check-hold-buffers-top13 \
+  check-flat-floors-top13 check-ir-rails-top13
+
+signoff-run-top13:
+	$(SIGNOFF) run signoff/atu_top_rel13.toml --out $(SIGNOFF_OUT)/top13-full -j 8 $(SIGNOFF_FLAGS)
+
+$(SIGNOFF_CHECKS_1_3_LAYOUT):
+	+$(TOP13_MAKE) $(subst top13,top12,$@)
+
+check-slvt-count-top13:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(TOP13_FINAL_DEF) --max-count $(GOAL_SLVT_CELLS)
+
+check-hold-buffers-top13:
+	python3 $(REPO_DIR)/scripts/check_release_goals.py hold-buffers $(TOP13_FINAL_DEF) --max $(GOAL_HOLD_BUFFERS)
+
+# Reads the summaries of check-flat-timing-top13, which runs before it.
+check-flat-floors-top13:
+	python3 $(REPO_DIR)/scripts/check_release_goals.py flat-floors $(TOP13_CHECKS_BUILD)/flat_timing $(GOAL_FLAT_FLOORS)
+
+# Reads the report of signoff-run-top13.
+check-ir-rails-top13:
+	python3 $(REPO_DIR)/scripts/check_release_goals.py ir-rails $(SIGNOFF_OUT)/top13-full/report.json $(GOAL_RAIL_DROPS)
+
+# Bad inputs, on which each goal's check must fail
+# Release 1.1's ECO layout (3,750 hold buffers), a DEF with one SLVT cell over the bar, a sign-off
+# report with VDD over its bar, and flat summaries under the floors.
+.PHONY: check-goals-bad
+
+# A check run that must fail: $(1) the log's name, $(2) the command, $(3) the line it must print
+define must_fail
+$(2) > $(CHECKS_BUILD)/goals_bad/$(1).log; status=$$?; cat $(CHECKS_BUILD)/goals_bad/$(1).log; \
+  test $$status -eq 1 && grep -q '$(3)' $(CHECKS_BUILD)/goals_bad/$(1).log
+endef
+
+check-goals-bad:
+	rm -rf $(CHECKS_BUILD)/goals_bad
+	mkdir -p $(CHECKS_BUILD)/goals_bad
+	python3 $(REPO_DIR)/tests/cases/write_slvt_def.py 3414 $(CHECKS_BUILD)/goals_bad/slvt_over.def
+	$(call must_fail,slvt,python3 $(REPO_DIR)/scripts/check_slvt_share.py $(CHECKS_BUILD)/goals_bad/slvt_over.def \
+	  --max-count $(GOAL_SLVT_CELLS),^FAIL SLVT count 3414 )
+	$(call must_fail,hold,python3 $(REPO_DIR)/scripts/check_release_goals.py hold-buffers $(ECO1_FINAL_DEF) \
+	  --max $(GOAL_HOLD_BUFFERS),^FAIL hold buffers: 3750 )
+	$(call must_fail,ir,python3 $(REPO_DIR)/scripts/check_release_goals.py ir-rails $(REPO_DIR)/tests/cases/ir_rail_over.json \
+	  $(GOAL_RAIL_DROPS),^FAIL drop on VDD)
+	$(call must_fail,flat,python3 $(REPO_DIR)/scripts/check_release_goals.py flat-floors \
+	  $(REPO_DIR)/tests/cases/flat_floors_low $(GOAL_FLAT_FLOORS),^FAIL flat ss_func boundary_setup)
+	@echo "PASS goals' checks: each failed on its bad input"

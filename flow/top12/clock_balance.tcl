@@ -72,6 +72,80 @@ proc latest_gate {gates} {
   list $latest $arrival
 }
 
+# Gates whose pads go behind them
+# CLOCK_GATES_BEHIND names a file of clock gate instances, one a line after any '#' lines. A pad
+# behind such a gate, between its output and the tree behind it, switches only in the cycles that
+# the gate is open. Without the file every pad goes ahead of its gate.
+proc gates_behind {} {
+  if {![info exists ::gates_behind]} {
+    set ::gates_behind {}
+    if {[info exists ::env(CLOCK_GATES_BEHIND)] && $::env(CLOCK_GATES_BEHIND) ne ""} {
+      set file [open $::env(CLOCK_GATES_BEHIND)]
+      foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*([^#\s]\S*)} $line -> name]} {
+          dict set ::gates_behind $name 1
+        }
+      }
+      close $file
+      if {![dict size $::gates_behind]} {
+        utl::error FLW 715 "no clock gate named in $::env(CLOCK_GATES_BEHIND)"
+      }
+      foreach name [dict keys $::gates_behind] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+          utl::error FLW 716 "$name in $::env(CLOCK_GATES_BEHIND) is no clock gate of the design"
+        }
+      }
+      utl::info FLW 717 "[dict size $::gates_behind] clock gates get their pads behind them"
+    }
+  }
+  return $::gates_behind
+}
+
+proc gate_behind {gate} {
+  dict exists [gates_behind] [$gate getName]
+}
+
+# Pins that a gate's pads go in front of: its clock input, or for a gate in the list the loads of
+# its output, past the pads already behind it
+proc gate_pad_pins {gate} {
+  if {![gate_behind $gate]} {
+    return [sta_pin $gate CLK]
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  while {1} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] == 1 && [regexp {^clock_(pad|trim)_} [[[lindex $loads 0] getInst] getName]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      continue
+    }
+    break
+  }
+  if {![llength $loads]} {
+    utl::error FLW 718 "clock gate [$gate getName] drives nothing"
+  }
+  set pins {}
+  foreach term $loads {
+    lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  }
+  return $pins
+}
+
+# A gate's group: a label, the pins that its pads go in front of, its registers, and for a gate
+# with its pads behind it the gate itself, beside which they are placed
+proc gate_group {label gate} {
+  set group [list $label [gate_pad_pins $gate] [gate_registers $gate]]
+  if {[gate_behind $gate]} {
+    lappend group [get_cells [$gate getName]]
+  }
+  return $group
+}
+
 proc sta_pin {inst term_name} {
   set pin [get_pins -quiet "[$inst getName]/$term_name"]
   if {![llength $pin]} {
@@ -99,14 +173,14 @@ proc balance_groups {clock groups target} {
       global_route -start_incremental
     }
     foreach group $groups {
-      lassign $group label load_pins registers
+      lassign $group label load_pins registers anchor
       set arrival [clock_arrival $registers]
       set step [expr {[dict exists $steps $label] ? [dict get $steps $label] : 20.0}]
       if {$target - $arrival <= $step / 2} {
         continue
       }
       set count [expr {[dict exists $steps $label] ? max(1, int(round(($target - $arrival) / $step))) : 1}]
-      set location [sta_location [get_cells -of_objects [lindex $load_pins 0]]]
+      set location [sta_location [expr {$anchor ne "" ? $anchor : [get_cells -of_objects [lindex $load_pins 0]]}]]
       for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $::delay_cell -load_pins $load_pins -location $location \
           -buffer_name clock_pad_$label -net_name ${clock}_pad_$label
@@ -152,13 +226,14 @@ proc balance_gates {clock gates target} {
   set groups {}
   set index 0
   foreach gate $gates {
-    lappend groups [list g$index [sta_pin $gate CLK] [gate_registers $gate]]
+    lappend groups [gate_group g$index $gate]
     incr index
   }
   balance_groups $clock $groups $target
 }
 
-# Gates and plain registers of a clock without slices, each to the latest of them
+# Gates and plain registers of a clock without slices, each to the latest of them, or to a window
+# short of it
 # Plain registers are grouped by the net that clocks them.
 proc balance_clock {clock} {
   set block [ord::get_db_block]
@@ -169,8 +244,13 @@ proc balance_clock {clock} {
   foreach pin [clock_sink_pins [get_nets $clock]] {
     set inst [get_cells -of_objects $pin]
     if {[string match ICG* [get_property $inst ref_name]]} {
-      set registers [gate_registers [$block findInst [get_full_name $inst]]]
-      lappend groups [list r$index [list $pin] $registers]
+      set gate [$block findInst [get_full_name $inst]]
+      set registers [gate_registers $gate]
+      if {[gate_behind $gate]} {
+        lappend groups [gate_group r$index $gate]
+      } else {
+        lappend groups [list r$index [list $pin] $registers]
+      }
     } else {
       dict lappend plain [get_full_name [get_nets -of_objects $pin]] $pin
       continue
@@ -183,7 +263,9 @@ proc balance_clock {clock} {
     set latest [expr {max($latest, [clock_arrival $pins])}]
     incr index
   }
-  balance_groups $clock $groups $latest
+  # CLOCK_APB_WINDOW (ps, 0 unless set) leaves the groups that far short of the latest.
+  set window [expr {[info exists ::env(CLOCK_APB_WINDOW)] && $::env(CLOCK_APB_WINDOW) ne "" ? $::env(CLOCK_APB_WINDOW) : 0}]
+  balance_groups $clock $groups [expr {$latest - $window}]
 }
 
 # Clock pins of gates and registers below a net, through buffers

@@ -371,7 +371,7 @@ foreach tap_name $taps {
 }
 set index 0
 foreach gate $gates {
-  lappend groups [list g$index [sta_pin $gate CLK] [gate_registers $gate]]
+  lappend groups [gate_group g$index $gate]
   incr index
 }
 # Groups that come out later than the slices' registers cannot be made earlier here, so the

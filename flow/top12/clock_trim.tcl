@@ -17,6 +17,11 @@ set ::delay_cell BUFx4f_ASAP7_75t_L
 # A script of its own gets none of the flow's settings, so the barred cells are barred here.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# CLOCK_TRIM_PRE_TCL, where set, names the router's settings for this stage.
+if {[info exists ::env(CLOCK_TRIM_PRE_TCL)] && $::env(CLOCK_TRIM_PRE_TCL) ne ""} {
+  source $::env(CLOCK_TRIM_PRE_TCL)
+}
+
 # Routed parasitics, extracted as the flow's final report does
 proc extract_routed {} {
   define_process_corner -ext_model_index 0 X
@@ -42,7 +47,7 @@ foreach inst [$block getInsts] {
   if {[string match ICG* $master]} {
     set registers [gate_registers $inst]
     if {[dict exists $core_pins [get_full_name [lindex $registers 0]]]} {
-      lappend groups [list t$index [sta_pin $inst CLK] $registers]
+      lappend groups [gate_group t$index $inst]
       incr index
     }
   } elseif {[regexp {^clock_.*_registers$} [$inst getName]]} {
@@ -50,20 +55,28 @@ foreach inst [$block getInsts] {
   }
 }
 # Delay buffers that the clock script put ahead of a group: the chain of single-load buffers named
-# as its pads or delays, from the group's load pin up
-proc group_pads {load_pins} {
+# as its pads or delays, from the group's load pin up. A group whose pads stand behind its gate
+# (a fourth entry) starts from the loads of the last of them, which may be many, and goes on
+# through the gate to any pads ahead of it, so that its pads on both sides count.
+proc group_pads {group} {
   set pads {}
-  set term [sta::sta_to_db_pin [lindex $load_pins 0]]
+  set term [sta::sta_to_db_pin [lindex $group 1 0]]
+  set behind [expr {[llength $group] > 3}]
   while {1} {
     set net [$term getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    if {$net eq "NULL" || (!$behind && [llength [$net getITerms]] != 2)} {
       break
     }
+    set behind 0
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
         set driver [$other getInst]
       }
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]] && [gate_behind $driver]} {
+      set term [$driver findITerm CLK]
+      continue
     }
     if {$driver eq "" || ![regexp {^clock_(pad|trim)_|_delay\d*$} [$driver getName]]} {
       break
@@ -128,7 +141,7 @@ set floor 0.0
 foreach group $groups {
   set arrival [clock_arrival [lindex $group 2]]
   set latest [expr {max($latest, $arrival)}]
-  set floor [expr {max($floor, $arrival - $pad_step * [llength [group_pads [lindex $group 1]]])}]
+  set floor [expr {max($floor, $arrival - $pad_step * [llength [group_pads $group]])}]
 }
 set target [expr {max($slices, $floor - $window)}]
 utl::info FLW 720 [format "routed: latest group %.1f ps, latest floor %.1f ps, slices' registers %.1f ps, target %.1f ps" \
@@ -143,7 +156,7 @@ foreach group $groups {
   if {$arrival - $upper <= $pad_step / 2} {
     continue
   }
-  set pads [group_pads $load_pins]
+  set pads [group_pads $group]
   set count [expr {min([llength $pads], int(round(($arrival - $upper) / $pad_step)))}]
   foreach inst [lrange $pads 0 [expr {$count - 1}]] {
     remove_pad $inst
@@ -205,7 +218,7 @@ proc pad_round {groups target steps_name} {
   set pads 0
   set padded {}
   foreach group $groups {
-    lassign $group label load_pins registers
+    lassign $group label load_pins registers anchor
     set arrival [clock_arrival $registers]
     set step [expr {[dict exists $steps $label] ? [dict get $steps $label] : 12.0}]
     if {$target - $arrival <= $step / 2} {
@@ -216,7 +229,7 @@ proc pad_round {groups target steps_name} {
     # The clock script's own buffers are dont_touch, and a buffer cannot go in front of them so.
     set load_cell [get_cells -of_objects [lindex $load_pins 0]]
     unset_dont_touch $load_cell
-    set location [sta_location $load_cell]
+    set location [sta_location [expr {$anchor ne "" ? $anchor : $load_cell}]]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $::delay_cell -load_pins $load_pins -location $location \
         -buffer_name clock_trim_$label -net_name core_clk_trim_$label
@@ -255,11 +268,25 @@ for {set round 0} {$round < 3} {incr round} {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# VT_RECOVERY_FLOOR (ps), where set, returns SLVT cells to LVT down to that setup slack.
+if {[info exists ::env(VT_RECOVERY_FLOOR)] && $::env(VT_RECOVERY_FLOOR) ne ""} {
+  source [file join [file dirname [info script]] vt_recovery.tcl]
+  recover_vt $::env(VT_RECOVERY_FLOOR)
+}
 set before [locations]
 global_route -start_incremental
+
+# ROUTED_SETUP_MARGIN (ps), where set, repairs setup on the extracted routes up to that slack at SS
+# before the hold repair, and the hold repair then keeps it.
+set setup_margin {}
+if {[info exists ::env(ROUTED_SETUP_MARGIN)] && $::env(ROUTED_SETUP_MARGIN) ne ""} {
+  set setup_margin [list -setup_margin $::env(ROUTED_SETUP_MARGIN)]
+  repair_timing -setup {*}$setup_margin -verbose
+}
 set delay_cells [get_lib_cells HB*xp67*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_EXTRACTION_ALLOWANCE)}] -verbose
+repair_timing -hold {*}$setup_margin -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_EXTRACTION_ALLOWANCE)}] -verbose
 set_dont_use $delay_cells
 utl::info FLW 723 "hold after the trim: [route_changes $before] nets routed again"
 
