@@ -52,3 +52,26 @@ analysis-1.0:
 # belong to other functions.
 analysis-bad-netlist:
 	@$(call top_classes,$(ANALYSIS_DB),$(ECO1_SYNTH)/atu_top.v,$(ANALYSIS_POWER),$(ANALYSIS_WORK)/bad-netlist)
+
+# Clock pads by gate, with each gate's enable duty and the pads' power
+# The layout of the 1.3 top by default, with its sign-off run's power; the duty table is the one
+# that chose its gates (make top13-gate-duty).
+GATE_PADS_DB ?= $(TOP13_RESULTS)/6_final.odb
+GATE_PADS_POWER ?= $(REPO_DIR)/build/signoff-runs/top13-full/power/instances.tsv
+GATE_PADS_DUTY ?= $(TOP13_DUTY)/gate_duty.tsv
+GATE_PADS_OUT ?= $(ANALYSIS_WORK)/gate_pads
+
+.PHONY: gate-pads
+
+gate-pads:
+	@mkdir -p $(GATE_PADS_OUT); \
+	GATE_PADS_DB=$(GATE_PADS_DB) timeout --kill-after=30 $(ANALYSIS_TIMEOUT) $(LAYPNR) -threads $(ANALYSIS_THREADS) \
+	  -exit $(REPO_DIR)/scripts/gate_pads.tcl > $(GATE_PADS_OUT)/gate_pads.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS gate pads: ' $(GATE_PADS_OUT)/gate_pads.log; then \
+	  grep -m 1 '^FAIL gate pads: ' $(GATE_PADS_OUT)/gate_pads.log || echo "FAIL gate pads: status $$status, see $(GATE_PADS_OUT)/gate_pads.log"; \
+	  exit 1; \
+	fi; \
+	python3 $(REPO_DIR)/scripts/gate_pad_table.py $(GATE_PADS_OUT)/gate_pads.log $(GATE_PADS_DUTY) $(GATE_PADS_POWER) \
+	  | tee $(GATE_PADS_OUT)/gate_pads.txt; \
+	test $${PIPESTATUS[0]} -eq 0

@@ -2,23 +2,32 @@
 # afresh by a flow variant of its own, next to the top of release 1.0
 # Included after tools.mk, top.mk and eco.mk, whose paths and stamps it uses.
 
-TOP12_BUILD := $(REPO_DIR)/build/top12
+# The same rules lay out release 1.3's top (tools/top13.mk) in a make of their own, with the name,
+# flow variant, configuration and extra inputs below given on its command line.
+TOP12_NAME ?= top12
+TOP12_VARIANT ?= rel12
+TOP12_CONFIG ?= $(REPO_DIR)/flow/top12/config.mk
+TOP12_EXTRA_INPUTS ?=
+TOP12_EXTRA_HOOKS ?=
+TOP12_FLOW_ARGS ?=
+TOP12_BUILD := $(REPO_DIR)/build/$(TOP12_NAME)
 TOP12_WORK := $(TOP12_BUILD)/flow
-TOP12_RESULTS := $(TOP12_WORK)/results/asap7/atu_top/rel12
+TOP12_RESULTS := $(TOP12_WORK)/results/asap7/atu_top/$(TOP12_VARIANT)
 TOP12_REPORTS := $(TOP12_BUILD)/reports
 TOP12_PICTURES := $(TOP12_BUILD)/pictures
 TOP12_STAMPS := $(TOP12_BUILD)/stamps
 TOP12_ROUTED_DEF := $(TOP12_BUILD)/atu_top_routed.def
-TOP12_HOOKS = $(sort $(wildcard $(REPO_DIR)/flow/top12/*.mk $(REPO_DIR)/flow/top12/*.tcl)) $(TOP_HOOKS) \
-  $(TOOLS_DIR)/top_route.tcl $(TOOLS_DIR)/top12_route.tcl
+TOP12_HOOKS = $(sort $(wildcard $(REPO_DIR)/flow/top12/*.mk $(REPO_DIR)/flow/top12/*.tcl \
+  $(dir $(TOP12_CONFIG))*.mk $(dir $(TOP12_CONFIG))*.tcl)) $(TOP_HOOKS) \
+  $(TOOLS_DIR)/top_route.tcl $(TOOLS_DIR)/top12_route.tcl $(TOP12_EXTRA_HOOKS)
 
 TOP12_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(REPO_DIR)/flow/top12/config.mk \
+  DESIGN_CONFIG=$(TOP12_CONFIG) \
   WORK_HOME=$(TOP12_WORK) \
-  FLOW_VARIANT=rel12 \
+  FLOW_VARIANT=$(TOP12_VARIANT) \
   SLICE_VIEWS=$(SLICE_VIEWS) \
   OPENROAD_EXE=$(LAYPNR) \
-  PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/top12_route.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/top12_route.tcl $(TOP12_FLOW_ARGS) \
   -o $(TOP12_RESULTS)/1_2_yosys.v -o $(TOP12_RESULTS)/1_2_yosys.sdc
 
 $(call update_stamp,$(TOP12_STAMPS)/hooks,$(TOP12_HOOKS))
@@ -30,7 +39,7 @@ top12: top12-gds top12-timing top12-routed-picture
 
 # Revision 2's netlist is the one that the ECO's equivalence check reads. Any change of the hooks
 # or of the netlist starts the layout afresh.
-$(TOP12_RESULTS)/1_2_yosys.v: $(ECO1_SYNTH)/atu_top.v $(TOP12_STAMPS)/hooks
+$(TOP12_RESULTS)/1_2_yosys.v: $(ECO1_SYNTH)/atu_top.v $(TOP12_STAMPS)/hooks $(TOP12_EXTRA_INPUTS)
 	rm -rf $(TOP12_RESULTS) $(TOP12_WORK)/logs $(TOP12_WORK)/reports $(TOP12_WORK)/objects
 	mkdir -p $(TOP12_RESULTS)
 	cp $< $@
