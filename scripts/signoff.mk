@@ -363,3 +363,13 @@ check-goals-bad:
 	$(call must_fail,flat,python3 $(REPO_DIR)/scripts/check_release_goals.py flat-floors \
 	  $(REPO_DIR)/tests/cases/flat_floors_low $(GOAL_FLAT_FLOORS),^FAIL flat ss_func boundary_setup)
 	@echo "PASS goals' checks: each failed on its bad input"
+
+# Release 1.1's ECO layout, whose top registers spread by 81.2 ps on core_clk, on which the
+# register skew check must fail
+.PHONY: check-register-skew-bad
+
+check-register-skew-bad:
+	+$(CHECK_MAKE) top-register-skew SKEW_RESULTS=$(ECO1_RESULTS) SKEW_WORK=$(CHECKS_BUILD)/skew_bad \
+	  > $(CHECKS_BUILD)/skew_bad.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/skew_bad.log; \
+	test $$status -ne 0 && grep -q '^FAIL core_clk spread' $(CHECKS_BUILD)/skew_bad.log

@@ -284,6 +284,28 @@ if {[info exists ::env(ROUTED_SETUP_MARGIN)] && $::env(ROUTED_SETUP_MARGIN) ne "
   set setup_margin [list -setup_margin $::env(ROUTED_SETUP_MARGIN)]
   repair_timing -setup {*}$setup_margin -verbose
 }
+# HOLD_INPUT_UNCERTAINTY (ps), where set, is the hold uncertainty for this repair at the registers
+# whose data input an input port reaches, in place of the clock's. The clocks, resets and scan
+# ports are left out: scan_en alone reaches every register.
+if {[info exists ::env(HOLD_INPUT_UNCERTAINTY)] && $::env(HOLD_INPUT_UNCERTAINTY) ne ""} {
+  set input_captures {}
+  foreach port [all_inputs] {
+    if {[regexp {^(core_clk|apb_clk|core_rst_n|apb_rst_n|scan_en|scan_in.*)$} [get_full_name $port]]} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+      if {[llength $clock_pin]} {
+        dict set input_captures [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  set_clock_uncertainty -hold $::env(HOLD_INPUT_UNCERTAINTY) [dict values $input_captures]
+  utl::info FLW 725 "hold uncertainty $::env(HOLD_INPUT_UNCERTAINTY) ps at [dict size $input_captures] registers whose data input an input port reaches"
+}
 set delay_cells [get_lib_cells HB*xp67*]
 unset_dont_use $delay_cells
 repair_timing -hold {*}$setup_margin -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_EXTRACTION_ALLOWANCE)}] -verbose

@@ -32,3 +32,12 @@ export HOLD_EXTRACTION_ALLOWANCE = 5
 # +150 ps by sizing an input buffer. The trim therefore repairs setup on the extracted routes up to
 # this margin, and its hold repair keeps it.
 export ROUTED_SETUP_MARGIN = 200
+
+# Hold at the input ports
+# Sign-off's extraction times the long double-width runs to the port taps later at FF than the
+# flow's: in run top13-record the west registers' tap came 10 ps later against the port budgets'
+# reference, and hold from rsp_ready read +4.6 ps in sign-off against +15.6 ps in the flow, with the
+# other worst ends of sign-off's hold also on input ports (req_valid +6.3 ps, walk_rsp_tag +7.7 ps).
+# The routed hold repair therefore times the registers that capture from an input port with this
+# hold uncertainty (the constraints' 8 ps plus 12 ps).
+export HOLD_INPUT_UNCERTAINTY = 20
