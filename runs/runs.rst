@@ -254,5 +254,41 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,638 top, 5,306 slice
+   * - top13-layout
+     - top
+     - 1.3 top, r19 to r21: pads behind the mostly closed gates, Vt recovery, hold repair of missed ends only; r21 own power 5.9113 mW, flat boundary +204.2
+     - +149.6
+     - 0
+     - +10.3
+     - 0
+     - n/a
+     - 3,627
+   * - top13-layout
+     - top
+     - r22: routed setup repair to +200 ps; whole sign-off (first top13-record) failed on hold +4.6 ps at an input port
+     - +187.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 3,627
+   * - top13-layout
+     - top
+     - r23: 12 ps more hold uncertainty at the registers that input ports reach; sign-off's slack check
+     - +187.4
+     - 0
+     - +8.8
+     - 0
+     - n/a
+     - 3,646
+   * - top13-record
+     - top
+     - whole sign-off of r23 with --record
+     - +187.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,646
 
 The records of these runs are in this folder, one file a run.

@@ -64,3 +64,21 @@ atu_top_rel12,setup_slack_ns,0.166285
 atu_top_rel12,synth_cells,11291
 atu_top_rel12,timed_endpoints,26742
 atu_top_rel12,wire_length_um,505819
+atu_top_rel13,bench_cycles,11038
+atu_top_rel13,bench_hit_latency_cycles,7
+atu_top_rel13,bench_translations_per_cycle,1
+atu_top_rel13,cell_area_um2,3646.33
+atu_top_rel13,core_area_um2,26223.5
+atu_top_rel13,die_area_um2,189516
+atu_top_rel13,excepted_endpoints,821
+atu_top_rel13,exceptions,20
+atu_top_rel13,hold_slack_ns,0.008761
+atu_top_rel13,max_delays_ns,11.25
+atu_top_rel13,own_cells_without_spares,17982
+atu_top_rel13,own_power_mw,5.94412
+atu_top_rel13,period_ns,1.25
+atu_top_rel13,power_mw,311.99
+atu_top_rel13,setup_slack_ns,0.187427
+atu_top_rel13,synth_cells,11291
+atu_top_rel13,timed_endpoints,26742
+atu_top_rel13,wire_length_um,505011
