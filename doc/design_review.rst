@@ -4,7 +4,9 @@ Marseillaise-ATU design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings DR-1 to DR-16
 come from that review, R2-1 to R2-4 from a second review of the fixed
-plan, and F-1 to F-4 from the protocol models. Each row gives the failing case, the fix now in the specification and
+plan, F-1 to F-4 from the protocol models, DR-17 to DR-21 from the review of
+the job that laid the top out again (release 1.2), and DR-22 to DR-26 from
+the review of the job that recovered its own power (release 1.3). Each row gives the failing case, the fix now in the specification and
 the test or run that covers it. Every cover named here exists and passes on
 the design as it stands, except where the row says otherwise.
 
@@ -242,3 +244,63 @@ the design as it stands, except where the row says otherwise.
        manifest lists every file.
      - manifests of the 1.0 and 1.1 hand-offs from run release-1.1, and of
        the three hand-offs from run release-1.2 (``doc/releases``)
+   * - DR-22
+     - The routed clock trim finds a group's pads by walking up from the
+       gate's clock input, so a group whose pads stand behind its gate looks
+       unpadded, sets the trim's target and gets new pads ahead of the gate;
+       the global-route balance pads at the clock input too, and a clean
+       build has no sign-off activity to choose the gates from.
+     - serious
+     - Every stage that pads (first balance, global-route balance, routed
+       trim) puts the pads of a listed gate behind it and counts a group's
+       pads on both sides; the list comes from a simulator run of revision
+       2's workload that make runs before the layout, and
+       ``runs/top13-gate-duty.tsv`` gives each gate's duty.
+     - run top13-layout (r19 to r22: 72 pads behind 85 gates, 18 ahead of
+       the others, the trim's target from the padded groups' floors), with
+       the gates from ``make top13-gate-duty``
+   * - DR-23
+     - A gate split in the clock script, after the chains are ordered,
+       leaves a gate's registers alternating between two gates in the
+       chain, and links across gates carried 3,473 hold cells in layout r10.
+     - serious
+     - A split must come before the scan chains are ordered, and the record
+       gives what each split adds and removes.
+     - run top13-layout: the power goal was met without a split, so no gate
+       was split; the chains keep their order by gate (63, 66, 59 and 5
+       links across gates in chains 16 to 19, as in release 1.2)
+   * - DR-24
+     - Most goals of the job are no figure of the sign-off command (hold
+       buffers, SLVT cells, drop per rail, flat floors), so a layout could
+       miss them and still pass.
+     - serious
+     - The 1.3 configuration holds the goals that the command judges; the
+       others are own checks in ``make signoff`` that fail over their bars
+       (``check-slvt-count-top13``, ``check-hold-buffers-top13``,
+       ``check-ir-rails-top13``, ``check-flat-floors-top13``,
+       ``check-register-skew-top13``), each seen to fail on a bad input
+       (``make check-goals-bad``, the register skew script on the 1.1
+       layout).
+     - goals in ``signoff/atu_top_rel13.toml`` and the own checks, run
+       top13-record
+   * - DR-25
+     - A bar of "no higher than 18.5%" on the SLVT share fails release 1.2
+       itself (3,413 of 18,443 is 18.506%), and every LVT cell recovered
+       raises the share.
+     - moderate
+     - The bar is a count, at most 3,413 SLVT cells among the top's own
+       cells by the same script on the final DEF, and the record traces
+       where they were chosen.
+     - ``check-slvt-count-top13`` (2,579 in run top13-record); the trace by
+       stage in run top13-layout
+   * - DR-26
+     - An empty pending list would erase release 1.2's open item, no DEF of
+       1.2 is committed to compare with, and ``make handoff-manifests`` would
+       write 1.3's manifest over 1.2's.
+     - moderate
+     - ``signoff/pending`` keeps 1.2's row and holds none for the slice or
+       the 1.3 top; 1.2 counts as remade when ``make handoff-1.2`` gives the
+       committed 1.2 manifest in every row but the top's GDS; each release's
+       manifest goes to its own folder.
+     - ``make handoff-1.2`` after each change of the shared scripts (run
+       top13-layout)

@@ -10,14 +10,16 @@ the height of the west and east ports. What the block does at its ports and
 registers is given in *Marseillaise-ATU interface*. This note gives what the
 parent needs to place, connect, time, power and test it.
 
-Both levels are signed off on the layout described here. Release 1.2 is
-revision 2 of the design, as release 1.1, with the slices of release 1.0 and
-the top laid out again: its clock gates' trees are balanced against each
-other, its scan chains are ordered by clock gate, and it carries groups of
-spare cells for metal-only changes (see `Spare cells`_). The outline, the
+Both levels are signed off on the layout described here. Release 1.3 is
+revision 2 of the design, as releases 1.1 and 1.2, with the slices of
+release 1.0 and the top laid out again as in release 1.2, for less power: its
+clock gates' trees are balanced against each other, with the delay buffers of
+the gates that are mostly closed behind the gate rather than ahead of it,
+its scan chains are ordered by clock gate, and it carries the spare cells of
+release 1.2 for metal-only changes (see `Spare cells`_). The outline, the
 slices' places, the pins and the supply sites are those of release 1.0. The
-figures below are from the 1.2 layout of run top12-layout (r14) and its
-whole sign-off run top12-record unless a run is named.
+figures below are from the 1.3 layout of run top13-layout (r23) and its
+whole sign-off run top13-record unless a run is named.
 
 Outline and pins
 ----------------
@@ -101,55 +103,59 @@ asynchronous. The parent supplies 800 MHz on ``core_clk`` and 100 MHz on
    :widths: 50 17 17 16
 
    * - ``core_clk`` at SS with 5% derates
+     - Release 1.3
      - Release 1.2
-     - Release 1.1
      - Limit
    * - Insertion from the pin to the slice registers (flat)
+     - 503.3 ps
      - 503.8 ps
-     - 504.1 ps
      - 595 ps
    * - Pin to the slice clock pins, derated (before derate)
+     - 307.8 (293.2) ps
      - 308.3 (293.6) ps
-     - 308.9 (294.2) ps
      - 330 ps before derate
    * - Skew across the registers of all slices
+     - 36.5 ps
      - 39.9 ps
-     - 33.3 ps
      - 100 ps
    * - Mean arrival at the 329 port registers
+     - 499.0 ps
      - 497.0 ps
-     - 500.0 ps
      -
    * - Port registers from their mean
+     - 7.1 ps
      - 11.2 ps
-     - 24.8 ps
      - 25 ps
    * - Spread of arrival over the top's own registers
+     - 24.7 ps
      - 29.4 ps
-     - 81.2 ps
      - 35 ps
    * - The same on ``apb_clk``
+     - 30.7 ps
      - 15.2 ps
-     - 99.2 ps
      - 50 ps
 
 The first five rows come from the project's clock report, which times the
 routed top with every slice's routed netlist and parasitics, and the last two
 from the project's register skew script on the top alone; both read the
-flow's extraction. The 1.1 figures are those of the ECO top. The sign-off run
-top12-record measured the mean arrival at the ``core_clk`` port registers as
-478 ps at SS, 375 ps at TT and 320 ps at FF, and at the ``apb_clk`` port
-registers as 235 ps at SS; the ``core_clk`` port registers lay within
-10.6 ps of their mean at SS and 16.7 ps at FF.
+flow's extraction. The 1.2 figures are those of run release-1.2. The
+``apb_clk`` groups are balanced only to within 20 ps of the latest, since
+their bar is 50 ps. The sign-off run top13-record measured the mean arrival at the ``core_clk`` port registers as
+483.7 ps at SS, 380.8 ps at TT and 325.4 ps at FF, and at the ``apb_clk``
+port registers as 208.1 ps at SS; the ``core_clk`` port registers lay within
+14.5 ps of their mean at SS and 22.7 ps at FF.
 
 The top's clock gates sit at the centre of their registers. Each gate's tree
 is padded with delay buffers until its registers' mean arrival is within
 15 ps of the latest gate's, first on estimates and then on the routed and
-extracted layout. On the routed layout the slices' registers see the clock
-at 490.0 ps and the top's gate groups from 487.7 to 511.7 ps (SS, flow
-extraction), so paths from the top into the slices lose up to about 22 ps
-of setup margin against a top clocked with the slices, and paths the other
-way gain it. The flat timing check gives their slack (see `Estimates`_).
+extracted layout. The 85 gates that are open on fewer than a quarter of the
+clock's edges on the testbench's workload carry their delay buffers behind
+the gate, between its output and its tree, where they switch only while the
+gate is open; the other 26 carry them ahead. On the routed layout the
+slices' registers see the clock at 491.5 ps and the top's gate groups from
+492.3 to 513.0 ps (SS, flow extraction), so paths from the top into the
+slices lose up to about 22 ps of setup margin against a top clocked with
+the slices, and paths the other way gain it. The flat timing check gives their slack (see `Estimates`_).
 
 Resets
 ------
@@ -251,10 +257,11 @@ lengths traced on the routed netlists. A chain marked inverted delivers the
 complement of each bit shifted into it. The slice chains are fixed inside
 the slice's layout, but the top's four are stitched by placement, so their
 lengths and polarity must be taken again from the netlist of any later
-build. In release 1.2 each of the top's chains keeps the flops that it held
-in 1.1 and runs through them one clock gate's registers at a time, so that
-193 of its 5,937 links join registers behind different gates (4,627 in
+build. Since release 1.2 each of the top's chains keeps the flops that it
+held in 1.1 and runs through them one clock gate's registers at a time, so
+that 193 of its 5,937 links join registers behind different gates (4,627 in
 1.1); the order of the flops inside a chain is therefore not that of 1.1.
+Release 1.3 keeps release 1.2's chains and order.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +348,7 @@ levels leave the margin below.
    :widths: 12 22 22 22 22
 
    * - Rail
-     - Top (run top12-record)
+     - Top (run top13-record)
      - Slice (run slice-signoff)
      - Sum of the two
      - Left of 3%
@@ -356,10 +363,10 @@ levels leave the margin below.
      - 2.08%
      - 0.92% (6.4 mV)
 
-The top's drops are those of release 1.1 to the first decimal (1.4487% and
-1.6881% against 1.4493% and 1.6883%), since the grid, the bump sites and
-the slices are unchanged and the top's own cells draw 6.05 mW of the
-312 mW.
+The top's drops are those of releases 1.1 and 1.2 to the first decimal
+(1.4487% and 1.6879% against 1.4493% and 1.6883% in 1.1), since the grid, the
+bump sites and the slices are unchanged and the top's own cells draw
+5.94 mW of the 312 mW.
 
 The sum adds the worst point of each level, which need not lie in the same
 place, so the margin left is if anything larger.
@@ -463,10 +470,12 @@ the tie cell ``spare_<group>_tie`` and its net ``spare_<group>_low``.
 
 Neighbouring groups stand at most 69 um apart along the spine. The centres
 are the mean places of each group's cells in the routed layout of run
-top12-layout (r14). The hand-off's ``spare_cells.txt`` lists every spare with
-its cell, group, place (lower left corner, um) and state, from
-``make top12-spares``; its last lines check that every group has its tie cell
-and flop and that every free spare's inputs are on the group's tie net.
+top13-layout (r23), the same to 0.1 um as in release 1.2; three spares of
+group 4 moved by up to 0.16 um. The hand-off's ``spare_cells.txt`` lists
+every spare with its cell, group, place (lower left corner, um) and state,
+from ``make top13-spares``; its last lines check that every group has its
+tie cell and flop and that every free spare's inputs are on the group's tie
+net.
 
 Registers
 ---------
@@ -479,10 +488,11 @@ Registers. Each copy of the block needs its own APB select.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 1.2 below in
-``build/handoff/atu_top`` and ``build/handoff/atu_slice``, ``make handoff-1.1``
-those of release 1.1 in ``build/handoff-1.1``, and ``make handoff-1.0`` those
-of release 1.0 in ``build/handoff-1.0``. The parent needs only the first set,
+``make handoff`` collects the views of release 1.3 below in
+``build/handoff/atu_top`` and ``build/handoff/atu_slice``, ``make handoff-1.2``
+those of release 1.2 in ``build/handoff-1.2``, ``make handoff-1.1`` those of
+release 1.1 in ``build/handoff-1.1``, and ``make handoff-1.0`` those of release
+1.0 in ``build/handoff-1.0``. The parent needs only the first set,
 and the slice's views serve a tool that opens the top's hierarchy. Every view is written from the final routed layout. The corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
@@ -522,7 +532,7 @@ and the slice's views serve a tool that opens the top's hierarchy. Every view is
      -
      -
    * - Spare cells
-     - ``spare_cells.txt`` (release 1.2 only)
+     - ``spare_cells.txt`` (releases 1.2 and 1.3)
      -
      -
      -
@@ -548,18 +558,20 @@ corner's clock to output. The SDC read there has no ``set_driving_cell``,
 which would otherwise be added to every arc. The slice's views keep the
 clock's insertion inside the slice in their arcs.
 
-The three releases differ only in the top. Releases 1.1 and 1.2 are
+The four releases differ only in the top. Releases 1.1, 1.2 and 1.3 are
 revision 2 of the design (``ID`` reads 0x4154_5502, ``STRAY_COUNT`` holds at
 255). The top of release 1.1 is the layout of ECO 1, which adds 11 gates to
-the 1.0 layout and moves no cell, and the top of release 1.2 is revision 2's
-synthesis laid out again with the outline, pins, slice places and supply
-grid of 1.0. The slice's views, the SDC files, the outline and the pins are
-the same in all three releases. The top's Liberty views differ in their
-table values, since each is written from its own layout and extraction, and
-its LEF abstracts are identical in all three. The register changes are given in
-*Marseillaise-ATU interface*, section Revisions. A parent moving from 1.1 to
-1.2 changes no pin, port budget or supply, but takes the new GDS, netlist,
-parasitics and Liberty views of the top, and the new scan chain order.
+the 1.0 layout and moves no cell, and the tops of releases 1.2 and 1.3 are
+revision 2's synthesis laid out again with the outline, pins, slice places
+and supply grid of 1.0; release 1.3 differs from 1.2 in its clock's delay
+buffers, its repairs and its cells' thresholds. The slice's views, the SDC
+files, the outline and the pins are the same in all four releases. The top's
+Liberty views differ in their table values, since each is written from its
+own layout and extraction, and its LEF abstracts are identical in all four.
+The register changes are given in *Marseillaise-ATU interface*, section
+Revisions. A parent moving from 1.2 to 1.3 changes no pin, port budget,
+supply or scan chain, but takes the new GDS, netlist, parasitics and
+Liberty views of the top.
 
 .. list-table::
    :header-rows: 1
@@ -569,6 +581,9 @@ parasitics and Liberty views of the top, and the new scan chain order.
      - Revision
      - Top level
    * - ``build/handoff``
+     - 2 (release 1.3)
+     - the top laid out again for its own power, with spare cells
+   * - ``build/handoff-1.2``
      - 2 (release 1.2)
      - the top laid out again, with spare cells
    * - ``build/handoff-1.1``
@@ -629,7 +644,7 @@ the currents and drops above rest on it and are pessimistic estimates.
 The top's slack in sign-off is timed with the slices by their Liberty views.
 The project's flat timing check times the whole hierarchy from the routed
 netlists and parasitics of both levels, and agrees with the views on the
-binding paths (run flat-timing, on the 1.0 top). On the 1.2 top it gives
-+166.7 ps of setup top to top and +264.5 ps across the boundary at SS func,
-and +11.5 ps of hold top to top and +34.7 ps across the boundary at FF func
-(run top12-layout, r14).
+binding paths (run flat-timing, on the 1.0 top). On the 1.3 top it gives
++197.6 ps of setup top to top and +232.2 ps across the boundary at SS func,
+and +10.3 ps of hold top to top and +10.6 ps across the boundary at FF func
+(run top13-layout, r23).
