@@ -290,5 +290,14 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,646
+   * - release-1.3
+     - slice, top
+     - clean rebuild of 606496d at the release bars: slice and 1.3 top SIGNOFF PASS, 17 own checks passed (4,561 s); make signoff-1.2 remade 1.2 (OPEN on its listed power goal)
+     - +187.4 top, +104.2 slice
+     - 0
+     - +8.8 top, +12.6 slice
+     - 0
+     - 0
+     - 3,646 top, 5,306 slice
 
 The records of these runs are in this folder, one file a run.
