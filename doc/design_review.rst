@@ -258,7 +258,8 @@ the design as it stands, except where the row says otherwise.
        ``runs/top13-gate-duty.tsv`` gives each gate's duty.
      - run top13-layout (r19 to r22: 72 pads behind 85 gates, 18 ahead of
        the others, the trim's target from the padded groups' floors), with
-       the gates from ``make top13-gate-duty``
+       the gates from ``make top13-gate-duty``, which run release-1.3 ran
+       before the layout
    * - DR-23
      - A gate split in the clock script, after the chains are ordered,
        leaves a gate's registers alternating between two gates in the
@@ -281,8 +282,8 @@ the design as it stands, except where the row says otherwise.
        ``check-register-skew-top13``), each seen to fail on a bad input
        (``make check-goals-bad``, the register skew script on the 1.1
        layout).
-     - goals in ``signoff/atu_top_rel13.toml`` and the own checks, run
-       top13-record
+     - goals in ``signoff/atu_top_rel13.toml`` and the own checks, runs
+       top13-record and release-1.3
    * - DR-25
      - A bar of "no higher than 18.5%" on the SLVT share fails release 1.2
        itself (3,413 of 18,443 is 18.506%), and every LVT cell recovered
@@ -291,7 +292,7 @@ the design as it stands, except where the row says otherwise.
      - The bar is a count, at most 3,413 SLVT cells among the top's own
        cells by the same script on the final DEF, and the record traces
        where they were chosen.
-     - ``check-slvt-count-top13`` (2,579 in run top13-record); the trace by
+     - ``check-slvt-count-top13`` (2,579 in run release-1.3); the trace by
        stage in run top13-layout
    * - DR-26
      - An empty pending list would erase release 1.2's open item, no DEF of
@@ -303,4 +304,5 @@ the design as it stands, except where the row says otherwise.
        committed 1.2 manifest in every row but the top's GDS; each release's
        manifest goes to its own folder.
      - ``make handoff-1.2`` after each change of the shared scripts (run
-       top13-layout)
+       top13-layout) and in run release-1.3, with ``make signoff-1.2``;
+       ``doc/releases/1.3/manifest.tsv``

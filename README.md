@@ -17,9 +17,8 @@ horizontal spine.
 
 Figures are from the runs named in the last column (records in `runs/`).
 The slice and 1.3 top figures are from the clean release run of release 1.3
-(the whole sign-off run top13-record, in a working build, of the layout
-that the release 1.3 commit builds), which gave SIGNOFF PASS for the 1.3
-top; the slice's own figures are those of run release-1.2. The slice's figures equal those of the
+(run release-1.3 at commit 606496d), which signed off both levels at the
+release bars. The slice's figures equal those of the
 release runs of 1.0, 1.1 and 1.2. Where a release 1.2 figure differs it is
 given in brackets. Slack is at the SS
 corner for setup and the FF corner for hold, with 5% derates and the
@@ -27,30 +26,30 @@ specification's uncertainties.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | top13-record, release-1.2 |
-| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | top13-record |
-| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | top13-record |
-| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | top13-layout r23, flat timing |
+| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | release-1.3, both levels |
+| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | release-1.3 |
+| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | release-1.3 |
+| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | release-1.3, flat timing |
 | Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | bench run +test=workload |
 | Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | bench run +test=workload |
-| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | top13-layout r23, clock report |
-| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | top13-layout r23, clock report |
-| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | top13-record |
-| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | top13-record |
-| Channels between slices | at most 12 um | 10.02 um widest | top13-record |
-| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | slice-outline-52, release-1.2 |
+| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | release-1.3, clock report |
+| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | release-1.3, clock report |
+| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | release-1.3 |
+| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | release-1.3 |
+| Channels between slices | at most 12 um | 10.02 um widest | release-1.3 |
+| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | slice-outline-52, release-1.3 |
 | Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | signoff-clean |
-| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | top13-record |
-| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | top13-record |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | top13-record |
-| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | top13-record |
+| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | release-1.3 |
+| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | release-1.3 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | release-1.3 |
+| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | release-1.3 |
 | Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | signoff-clean |
-| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | top13-record |
+| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | release-1.3 |
 | Cells in all levels | about 221,000 | 225,967 at synthesis | signoff-clean |
 | ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted | release-1.1 |
 
 Goals of release 1.3 (the top laid out again for its own power), from run
-top13-record and the own checks on its layout, against releases 1.1 and 1.2:
+release-1.3 and its own checks, against releases 1.1 and 1.2:
 
 | Goal | Bound | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
@@ -81,7 +80,7 @@ pessimistic. Counted once, the die would take about 148 to 194 mW, near the
 first estimate of 165 mW (see the specification, Power grid).
 
 Flat timing of the whole hierarchy with the 1.3 top (`make
-check-flat-timing-top13`, layout r23 of run top13-layout) against each level timed alone,
+check-flat-timing-top13`, run release-1.3) against each level timed alone,
 setup / hold in ps. All of these use the layout flow's extraction, on which
 the slice reads +80.0 ps; the sign-off command's own extraction reads the
 same slice at +104.2 ps. The top alone is the flow's routed report
@@ -110,18 +109,25 @@ The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 
 Closed:
 
-- Release 1.3 (the top laid out again for its own power) is ready for its
-  clean release run. The whole sign-off of its layout (run top13-record, 53 min,
-  working build) gave SIGNOFF PASS for the 1.3 top with every goal met: own
-  power on the workload 5.9441 mW against 6.00 mW (1.2: 6.0475 mW), setup
-  +187.4 ps, hold +8.8 ps at FF, 17,982 own cells without spares, and all of
-  the project's own checks passed on that layout: 774 hold buffers, 2,579
+- Release 1.3 (the top laid out again for its own power) is commit
+  606496d. A clean `make signoff SIGNOFF_FLAGS=--release` of it, in 1 h
+  16 min, gave SIGNOFF PASS for the slice (29 checks) and for the 1.3 top
+  (31 checks, its nine goals and the record check among them), and all 17
+  of the project's own checks passed (run release-1.3). Every goal of 1.3
+  is met: own power on the workload 5.9441 mW against 6.00 mW (1.2:
+  6.0475 mW), setup +187.4 ps, hold +8.8 ps at FF, 17,982 own cells without
+  spares, and by the own checks 774 hold buffers, 2,579
   SLVT cells, spread 24.7 / 30.7 ps, flat +197.6 ps top to top and +232.2 ps
   across the boundary, drop 1.4487% / 1.6879%. Where the top's SLVT cells
   come from is traced (run top13-layout): the setup repair after the clock
   tree, which closes about 340 ps on the response merge's arbitration paths
   and sizes every cell together, chose about 2,100 of them, and the routed
   Vt recovery returns 960 whose paths keep +240 ps.
+- Release 1.2 is remade: in the release clone `make handoff-1.2` gave the
+  committed 1.2 manifest in every row but the top's GDS (merge dates), and
+  `make signoff-1.2` in the working build (77 min) gave SIGNOFF PASS for the
+  slice, SIGNOFF OPEN for the 1.2 top (30 passed, the own-power goal open as
+  listed, 6.0475 mW) and passed its 13 own checks (run release-1.3).
 - Release 1.2 (the top laid out again at revision 2) is commit c80e7d1. A
   clean `make signoff SIGNOFF_FLAGS=--release` of it, in 1 h 19 min, gave
   SIGNOFF PASS for the slice (29 checks), passed all 13 of the project's
@@ -325,12 +331,20 @@ top13-layout):
   12 ps more, since sign-off times the port taps later at FF. Hold buffers
   fell from 1,155 to 774.
 
-The whole sign-off of the 1.3 layout with its figures recorded (run
-top13-record, 53 min, working build) gave SIGNOFF PASS atu_top_rel13 with 30
-checks passed (antenna, rebuilt, faults and record not applicable), and the
-project's own checks passed on the same layout. Setup +187.4 ps at SS, hold
-+8.8 ps at FF, the command's clock skew 34.7 ps and port skew 22.7 ps, drop
-1.4487% / 1.6879%, own power 5.9441 mW, 17,982 own cells without spares.
+Release 1.3 is commit 606496d. A clean `make signoff SIGNOFF_FLAGS=--release`
+of it, on a fresh clone with an empty build folder, in 1 h 16 min (run
+release-1.3):
+
+| Level | Verdict | Checks | Setup SS / hold FF |
+|---|---|---|---|
+| `atu_slice` | SIGNOFF PASS | 29 passed, 5 not applicable | +104.2 / +12.6 ps |
+| `atu_top_rel13` (1.3) | SIGNOFF PASS | 31 passed, 3 not applicable | +187.4 / +8.8 ps |
+
+All 17 own checks passed on the 1.3 layout. Run release-1.3 has the table of
+1.1, 1.2 and 1.3 (cells and power by class, pads, hold and clock buffers,
+spread per clock, slack, drop, SLVT cells, wire length). `make handoff` puts
+the views of release 1.3 in `build/handoff`, with its spare-cell list, the
+notes of 1.3 and a manifest (`doc/releases/1.3`).
 
 ## Layout of the repository
 
