@@ -174,7 +174,7 @@ Closed:
   earlier releases (see the integration notes). `make handoff-1.2` gave the committed 1.2 manifest
   in every row but the top's GDS after each change of the shared scripts
   (run top13-layout).
-- CI runs in 1,068 s on a fresh clone of 585ac1a, the ECO's testbench included (run ci-lanes).
+- CI runs in 1,068 s on a fresh clone of 585ac1a, the ECO's testbench included (run ci-lanes); `make ci` on a fresh clone of de803ac passed all 7 steps in 932 s.
 
 Open:
 
