@@ -285,3 +285,29 @@ the command's port skew is 22.7 ps at FF (62.5 ps allowed). The drop is
 17 own checks: the 13 of release 1.2 and the SLVT count (2,579), hold
 buffers (774), the flat floors (+197.6 / +232.2 ps, +10.3 ps at FF) and the
 drop on each rail.
+
+Own power on a second bench run (top12-apb-power, top13-apb-power)
+------------------------------------------------------------------
+
+The goal binds on the workload. So that the gain is not the workload's alone,
+the simulator's gate duty run was repeated on every other run of the bench:
+the gates that 1.3 pads behind are open on 4.6% (``fill_race``) to 9.5%
+(``apb``) of their edges, against 6.7% on the workload. ``signoff run
+signoff/atu_top_rel12_apb.toml --only power`` on the 1.2 layout (remade
+equal to the release) and ``signoff/atu_top_rel13_apb.toml`` on r22, each
+with ``[power] workload = "test=apb"`` and nothing else changed, gave the
+top's own power (clock, sequential and combinational, in mW) over the
+44,104 ns of that run:
+
+=====================  ==========  ==========
+Figure                 1.2         1.3 (r22)
+=====================  ==========  ==========
+Clock network          2.1087      1.9677
+Registers              1.3785      1.3786
+Combinational          1.2349      1.2388
+Own power              4.7220      4.5851
+=====================  ==========  ==========
+
+1.3 is 0.137 mW lower on that run, against 0.103 mW lower on the workload.
+The run was on r22, whose clock and pads r23 keeps; r23 adds 248 hold
+buffers, which drew 0.019 mW more on the workload.
