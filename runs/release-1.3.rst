@@ -214,7 +214,8 @@ testbench's sustained workload, and on its APB run where named.
      - 6.0005 mW
      - 6.0475 mW
      - 5.9441 mW
-   * - Own power in all, APB run (runs top12-apb-power, top13-apb-power)
+   * - Own power in all, APB run (runs top12-apb-power, top13-apb-power;
+       1.3 on layout r22, with this layout's clock and pads)
      -
      - 4.7220 mW
      - 4.5851 mW

@@ -64,11 +64,12 @@ release-1.3 and its own checks, against releases 1.1 and 1.2:
 | SLVT cells among the top's own cells | at most 3,413 (1.2) | 1,079 | 3,413 | 2,579 |
 | Spare cells | as in 1.2 | none | 220 in 10 groups, at most 69 um apart | the same cells and groups, at most 69 um apart |
 
-The same layouts on the bench's APB run, which opens the gates that the
-workload leaves mostly closed more often than any other run (9.5% of their
-edges against 6.7%), draw 4.7220 mW (1.2) and 4.5851 mW (1.3) of the top's
-own power (runs top12-apb-power and top13-apb-power, `signoff run
-signoff/atu_top_rel1N_apb.toml --only power`); 1.3 is lower there too.
+On the bench's APB run, which opens the gates that the workload leaves
+mostly closed more often than any other run (9.5% of their edges against
+6.7%), the 1.2 layout draws 4.7220 mW of the top's own power and 1.3's layout
+r22 4.5851 mW (runs top12-apb-power and top13-apb-power, `signoff run
+signoff/atu_top_rel1N_apb.toml --only power`; r22 has the release's clock
+and pads and 248 fewer hold buffers); 1.3 is lower there too.
 
 The SRAM views are the kit's fakeram models, which exist at the typical
 corner only, so every path through an SRAM and every power and IR figure is
