@@ -9,8 +9,8 @@ tables in device memory, read over the walk port on the east edge. Tenant
 contexts and teardowns are set up through APB3 registers in the ``apb_clk``
 domain. This document gives what is seen at these ports and registers, in
 enough detail to predict every response from a page-table image and the
-sequence of register writes. It describes revision 2 of the design (release
-1.1). Revision 1 differs only in the two registers given in `Revisions`_.
+sequence of register writes. It describes revision 3 of the design (release
+1.4). Revisions 1 and 2 differ only in the registers given in `Revisions`_.
 
 Ports
 -----
@@ -432,7 +432,7 @@ The APB3 registers are 32 bits wide and decoded on the whole 12-bit address.
      - ``STATUS``
      - RO
      - [0] core ready, [1] teardown busy, [2] teardown done, [3] command in
-       flight
+       flight, [4] stray count saturated (see `Revisions`_)
    * - 0x008
      - ``CTX_S1_ROOT``
      - RW, reset 0
@@ -463,7 +463,8 @@ Revisions
 ~~~~~~~~~
 
 Software tells the revisions apart by ``ID``. The ports, the other registers
-and every other behaviour in this document are the same in both.
+and fields, the timing of every access and every other behaviour in this
+document are the same in all three.
 
 .. list-table::
    :header-rows: 1
@@ -479,10 +480,14 @@ and every other behaviour in this document are the same in both.
      - first release
    * - 2
      - 0x4154_5502
-     - 1.1
+     - 1.1 to 1.3
      - ``STRAY_COUNT`` saturates at 255 instead of wrapping to 0
+   * - 3
+     - 0x4154_5503
+     - 1.4
+     - ``STATUS[4]`` shows that ``STRAY_COUNT`` has saturated
 
-The two registers that differ read as follows.
+The registers that differ read as follows.
 
 .. list-table::
    :header-rows: 1
@@ -503,6 +508,21 @@ The two registers that differ read as follows.
      - 2
      - RO
      - 0x4154_5502
+   * - 0x000
+     - ``ID``
+     - 3
+     - RO
+     - 0x4154_5503
+   * - 0x004
+     - ``STATUS``
+     - 1, 2
+     - RO
+     - [3:0] as above, [4] reads 0
+   * - 0x004
+     - ``STATUS``
+     - 3
+     - RO
+     - [3:0] as above, [4] stray count saturated
    * - 0x018
      - ``STRAY_COUNT``
      - 1
@@ -510,7 +530,7 @@ The two registers that differ read as follows.
      - [7:0] dropped walk responses, wraps from 255 to 0
    * - 0x018
      - ``STRAY_COUNT``
-     - 2
+     - 2, 3
      - RO
      - [7:0] dropped walk responses, holds at 255 until a core reset
 
@@ -520,7 +540,19 @@ includes (see `Access timing`_). A read of ``STRAY_COUNT`` returns N modulo
 example, revision 1 reads 44 and revision 2 reads 255. Software can take 255
 in revision 2 as 255 or more. Once the count is 255 it no longer changes, so
 its Gray code stays the same and the crossing carries no new code. The Gray
-code and its crossing are otherwise as in revision 1.
+code and its crossing are otherwise as in revision 1. Revision 3 counts as
+revision 2.
+
+In revision 3, ``STATUS[4]`` reads 1 exactly when a read of ``STRAY_COUNT``
+in its place would return 255, and 0 otherwise. It is decoded from the same
+synchronized Gray code as ``STRAY_COUNT`` (0x80 is 255), so it follows the
+same access timing: a ``STATUS`` read that starts at least 8 ``apb_clk``
+cycles after the 255th stray response shows 1, and a core reset returns it
+to 0. After an APB reset alone it shows the core's count again within 3
+``apb_clk`` cycles, as ``STRAY_COUNT`` does; an access in the first cycle
+after that reset reads 0 (see `APB reset`_). Software that polls ``STATUS``
+can thus see a saturated count without reading ``STRAY_COUNT``. In revisions
+1 and 2, ``STATUS[4]`` reads 0.
 
 Access timing
 ~~~~~~~~~~~~~
@@ -637,8 +669,9 @@ A command that the core had accepted before the APB reset completes in every
 slice (a teardown runs to its end and shows in ``STATUS``), but it is not
 acknowledged. A command not yet accepted never runs. For a context write the
 outcome is therefore all eight slices or none, with the data of the write.
-After the APB reset, ``STATUS`` and ``STRAY_COUNT`` show the core's state
-again within 3 ``apb_clk`` cycles, and commands are refused until core ready
+After the APB reset, ``STATUS`` (``STATUS[4]`` among its fields in revision
+3) and ``STRAY_COUNT`` show the core's state again within 3 ``apb_clk``
+cycles, and commands are refused until core ready
 is seen and the old handshake has returned. The stray count itself is kept in
 the core domain, so it keeps counting through an APB reset and is not
 cleared. Requests, responses and walks are not affected.

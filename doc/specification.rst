@@ -330,8 +330,8 @@ Only one walk response arrives per cycle, and every slice drops one with the
 same delay, so at most one pulse is high in a cycle. The Gray copy is
 registered from the same next count, so it changes in one bit per increment,
 and the APB side reads it through a two-flop synchronizer. The ``ID``
-register is a constant on the APB side. The two revisions of the design
-differ only here.
+register is a constant on the APB side. The three revisions of the design
+differ only here and in ``STATUS[4]``.
 
 .. list-table::
    :header-rows: 1
@@ -346,9 +346,13 @@ differ only here.
      - 0x4154_5501
      - counts modulo 256, wrapping from 255 to 0
    * - 2
-     - 1.1
+     - 1.1 to 1.3
      - 0x4154_5502
      - saturates at 255 and holds until a core reset
+   * - 3
+     - 1.4
+     - 0x4154_5503
+     - as revision 2, and ``STATUS[4]`` shows the saturated count
 
 In revision 2 the increment is gated by the count being full (all eight bits
 set). At 255 the count and its Gray copy both load their own value, so they
@@ -358,6 +362,14 @@ Gray copy to 0. An APB reset clears only the synchronizer, which shows the
 count again once the APB side leaves reset. Software polls the count as a
 health figure, and with the wrap a burst of 256 strays read as none and a
 longer burst as its length modulo 256, so revision 2 saturates instead.
+
+Revision 3 adds ``STATUS[4]``, which is 1 exactly when the synchronized Gray
+code reads 0x80, the code of 255, so that a ``STATUS`` poll shows a saturated
+count. It is decoded on the APB side from the same synchronizer outputs as
+``STRAY_COUNT``, which adds no register and no crossing: it follows
+``STRAY_COUNT`` in every cycle, clears with it on a core reset, and reads 0
+with it in the first cycle after an APB reset, before the synchronizer shows
+the core's code again.
 *Marseillaise-ATU interface*, section Revisions, gives what a read returns.
 
 Merge and fill
@@ -840,6 +852,21 @@ the frozen items with the routed 1.0 layout.
 The sign-off command's frozen check measured 11 cells added, none moved and 34
 nets rerouted (run eco1-full). The ECO's slack and its other cell figures
 are kept in the run records.
+
+ECO 2
+~~~~~
+
+Release 1.4 adds ECO 2 to the routed top of release 1.3: revision 3, which
+sets ``ID`` to 0x4154_5503 and adds ``STATUS[4]`` (see `Stray counter and
+ID`_). It is a metal-only change. The 1.3 top carries 220 spare cells in ten
+groups of 22 along the spine, each group with its inputs on a tie cell of its
+own, and ECO 2 is made from those spares alone: no cell is added, removed,
+resized or moved, the base layers stay as they are, and only the nets that
+the change touches are routed again. The spares come first from the groups
+next to the APB registers. As for ECO 1, the files that build releases 1.0
+to 1.3 stay as they are, the change is kept as patches that the build applies
+to a copy of the sources and as a scripted stage on the routed 1.3 database,
+and the ECO has its own sign-off configuration with the top's limits.
 
 Model checking
 --------------
