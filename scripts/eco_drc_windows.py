@@ -53,10 +53,11 @@ if not windows:
 
 # ECO cells and nets, as the stage's log names them
 text = args.eco_log.read_text()
-cells = re.search(r"^ECO: cells added \d+: (.+)$", text, re.M)
+# ECO 1 added cells; ECO 2 took spares that were already placed.
+cells = re.search(r"^ECO: (?:cells added|spares used) \d+: (.+)$", text, re.M)
 nets = re.search(r"^ECO: nets rerouted \d+: (.+)$", text, re.M)
 if not cells or not nets:
-    sys.exit(f"eco_drc_windows: {args.eco_log} names no added cells or rerouted nets")
+    sys.exit(f"eco_drc_windows: {args.eco_log} names no added or used cells or no rerouted nets")
 cells = cells.group(1).split()
 nets = nets.group(1).split()
 
