@@ -10,6 +10,7 @@ include tools/top.mk
 include tools/eco.mk
 include tools/top12.mk
 include tools/top13.mk
+include tools/eco2.mk
 include tools/register_skew.mk
 include tools/versions.mk
 include scripts/checks.mk
@@ -23,20 +24,23 @@ SIGNOFF_OUT := build/signoff-runs
 .PHONY: all place handoff bench early ci model signoff clean
 
 # Both levels to GDS (the slice first, since the top reads its views), the
-# ECO on the top's layout, the 1.2 and 1.3 tops, then the hand-off views of
-# the four releases
-all: handoff handoff-1.2 handoff-1.1 handoff-1.0
+# ECO on the top's layout, the 1.2 and 1.3 tops, ECO 2 on the 1.3 top, then
+# the hand-off views of the five releases
+all: handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 place: slice-place top-place
 
 # Hand-off views
-# make handoff gives release 1.3, whose top is laid out again by the flow
+# make handoff gives release 1.4, whose top is ECO 2's layout on the 1.3 top,
+# with the list of its spare cells and the masks that ECO 2 changes; make
+# handoff-1.3 gives release 1.3, whose top is laid out again by the flow
 # variant of flow/top13, with the list of its spare cells; make handoff-1.2
 # gives release 1.2 (flow/top12, with its spare cells), make handoff-1.1
 # release 1.1, whose top is the ECO's layout, and make handoff-1.0 the views
-# of release 1.0. The slice is the same in all four. Each release ships the
+# of release 1.0. The slice is the same in all five. Each release ships the
 # notes that went out with it, kept under doc/releases, and a manifest of
 # every file with its size and SHA-256.
 HANDOFF := build/handoff
+HANDOFF_1_3 := build/handoff-1.3
 HANDOFF_1_2 := build/handoff-1.2
 HANDOFF_1_1 := build/handoff-1.1
 HANDOFF_1_0 := build/handoff-1.0
@@ -57,10 +61,13 @@ $(if $(5),cp $(5) $(1)/atu_top/)
 python3 scripts/handoff_manifest.py $(1) $(4) $(1)/MANIFEST.tsv
 endef
 
-.PHONY: handoff-1.2 handoff-1.1 handoff-1.0 handoff-manifests
+.PHONY: handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-manifests handoff-manifests-1.3
 
-handoff: slice top13 top13-views top13-spares
-	$(call copy_handoff,$(HANDOFF),$(TOP13_VIEWS),$(TOP13_RESULTS),1.3,$(TOP13_REPORTS)/spare_cells.txt)
+handoff: slice eco2 eco2-views eco2-spares eco2-masks
+	$(call copy_handoff,$(HANDOFF),$(ECO2_VIEWS),$(ECO2_RESULTS),1.4,$(ECO2_REPORTS)/spare_cells.txt $(ECO2_REPORTS)/masks.txt)
+
+handoff-1.3: slice top13 top13-views top13-spares
+	$(call copy_handoff,$(HANDOFF_1_3),$(TOP13_VIEWS),$(TOP13_RESULTS),1.3,$(TOP13_REPORTS)/spare_cells.txt)
 
 handoff-1.2: slice top12 top12-views top12-spares
 	$(call copy_handoff,$(HANDOFF_1_2),$(TOP12_VIEWS),$(TOP12_RESULTS),1.2,$(TOP12_REPORTS)/spare_cells.txt)
@@ -71,9 +78,13 @@ handoff-1.1: slice eco1 eco1-views
 handoff-1.0: slice top top-views
 	$(call copy_handoff,$(HANDOFF_1_0),$(TOP_VIEWS),$(TOP_RESULTS),1.0)
 
-# The committed manifests are copies of those of a clean build, each in its release's folder.
-handoff-manifests: handoff handoff-1.2 handoff-1.1 handoff-1.0
-	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.3/manifest.tsv
+# The committed manifests are copies of those of a clean build, each in its release's folder. Those of
+# 1.3 and earlier stay as they were released: check-handoff-1.3 compares a rebuilt 1.3 with its own.
+handoff-manifests: handoff
+	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.4/manifest.tsv
+
+handoff-manifests-1.3: handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
+	cp $(HANDOFF_1_3)/MANIFEST.tsv doc/releases/1.3/manifest.tsv
 	cp $(HANDOFF_1_2)/MANIFEST.tsv doc/releases/1.2/manifest.tsv
 	cp $(HANDOFF_1_1)/MANIFEST.tsv doc/releases/1.1/manifest.tsv
 	cp $(HANDOFF_1_0)/MANIFEST.tsv doc/releases/1.0/manifest.tsv
@@ -92,17 +103,17 @@ early: slice-check-floorplan top-place
 -include murphi/model.mk
 
 clean:
-	rm -rf build/slice build/top build/eco1 build/signoff build/signoff-runs
+	rm -rf build/slice build/top build/eco1 build/eco2 build/signoff build/signoff-runs
 
 # Continuous integration: bench, slice placement with its checks, equivalence, early sign-off
 # The steps run in three lanes side by side, since the benches' mutant runs
-# take most of the time: the top's bench followed by the ECO's, the slice's
+# take most of the time: the top's bench followed by ECO 1's, the slice's
 # bench, and the slice flow with the quick checks, equivalence and the early
-# runs. The benches' jobs fill the 15 cores of the build machine, and the
+# runs followed by ECO 2's bench. The benches' jobs fill the 15 cores of the build machine, and the
 # flow's 8 threads overlap them only for its first minutes. Each step's log
 # is printed once every lane has ended.
 CI_LOGS := build/ci
-CI_LANES := "ci-bench-top ci-bench-eco1" "ci-bench-slice" "ci-slice ci-checks ci-equivalence ci-early"
+CI_LANES := "ci-bench-top ci-bench-eco1" "ci-bench-slice" "ci-slice ci-checks ci-equivalence ci-early ci-bench-eco2"
 CI_BENCH_JOBS_TOP ?= 9
 CI_BENCH_JOBS_SLICE ?= 6
 
@@ -126,7 +137,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-CI_STEPS := ci-bench-top ci-bench-eco1 ci-bench-slice ci-checks ci-slice ci-equivalence ci-early
+CI_STEPS := ci-bench-top ci-bench-eco1 ci-bench-slice ci-checks ci-slice ci-equivalence ci-early ci-bench-eco2
 
 ci-bench: ci-bench-top ci-bench-slice
 
@@ -136,6 +147,10 @@ ci-bench-top:
 # The ECO's patched testbench on its patched RTL
 ci-bench-eco1: eco1-source
 	$(SIGNOFF) run signoff/atu_top_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco1-bench
+
+# ECO 2's patched testbench on revision 3
+ci-bench-eco2: eco2-source
+	$(SIGNOFF) run signoff/atu_top_eco2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco2-bench
 
 ci-bench-slice:
 	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-bench -j $(CI_BENCH_JOBS_SLICE)

@@ -26,9 +26,11 @@ for step in $(1); do \
   case $$step in \
     signoff-run-slice|top) needs=slice ;; \
     signoff-run-top|eco1|top12|top13) needs=top ;; \
+    eco2) needs=top13 ;; \
     signoff-run-top12|*top12*) needs=top12 ;; \
     signoff-run-top13|*top13*) needs=top13 ;; \
     signoff-run-eco1|*eco1*) needs=eco1 ;; \
+    signoff-run-eco2|*eco2*) needs=eco2 ;; \
     *) needs= ;; \
   esac; \
   log=$(SIGNOFF_LOGS)/$$step.log; \
@@ -41,7 +43,7 @@ for step in $(1); do \
     status=$${PIPESTATUS[0]}; \
   fi; \
   case $$step in \
-    slice|top|eco1|top12|top13) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
+    slice|top|eco1|top12|top13|eco2) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
     *) line=$$(grep -E '^(PASS|FAIL|SIGNOFF|not run|check_floorplan:)' $$log | tail -n 1) ;; \
   esac; \
   if [ $$status -eq 0 ]; then \
@@ -57,11 +59,12 @@ echo "$$passed passed, $$failed failed$(if $(findstring n,$(firstword -$(MAKEFLA
 [ $$failed -eq 0 ]
 endef
 
-# make signoff signs off the current release, 1.3 (its steps are listed at the end, with its checks).
-# make signoff-1.2 remakes release 1.2, and make signoff-1.1 release 1.1: the slice, the 1.0 top and
-# the ECO top, each by a whole run, with the own checks on the 1.0 and ECO layouts.
+# make signoff signs off the current release, 1.4 (its steps are listed at the end, with its checks).
+# make signoff-1.3 and signoff-1.2 remake releases 1.3 and 1.2, and make signoff-1.1 release 1.1: the
+# slice, the 1.0 top and the ECO top, each by a whole run, with the own checks on the 1.0 and ECO
+# layouts.
 signoff:
-	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_3) $(SIGNOFF_CHECKS_1_3))
+	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_4) $(SIGNOFF_CHECKS_1_4))
 
 signoff-1.2:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_2) $(SIGNOFF_CHECKS_1_2))
@@ -70,7 +73,7 @@ signoff-1.1:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO1))
 
 signoff-checks:
-	+@$(call signoff_steps,$(SIGNOFF_CHECKS_1_3))
+	+@$(call signoff_steps,$(SIGNOFF_CHECKS_1_4))
 
 signoff-checks-1.2:
 	+@$(call signoff_steps,$(SIGNOFF_CHECKS_1_2))
@@ -373,3 +376,113 @@ check-register-skew-bad:
 	  > $(CHECKS_BUILD)/skew_bad.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/skew_bad.log; \
 	test $$status -ne 0 && grep -q '^FAIL core_clk spread' $(CHECKS_BUILD)/skew_bad.log
+
+# Release 1.4, which make signoff runs
+# The slice of release 1.0, the top of release 1.0 (the slices' places are checked against it), the
+# 1.3 top built by its own rules as the frozen start, and ECO 2 on it. Release 1.3's own checks run
+# on the ECO 2 layout, each with its results in place of the 1.3 top's, and the drop on each rail
+# from the ECO 2 top's own sign-off report. The spare-cell list of ECO 2, the masks that it changes
+# and the 1.3 hand-off rebuilt against its committed manifest are added.
+SIGNOFF_FLOW_1_4 := slice signoff-run-slice top eco1-source top13 eco2 signoff-run-eco2
+SIGNOFF_CHECKS_1_4 := check-four-state-eco2 check-scan-eco2-routed check-slvt-eco2-routed \
+  check-slvt-design-eco2-routed check-channels-eco2-routed check-utilization-routed check-floorplan-routed \
+  check-slice-places-eco2 check-no-256x128-eco2 clock-report-eco2-routed check-flat-timing-eco2 \
+  check-register-skew-eco2 check-spares-eco2 check-slvt-count-eco2 check-hold-buffers-eco2 \
+  check-flat-floors-eco2 check-ir-rails-eco2 check-masks-eco2 check-handoff-1.3
+
+ECO2_FINAL_DEF ?= $(ECO2_RESULTS)/6_final.def
+ECO2_FINAL_NETLIST ?= $(ECO2_RESULTS)/6_final.v
+ECO2_FINAL_SPEF ?= $(ECO2_RESULTS)/6_final.spef
+ECO2_CHECKS_BUILD = $(CHECKS_BUILD)/eco2
+ECO2_AS_TOP = TOP_FINAL_DEF=$(ECO2_FINAL_DEF) TOP_FINAL_NETLIST=$(ECO2_FINAL_NETLIST) \
+  TOP_FINAL_SPEF=$(ECO2_FINAL_SPEF) CHECKS_BUILD=$(ECO2_CHECKS_BUILD)
+
+LAYOUT_PRODUCTS += $(ECO2_SOURCE)/patched $(ECO2_SYNTH)/atu_top.v \
+  $(addprefix $(ECO2_RESULTS)/,6_eco_start.odb 6_1_fill.odb 6_final.odb 6_final.gds)
+
+# Revision 3's RTL for the four-state run: ECO 1's patch and then ECO 2's, in one file
+ECO2_RTL_PATCHES := $(ECO2_BUILD)/rtl_eco1_eco2.patch
+
+.PHONY: signoff-1.3 signoff-checks-1.3 signoff-run-eco2 $(SIGNOFF_CHECKS_1_4)
+
+signoff-1.3:
+	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_3) $(SIGNOFF_CHECKS_1_3))
+
+signoff-checks-1.3:
+	+@$(call signoff_steps,$(SIGNOFF_CHECKS_1_3))
+
+signoff-run-eco2:
+	$(SIGNOFF) run signoff/atu_top_eco2.toml --out $(SIGNOFF_OUT)/eco2-full -j 8 $(SIGNOFF_FLAGS)
+
+check-four-state-eco2:
+	mkdir -p $(ECO2_BUILD)
+	cat $(ECO1_RTL_PATCH) $(ECO2_RTL_PATCH) > $(ECO2_RTL_PATCHES)
+	+$(CHECK_MAKE) sim-four-state CHECKS_BUILD=$(ECO2_CHECKS_BUILD) FOUR_STATE_PATCH=$(ECO2_RTL_PATCHES)
+
+check-scan-eco2-routed:
+	+$(CHECK_MAKE) check-scan-top-routed $(ECO2_AS_TOP)
+
+check-slvt-eco2-routed:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(ECO2_FINAL_DEF)
+
+check-slvt-design-eco2-routed:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(ECO2_FINAL_DEF) --block atu_slice=$(SLICE_FINAL_DEF)
+
+check-channels-eco2-routed:
+	+$(CHECK_MAKE) check-channels-routed $(ECO2_AS_TOP)
+
+check-slice-places-eco2:
+	python3 $(REPO_DIR)/scripts/check_slice_places.py $(TOP_FINAL_DEF) $(ECO2_FINAL_DEF)
+
+# The slice's netlists, GDS and views, and the ECO 2 top's
+check-no-256x128-eco2:
+	+$(CHECK_MAKE) eco2-views
+	python3 $(REPO_DIR)/scripts/check_no_256x128.py $(SLICE_SYNTH)/atu_slice.v $(SLICE_FINAL_NETLIST) \
+	  $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/atu_slice.lef $(addprefix $(SLICE_VIEWS)/atu_slice_,slow.lib typ.lib fast.lib) \
+	  $(ECO2_SYNTH)/atu_top.v $(ECO2_FINAL_NETLIST) \
+	  $(ECO2_RESULTS)/6_final.gds $(ECO2_VIEWS)/atu_top.lef $(addprefix $(ECO2_VIEWS)/atu_top_,slow.lib typ.lib fast.lib)
+
+clock-report-eco2-routed:
+	+$(CHECK_MAKE) clock-report-routed $(ECO2_AS_TOP)
+
+check-flat-timing-eco2:
+	+$(CHECK_MAKE) check-flat-timing $(ECO2_AS_TOP)
+
+check-register-skew-eco2:
+	+$(CHECK_MAKE) top-register-skew SKEW_RESULTS=$(ECO2_RESULTS) SKEW_WORK=$(ECO2_CHECKS_BUILD)/skew
+
+check-spares-eco2:
+	+$(CHECK_MAKE) eco2-spares
+
+check-slvt-count-eco2:
+	python3 $(REPO_DIR)/scripts/check_slvt_share.py $(ECO2_FINAL_DEF) --max-count $(GOAL_SLVT_CELLS)
+
+check-hold-buffers-eco2:
+	python3 $(REPO_DIR)/scripts/check_release_goals.py hold-buffers $(ECO2_FINAL_DEF) --max $(GOAL_HOLD_BUFFERS)
+
+# Reads the summaries of check-flat-timing-eco2, which runs before it.
+check-flat-floors-eco2:
+	python3 $(REPO_DIR)/scripts/check_release_goals.py flat-floors $(ECO2_CHECKS_BUILD)/flat_timing $(GOAL_FLAT_FLOORS)
+
+# Reads the report of signoff-run-eco2.
+check-ir-rails-eco2:
+	python3 $(REPO_DIR)/scripts/check_release_goals.py ir-rails $(SIGNOFF_OUT)/eco2-full/report.json $(GOAL_RAIL_DROPS)
+
+check-masks-eco2:
+	+$(CHECK_MAKE) eco2-masks
+
+# The 1.3 hand-off, rebuilt from the committed files, against its committed manifest. Only the top's
+# GDS may differ, since the GDS merge writes its dates.
+check-handoff-1.3:
+	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-1.3
+	python3 $(REPO_DIR)/scripts/compare_manifests.py $(REPO_DIR)/doc/releases/1.3/manifest.tsv \
+	  $(HANDOFF_1_3)/MANIFEST.tsv --except atu_top/atu_top.gds
+
+# The 1.2 manifest against the committed 1.3 one, on which the comparison must fail
+.PHONY: check-handoff-bad
+
+check-handoff-bad:
+	python3 $(REPO_DIR)/scripts/compare_manifests.py $(REPO_DIR)/doc/releases/1.3/manifest.tsv \
+	  $(REPO_DIR)/doc/releases/1.2/manifest.tsv --except atu_top/atu_top.gds > $(CHECKS_BUILD)/handoff_bad.log; \
+	status=$$?; cat $(CHECKS_BUILD)/handoff_bad.log; \
+	test $$status -eq 1 && grep -q '^FAIL hand-off' $(CHECKS_BUILD)/handoff_bad.log
