@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings DR-1 to DR-16
 come from that review, R2-1 to R2-4 from a second review of the fixed
 plan, F-1 to F-4 from the protocol models, DR-17 to DR-21 from the review of
-the job that laid the top out again (release 1.2), and DR-22 to DR-26 from
-the review of the job that recovered its own power (release 1.3). Each row gives the failing case, the fix now in the specification and
+the job that laid the top out again (release 1.2), DR-22 to DR-26 from
+the review of the job that recovered its own power (release 1.3), and DR-27
+to DR-29 from the review of the metal-only ECO 2 (release 1.4). Each row gives the failing case, the fix now in the specification and
 the test or run that covers it. Every cover named here exists and passes on
 the design as it stands, except where the row says otherwise.
 
@@ -306,3 +307,41 @@ the design as it stands, except where the row says otherwise.
      - ``make handoff-1.2`` after each change of the shared scripts (run
        top13-layout) and in run release-1.3, with ``make signoff-1.2``;
        ``doc/releases/1.3/manifest.tsv``
+   * - DR-27
+     - Freezing only ``rtl/``, ``tb/`` and ``flow/top13/`` does not freeze
+       1.3: its top is laid out by the 1.2 scripts and its spare list comes
+       from the 1.2 list script, so editing either changes 1.3's list and
+       manifest row or restarts both layouts and moves the frozen start.
+     - moderate
+     - Every file that builds 1.0 to 1.3 stays as it is. The ECO stage
+       (``eco/atu_top_eco2.tcl``), the 1.4 spare list
+       (``eco/atu_top_eco2_spares.tcl``) and the 1.4 rules
+       (``tools/eco2.mk``) are new; the shared make files only add 1.4 and
+       move ``make signoff`` and ``make handoff`` to it. The rebuilt 1.3
+       hand-off must equal 1.3's committed manifest but for the top's GDS.
+     - ``check-handoff-1.3`` in ``make signoff`` (``make handoff-1.3``
+       against ``doc/releases/1.3/manifest.tsv``, seen failing on the 1.2
+       manifest by ``make check-handoff-bad``) and the frozen check against
+       the rebuilt routed 1.3 DEF, run release-1.4
+   * - DR-28
+     - ``make signoff`` for 1.4 would not build the 1.0 routed DEF that the
+       slices-places check reads, and the drop-per-rail check would read the
+       1.3 top's report, which the 1.4 run no longer makes, so both fail on a
+       clean checkout.
+     - moderate
+     - ``make signoff`` builds the 1.0 top among its steps, and each 1.3 check
+       repointed to 1.4 reads the ECO 2 layout and the ECO 2 top's own
+       sign-off report (``check-ir-rails-eco2`` reads ``eco2-full``).
+     - the clean run release-1.4
+   * - DR-29
+     - A bench that expects STATUS[4] to show the core's count in the first
+       access after an APB reset alone fails on correct RTL, since the
+       synchronizer is reset with the APB side and reads a cleared code
+       then, as STATUS[0] and STRAY_COUNT do.
+     - minor
+     - After an APB reset alone, STATUS[4] shows the core's count again
+       within 3 ``apb_clk`` cycles (*Marseillaise-ATU interface*, section
+       Revisions). The bench reads it in the first cycle after the reset
+       (0 with the count at 255) and again 3 cycles later (1).
+     - ECO 2's bench patch, ``+test=apb`` (``make ci-bench-eco2``, run
+       release-1.4)

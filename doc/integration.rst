@@ -10,16 +10,22 @@ the height of the west and east ports. What the block does at its ports and
 registers is given in *Marseillaise-ATU interface*. This note gives what the
 parent needs to place, connect, time, power and test it.
 
-Both levels are signed off on the layout described here. Release 1.3 is
-revision 2 of the design, as releases 1.1 and 1.2, with the slices of
-release 1.0 and the top laid out again as in release 1.2, for less power: its
-clock gates' trees are balanced against each other, with the delay buffers of
-the gates that are mostly closed behind the gate rather than ahead of it,
-its scan chains are ordered by clock gate, and it carries the spare cells of
-release 1.2 for metal-only changes (see `Spare cells`_). The outline, the
-slices' places, the pins and the supply sites are those of release 1.0. The
-figures below are from the 1.3 layout of run top13-layout (r23) and its
-whole sign-off run top13-record unless a run is named.
+Both levels are signed off on the layout described here. Release 1.4 is
+revision 3 of the design: the routed top of release 1.3 with ECO 2, a change
+in the metal layers alone that sets ``ID`` to 0x4154_5503 and adds
+``STATUS[4]`` (see *Marseillaise-ATU interface*, section Revisions). ECO 2
+takes 11 of the top's spare cells and routes their nets on M2 to M4; no cell
+is added, removed, resized or moved (see `Spare cells`_). Release 1.3 is
+revision 2 with the slices of release 1.0 and the top laid out again as in
+release 1.2, for less power: its clock gates' trees are balanced against each
+other, with the delay buffers of the gates that are mostly closed behind the
+gate rather than ahead of it, its scan chains are ordered by clock gate, and
+it carries the spare cells of release 1.2 for metal-only changes. The
+outline, the slices' places, the pins and the supply sites are those of
+release 1.0. The figures below are from the 1.3 layout of run top13-layout
+(r23) and its whole sign-off run top13-record unless a run is named. ECO 2
+moves none of the timing, clock and drop figures given here (run
+eco2-record).
 
 Outline and pins
 ----------------
@@ -473,9 +479,73 @@ are the mean places of each group's cells in the routed layout of run
 top13-layout (r23), the same to 0.1 um as in release 1.2; three spares of
 group 4 moved by up to 0.16 um. The hand-off's ``spare_cells.txt`` lists
 every spare with its cell, group, place (lower left corner, um) and state,
-from ``make top13-spares``; its last lines check that every group has its
-tie cell and flop and that every free spare's inputs are on the group's tie
-net.
+from ``make eco2-spares`` in release 1.4 (``make top13-spares`` in 1.3); its
+last lines check that every group has its tie cell and flop, that every free
+spare's inputs are on the group's tie net and, in 1.4, that no input of a
+spare in use is left there.
+
+ECO 2 uses 11 spares, seven of group 0 and four of group 1, the two groups
+next to the APB registers. Each used spare keeps its name, place and
+``dont_touch`` mark; its inputs left the tie net and its output drives a net
+named ``eco2_*``. The 1.4 list gives each one's function with its nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 24 46
+
+   * - Spare
+     - Group
+     - Output net
+     - Function
+   * - ``spare_0_AND3x1_0``
+     - 0
+     - ``eco2_id_address``
+     - address bits 2 to 4 clear
+   * - ``spare_0_AO21x1_0``
+     - 0
+     - ``eco2_data_0``
+     - read data bit 0: bit 0 of revision 2, or bit 1 on an ``ID`` read
+   * - ``spare_0_NOR2x1_0``
+     - 0
+     - ``eco2_status_bit_pair``
+     - address bit 2 and Gray bit 7 set
+   * - ``spare_0_AND4x1_0``, ``_1``, ``_2``
+     - 0
+     - ``eco2_status_address_low``, ``_mid``, ``_high``
+     - the other address bits clear, four at a time
+   * - ``spare_1_AND4x1_0``, ``_1``
+     - 1
+     - ``eco2_gray_low``, ``eco2_gray_high``
+     - Gray bits 0 to 6 clear, the second with the read qualifier
+   * - ``spare_1_AND3x1_0``
+     - 1
+     - ``eco2_status_read``
+     - a ``STATUS`` read with Gray bit 7 set
+   * - ``spare_0_AND2x2_0``
+     - 0
+     - ``eco2_saturated_read``
+     - the Gray code reads 8'h80 on a qualified read
+   * - ``spare_1_AO21x1_0``
+     - 1
+     - ``eco2_data_4``
+     - read data bit 4: bit 4 of revision 2, or the saturated count on a
+       ``STATUS`` read
+
+Groups 0 and 1 keep 14 and 17 free spares, and groups 2 to 9 all 21 each,
+flops included.
+
+Masks
+-----
+
+Release 1.4 changes only masks above the base layers, and of those only V1,
+M2, V2, M3, V3 and M4, the layers that ECO 2's rerouted nets use on the
+routed database (M2 to M4 with their vias). The hand-off's ``masks.txt``
+(``make eco2-masks``) compares each drawn layer of the 1.4 GDS with the 1.3
+GDS. V0 and M1 and everything from V4 up are unchanged. The new vias down to
+the cells' pins land inside the pins' own M1 shapes, so the M1 mask is the
+same, although the sign-off command's frozen check, which reads the vias'
+records rather than the mask, counts each of them as a change of M1. The
+cell layers and the slices are those of release 1.3.
 
 Registers
 ---------
@@ -488,8 +558,9 @@ Registers. Each copy of the block needs its own APB select.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 1.3 below in
-``build/handoff/atu_top`` and ``build/handoff/atu_slice``, ``make handoff-1.2``
+``make handoff`` collects the views of release 1.4 below in
+``build/handoff/atu_top`` and ``build/handoff/atu_slice``, ``make handoff-1.3``
+those of release 1.3 in ``build/handoff-1.3``, ``make handoff-1.2``
 those of release 1.2 in ``build/handoff-1.2``, ``make handoff-1.1`` those of
 release 1.1 in ``build/handoff-1.1``, and ``make handoff-1.0`` those of release
 1.0 in ``build/handoff-1.0``. The parent needs only the first set,
@@ -532,7 +603,12 @@ and the slice's views serve a tool that opens the top's hierarchy. Every view is
      -
      -
    * - Spare cells
-     - ``spare_cells.txt`` (releases 1.2 and 1.3)
+     - ``spare_cells.txt`` (releases 1.2 to 1.4)
+     -
+     -
+     -
+   * - Masks changed
+     - ``masks.txt`` (release 1.4, against 1.3)
      -
      -
      -
@@ -558,20 +634,23 @@ corner's clock to output. The SDC read there has no ``set_driving_cell``,
 which would otherwise be added to every arc. The slice's views keep the
 clock's insertion inside the slice in their arcs.
 
-The four releases differ only in the top. Releases 1.1, 1.2 and 1.3 are
+The five releases differ only in the top. Releases 1.1, 1.2 and 1.3 are
 revision 2 of the design (``ID`` reads 0x4154_5502, ``STRAY_COUNT`` holds at
-255). The top of release 1.1 is the layout of ECO 1, which adds 11 gates to
+255), and release 1.4 is revision 3 (``ID`` reads 0x4154_5503, ``STATUS[4]``
+shows the saturated count), the 1.3 top with ECO 2 in its metal layers. The top of release 1.1 is the layout of ECO 1, which adds 11 gates to
 the 1.0 layout and moves no cell, and the tops of releases 1.2 and 1.3 are
 revision 2's synthesis laid out again with the outline, pins, slice places
 and supply grid of 1.0; release 1.3 differs from 1.2 in its clock's delay
 buffers, its repairs and its cells' thresholds. The slice's views, the SDC
-files, the outline and the pins are the same in all four releases. The top's
+files, the outline and the pins are the same in all five releases. The top's
 Liberty views differ in their table values, since each is written from its
-own layout and extraction, and its LEF abstracts are identical in all four.
+own layout and extraction, and its LEF abstracts are identical in all five.
 The register changes are given in *Marseillaise-ATU interface*, section
 Revisions. A parent moving from 1.2 to 1.3 changes no pin, port budget,
 supply or scan chain, but takes the new GDS, netlist, parasitics and
-Liberty views of the top.
+Liberty views of the top. A parent moving from 1.3 to 1.4 takes the top's
+new GDS, netlist, parasitics and Liberty views; its masks change only from V1
+to M4.
 
 .. list-table::
    :header-rows: 1
@@ -581,6 +660,9 @@ Liberty views of the top.
      - Revision
      - Top level
    * - ``build/handoff``
+     - 3 (release 1.4)
+     - ECO 2 on the routed 1.3 top, from its spare cells
+   * - ``build/handoff-1.3``
      - 2 (release 1.3)
      - the top laid out again for its own power, with spare cells
    * - ``build/handoff-1.2``

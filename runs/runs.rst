@@ -299,5 +299,14 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,646 top, 5,306 slice
+   * - eco2
+     - top
+     - ECO 2 on the routed 1.3 top from 11 spares; whole sign-off with --record (eco2-record): 30 passed, frozen failed only on its M1 item (a 'tool:' row)
+     - +187.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,646
 
 The records of these runs are in this folder, one file a run.

@@ -46,6 +46,24 @@ atu_top_eco1,setup_slack_ns,0.163951
 atu_top_eco1,synth_cells,11291
 atu_top_eco1,timed_endpoints,26742
 atu_top_eco1,wire_length_um,513499
+atu_top_eco2,bench_cycles,11038
+atu_top_eco2,bench_hit_latency_cycles,7
+atu_top_eco2,bench_translations_per_cycle,1
+atu_top_eco2,cell_area_um2,3646.33
+atu_top_eco2,core_area_um2,26223.5
+atu_top_eco2,die_area_um2,189516
+atu_top_eco2,excepted_endpoints,821
+atu_top_eco2,exceptions,20
+atu_top_eco2,hold_slack_ns,0.008761
+atu_top_eco2,max_delays_ns,11.25
+atu_top_eco2,own_cells_without_spares,17982
+atu_top_eco2,own_power_mw,5.94435
+atu_top_eco2,period_ns,1.25
+atu_top_eco2,power_mw,311.99
+atu_top_eco2,setup_slack_ns,0.187552
+atu_top_eco2,synth_cells,11296
+atu_top_eco2,timed_endpoints,26742
+atu_top_eco2,wire_length_um,505838
 atu_top_rel12,bench_cycles,11038
 atu_top_rel12,bench_hit_latency_cycles,7
 atu_top_rel12,bench_translations_per_cycle,1
