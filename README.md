@@ -47,6 +47,8 @@ specification's uncertainties.
 | Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | release-1.3 |
 | Cells in all levels | about 221,000 | 225,967 at synthesis | signoff-clean |
 | ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted | release-1.1 |
+| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted | eco2-record |
+| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks | eco2-record, `make eco2-masks` |
 
 Goals of release 1.3 (the top laid out again for its own power), from run
 release-1.3 and its own checks, against releases 1.1 and 1.2:
@@ -179,6 +181,13 @@ Closed:
 
 Open:
 
+- Release 1.4's ECO 2 top cannot reach SIGNOFF PASS: the sign-off
+  command's frozen check counts every via at a new place as a change of M1
+  from the DEF's via records, and each of the 11 spares' output pins had no
+  via in 1.3, so its M1 item fails with 31 changes (run eco2-record) while
+  the M1 mask is unchanged (`make check-masks-eco2`, the project's stand-in,
+  which fails when a held layer changes). The item is a 'tool:' row in
+  `signoff/pending`; every other check of the ECO 2 top passed.
 - Release 1.2's top stays as released: its own power on the workload is
   6.0475 mW, 0.8% over release 1.1's 6.0005 mW, and its row stands in
   `signoff/pending`. Release 1.3 recovers that power in a layout of its own
@@ -347,6 +356,39 @@ spread per clock, slack, drop, SLVT cells, wire length). `make handoff` puts
 the views of release 1.3 in `build/handoff`, with its spare-cell list, the
 notes of 1.3 and a manifest (`doc/releases/1.3`).
 
+## Release 1.4
+
+Release 1.4 is revision 3 (see the interface, Revisions): `ID` reads
+0x4154_5503 and `STATUS[4]` is set exactly while `STRAY_COUNT` reads 255.
+It is ECO 2, a metal-only change on the routed 1.3 top made from its spare
+cells alone (`make eco2`, stage `eco/atu_top_eco2.tcl`, RTL and bench
+patches in `eco/` applied after ECO 1's to a copy of the sources). Every file
+that builds releases 1.0 to 1.3 is unchanged, so make still rebuilds 1.3 as
+released and uses its routed database as the frozen start; the ECO stage,
+the 1.4 spare list and the 1.4 rules (`tools/eco2.mk`) are new. What it did
+(run record eco2):
+
+- 11 spares, seven of group 0 and four of group 1 (next to the APB
+  registers), found by query; every input moved off the group's tie net,
+  the spare flop left tied. No cell is added, removed, resized or moved.
+- Nets on M2 to M4 only (the router's layer range for the touched nets);
+  the new nets are 0.9 to 51.4 um long. One wire of one other net moved by
+  0.18 um.
+- The new paths have +9,309 ps of setup at SS and +43.6 ps of hold at FF in
+  both modes (10 ns APB paths); the top's figures are those of 1.3.
+- Masks changed: V1, M2, V2, M3, V3 and M4 (`masks.txt` in the hand-off).
+
+![ECO 2's region: spare groups 0 (lower left) and 1 (upper right) in yellow, the 11 new nets highlighted](doc/images/atu_top_eco2_region.png)
+
+Its sign-off configuration is `signoff/atu_top_eco2.toml`: `[frozen]` from
+the routed 1.3 DEF with the base layers and the layers V0, M1 and V4 to Pad,
+no cell added, removed, resized or moved, 1.3's goals, and a fault that
+plants revision 2's `STATUS`. The sign-off command's frozen check counts each
+new via on a cell's pin as a change of M1 from the DEF's via records, and a
+spare's output pin has no via before its first use, so that item cannot pass;
+the M1 mask itself is unchanged (`make check-masks-eco2`), and the item
+stands in `signoff/pending` as a 'tool:' row.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -360,7 +402,7 @@ notes of 1.3 and a manifest (`doc/releases/1.3`).
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations with the specification's locked limits, design descriptions |
 | `doc/` | specification, interface, design review, verification, integration notes, macro placement note |
-| `eco/` | ECO 1 of the top: RTL and testbench patches, the ECO stage script, its path report |
+| `eco/` | ECO 1 and ECO 2 of the top: RTL and testbench patches, the ECO stage scripts, their path reports, ECO 2's spare list and picture |
 | `doc/releases/` | the integration notes and macro placement note as each release shipped them, and each hand-off's manifest |
 | `runs/` | table and records of the runs |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -373,16 +415,19 @@ Python 3, and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`.
 
 - `make` takes both levels to GDS, applies ECO 1 to the 1.0 top, lays out
-  the 1.2 and 1.3 tops, and collects the hand-off views of release 1.3 in
-  `build/handoff`, of release 1.2 in `build/handoff-1.2`, of release 1.1 in
-  `build/handoff-1.1` and of release 1.0 in `build/handoff-1.0` (see the
+  the 1.2 and 1.3 tops, applies ECO 2 to the 1.3 top, and collects the
+  hand-off views of release 1.4 in `build/handoff`, of release 1.3 in
+  `build/handoff-1.3`, of release 1.2 in `build/handoff-1.2`, of release 1.1
+  in `build/handoff-1.1` and of release 1.0 in `build/handoff-1.0` (see the
   integration notes).
-- `make signoff` signs off release 1.3: it rebuilds the slice, the 1.0 top
-  (the frozen check's start) and the 1.3 top, runs the whole sign-off of the
-  slice and the 1.3 top, then the project's own checks on the 1.3 layout,
-  and ends with a summary in `build/signoff-runs/logs/summary.txt`.
-  `SIGNOFF_FLAGS` passes flags to the whole runs (`--record`, `--release`).
-  `make signoff-1.2` remakes release 1.2's runs and its checks, and `make
+- `make signoff` signs off release 1.4: it rebuilds the slice, the 1.0 top
+  (the slices' places are checked against it), the 1.3 top (ECO 2's frozen
+  start) and ECO 2, runs the whole sign-off of the slice and the ECO 2 top,
+  then the project's own checks on the 1.4 layout with the 1.3 hand-off
+  against its committed manifest, and ends with a summary in
+  `build/signoff-runs/logs/summary.txt`. `SIGNOFF_FLAGS` passes flags to the
+  whole runs (`--record`, `--release`). `make signoff-1.3` and `make
+  signoff-1.2` remake releases 1.3 and 1.2 with their checks, and `make
   signoff-1.1` release 1.1's three whole runs and its checks.
 - `make model` runs the protocol models (it needs Debian's package rumur).
 
@@ -391,7 +436,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench at both levels through the sign-off command's bench,
-coverage and mutant checks, the ECO's patched testbench on its patched RTL, the slice flow through placement with the
+coverage and mutant checks, the ECOs' patched testbenches on their patched RTL, the slice flow through placement with the
 floorplan and scan check, the equivalence check of the placed slice against
 its RTL, the early sign-off of both levels and the quick project checks, in
 three lanes side by side, and ends with a line `N passed, N failed`.
