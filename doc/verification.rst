@@ -202,3 +202,33 @@ eco1-full), with the three survivors above. The draw holds no mutant of the
 saturation compare, so the ECO's configuration plants the wrap as a fault,
 and the ``apb`` run catches it (run eco1-faults). On the unpatched RTL the
 patched testbench fails the ``apb``, ``reset_apb`` and ``reset_both`` runs.
+
+Release 1.4
+-----------
+
+ECO 2's patch (``eco/atu_top_eco2_tb.patch``) applies after ECO 1's; the
+reference model holds no registers and is unchanged. The
+``apb`` run then expects ``ID`` 0x4154_5503, and every ``STRAY_COUNT`` read
+is followed by a ``STATUS`` read whose bit 4 must equal "the count reads
+255". Every exact ``STATUS`` comparison (after power-up, after a core reset,
+after both resets and three in the ``apb`` run) expects bit 4 from the
+strays sent. On the way to 300 strays the run reads ``STATUS`` at 128, 192,
+224, 240, 248, 252, 254, 255 and 300 strays, the counts whose Gray code is
+one bit from 8'h80 among them, and again after 100 more back to back. With
+the count held at 255 it applies two APB resets: a read in the first cycle
+after the first must show bit 4 clear, a read 3 cycles after the second must
+show 0x11 with ``STRAY_COUNT`` at 255, and a last core reset clears both.
+The ``apb`` run grows from about 35,300 to 36,300 cycles.
+
+The bench passes on revision 3 (16 of 16 items, run eco2-record), covers
+every line, and the top's mutants reach 100% and 85% with the same three
+survivors; none was drawn on the new decode, so the ECO's configuration
+plants revision 2's ``STATUS`` as a fault, which the ``apb`` run catches.
+On revision 2's RTL the patched bench fails the ``apb``, ``reset_apb`` and
+``reset_both`` runs. Scratch variants of the decode were each caught: from
+the unsynchronized code (first read after the APB reset), ignoring Gray bit
+1 (read at 252), held until an APB reset (last core reset), and one cycle
+late (read 3 cycles after the APB reset). The four-state check runs on
+revision 3's RTL (``make check-four-state-eco2``), and the scan shift on the
+1.4 netlist. Only the ``apb`` run reaches a saturated count, so bit 4 = 1 is
+never seen during traffic or beside a busy teardown or a command in flight.
