@@ -59,3 +59,24 @@ on a fresh clone of commit 585ac1a with an empty environment passed in
    CI step ci-equivalence passed in 10 s
    CI step ci-early passed in 246 s
    7 passed, 0 failed
+
+ECO 2's testbench (``ci-bench-eco2``, bench only) runs at the end of the
+lane of the slice flow, the quick checks, equivalence and the early runs,
+which had the most room. ``.ci/run`` on a fresh clone of commit 2a9b417
+with an empty environment passed in 1,053 s, while nothing else ran on the
+machine:
+
+::
+
+   CI step ci-bench-top passed in 843 s
+   CI step ci-bench-eco1 passed in 206 s
+   CI step ci-bench-slice passed in 601 s
+   CI step ci-checks passed in 13 s
+   CI step ci-slice passed in 50 s
+   CI step ci-equivalence passed in 10 s
+   CI step ci-early passed in 200 s
+   CI step ci-bench-eco2 passed in 220 s
+   8 passed, 0 failed
+
+The lane of the top's benches still sets the time (1,049 s); the lane with
+ECO 2's bench ended after 493 s.

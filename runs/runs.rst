@@ -308,5 +308,14 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,646
+   * - release-1.4
+     - slice, top
+     - clean rebuild of 42e32cc at the release bars: slice SIGNOFF PASS, ECO 2 top 31 passed and frozen's M1 item open ('tool:' row), 19 own checks passed (5,746 s); make signoff-1.3 remade 1.3 (SIGNOFF PASS)
+     - +187.6 top, +104.2 slice
+     - 0
+     - +8.8 top, +12.6 slice
+     - 0
+     - 0
+     - 3,646 top, 5,306 slice
 
 The records of these runs are in this folder, one file a run.

@@ -9,16 +9,22 @@ walk caches, a tenant context table and a walker with 24 nested walks in
 flight. Walk reads from all slices meet in one arbiter on the east edge. The
 design is ASAP7 at 800 MHz: a top level (`atu_top`) with eight hardened slices
 (`atu_slice`, 72 SRAM macros in all) placed in two rows of four around a
-horizontal spine.
+horizontal spine. Software sets up tenants and teardowns through seven APB
+registers. Release 1.4 is revision 3 of the function: `ID` reads
+0x4154_5503, `STRAY_COUNT` holds at 255 as in revision 2, and `STATUS[4]`
+is set while it does (see the interface, Revisions).
 
-![Top level of release 1.3 routed: eight slices in two rows around the spine](doc/images/atu_top_rel13_routed.png)
+![Top level of release 1.3 routed: eight slices in two rows around the spine; release 1.4 differs only in the nets of 11 spare cells](doc/images/atu_top_rel13_routed.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
 The slice and 1.3 top figures are from the clean release run of release 1.3
 (run release-1.3 at commit 606496d), which signed off both levels at the
-release bars. The slice's figures equal those of the
+release bars. Release 1.4 is the 1.3 top with ECO 2 in its metal layers;
+its clean release run (run release-1.4 at commit 42e32cc) gave the same
+slice and a top within 0.2 ps and 0.0002 mW of 1.3 in every figure below
+(goals table). The slice's figures equal those of the
 release runs of 1.0, 1.1 and 1.2. Where a release 1.2 figure differs it is
 given in brackets. Slack is at the SS
 corner for setup and the FF corner for hold, with 5% derates and the
@@ -51,20 +57,23 @@ specification's uncertainties.
 | ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks | eco2-record, `make eco2-masks` |
 
 Goals of release 1.3 (the top laid out again for its own power), from run
-release-1.3 and its own checks, against releases 1.1 and 1.2:
+release-1.3 and its own checks, against releases 1.1 and 1.2, and the same
+goals held by release 1.4 (ECO 2 on the 1.3 top), from run release-1.4 and
+its own checks:
 
-| Goal | Bound | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|
-| Own power on the workload | at most 6.00 mW (1.1: 6.0005 mW) | 6.0005 mW | 6.0475 mW | 5.9441 mW |
-| Setup at the top, SS | at least +150 ps | +164.0 ps | +166.3 ps | +187.4 ps |
-| Flat setup at SS func, top to top / across the boundary | at least +150 / +220 ps | +166.3 / +233.5 ps | +166.7 / +264.5 ps | +197.6 / +232.2 ps |
-| Hold at FF, top / flat, both modes | at least +5 ps, repair margin at least +5 ps | +2.0 / +2.4 ps, margin -1 ps | +11.5 / +11.5 ps, margin +5 ps | +8.8 / +10.3 ps, margin +5 ps (+10 in the routed repair) |
-| Spread of clock arrival over the top's registers, core_clk / apb_clk | at most 35 / 50 ps | 81.2 / 99.2 ps | 29.4 / 15.2 ps | 24.7 / 30.7 ps |
-| IR drop, VDD / VSS | no higher than 1.1 (1.4493% / 1.6883%) | 1.4493% / 1.6883% | 1.4487% / 1.6881% | 1.4487% / 1.6879% |
-| Own cells without the spare cells | at most 18,223 (1.2) | 20,746 | 18,223 | 17,982 |
-| Hold buffers | at most 1,155 (1.2) | 3,750 | 1,155 | 774 |
-| SLVT cells among the top's own cells | at most 3,413 (1.2) | 1,079 | 3,413 | 2,579 |
-| Spare cells | as in 1.2 | none | 220 in 10 groups, at most 69 um apart | the same cells and groups, at most 69 um apart |
+| Goal | Bound | 1.1 | 1.2 | 1.3 | 1.4 |
+|---|---|---|---|---|---|
+| Own power on the workload | at most 6.00 mW (1.1: 6.0005 mW) | 6.0005 mW | 6.0475 mW | 5.9441 mW | 5.9443 mW |
+| Setup at the top, SS | at least +150 ps | +164.0 ps | +166.3 ps | +187.4 ps | +187.6 ps |
+| Flat setup at SS func, top to top / across the boundary | at least +150 / +220 ps | +166.3 / +233.5 ps | +166.7 / +264.5 ps | +197.6 / +232.2 ps | +197.6 / +232.2 ps |
+| Hold at FF, top / flat, both modes | at least +5 ps, repair margin at least +5 ps | +2.0 / +2.4 ps, margin -1 ps | +11.5 / +11.5 ps, margin +5 ps | +8.8 / +10.3 ps, margin +5 ps (+10 in the routed repair) | +8.8 / +10.3 ps |
+| Spread of clock arrival over the top's registers, core_clk / apb_clk | at most 35 / 50 ps | 81.2 / 99.2 ps | 29.4 / 15.2 ps | 24.7 / 30.7 ps | 24.7 / 30.7 ps |
+| IR drop, VDD / VSS | no higher than 1.1 (1.4493% / 1.6883%) | 1.4493% / 1.6883% | 1.4487% / 1.6881% | 1.4487% / 1.6879% | 1.4487% / 1.6879% |
+| Own cells without the spare cells | at most 18,223 (1.2) | 20,746 | 18,223 | 17,982 | 17,982 |
+| Hold buffers | at most 1,155 (1.2) | 3,750 | 1,155 | 774 | 774 |
+| SLVT cells among the top's own cells | at most 3,413 (1.2) | 1,079 | 3,413 | 2,579 | 2,579 |
+| Spare cells | as in 1.2 | none | 220 in 10 groups, at most 69 um apart | the same cells and groups, at most 69 um apart | the same; 11 in use (7 of group 0, 4 of group 1) |
+| Cells added / removed / resized / moved (1.4) | 0 each | | | | 0 / 0 / 0 / 0 |
 
 On the bench's APB run, which opens the gates that the workload leaves
 mostly closed more often than any other run (9.5% of their edges against
@@ -112,6 +121,26 @@ The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 
 Closed:
 
+- Release 1.4 (revision 3 by ECO 2, metal only, on the 1.3 top) is commit
+  42e32cc. A clean `make signoff SIGNOFF_FLAGS=--release` of it, in 1 h
+  36 min, gave SIGNOFF PASS for the slice (29 checks), passed all 19 of the
+  project's own checks on the 1.4 layout (1.3's 17 on the 1.4 layout with
+  the drop per rail from the ECO 2 top's own report, the spare list, the
+  masks, and the 1.3 hand-off rebuilt against its committed manifest), and
+  passed 31 checks of the ECO 2 top: equivalence with revision 3's
+  synthesis, the bench, coverage, mutants, gate-level simulation and the
+  planted revision 2 `STATUS` on revision 3, DRC, LVS, timing, power, IR,
+  its 13 goals (cells added, removed, resized and moved all 0, 1.3's goals
+  held) and the record check. It failed only the frozen check's M1 item,
+  open below, so it is not signed off at the release bars (run
+  release-1.4). 11 spares of groups 0 and 1 are in use, the new nets run on
+  M2 to M4 only, and the masks that changed are V1, M2, V2, M3, V3 and M4.
+  The DRC deck's windows held all 11 spares and all 37 rerouted nets.
+- Release 1.3 is remade: in the 1.4 release clone, `make handoff-1.3` gave
+  the committed 1.3 manifest in every row but the top's GDS (merge dates),
+  and `make signoff-1.3` in the working build (1 h 24 min) gave SIGNOFF
+  PASS for the slice and the 1.3 top (31 checks) and passed its 17 own
+  checks (run release-1.4).
 - Release 1.3 (the top laid out again for its own power) is commit
   606496d. A clean `make signoff SIGNOFF_FLAGS=--release` of it, in 1 h
   16 min, gave SIGNOFF PASS for the slice (29 checks) and for the 1.3 top
@@ -171,13 +200,14 @@ Closed:
   The protocol models (`make model`) pass with the adopted rules, and the
   plan's first rules show the four counterexamples recorded in the
   specification.
-- `make handoff` builds the views of both levels of release 1.3, the top's
-  LEF abstract, three Liberty models and the spare-cell list included, and
-  `make handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` those of the
-  earlier releases (see the integration notes). `make handoff-1.2` gave the committed 1.2 manifest
+- `make handoff` builds the views of both levels of release 1.4, the top's
+  LEF abstract, three Liberty models, the spare-cell list and the masks that
+  changed included, and `make handoff-1.3`, `make handoff-1.2`, `make
+  handoff-1.1` and `make handoff-1.0` those of the earlier releases (see the
+  integration notes). `make handoff-1.2` gave the committed 1.2 manifest
   in every row but the top's GDS after each change of the shared scripts
   (run top13-layout).
-- CI runs in 1,068 s on a fresh clone of 585ac1a, the ECO's testbench included (run ci-lanes); `make ci` on a fresh clone of de803ac passed all 7 steps in 932 s.
+- CI runs in 1,068 s on a fresh clone of 585ac1a, the ECO's testbench included (run ci-lanes); `.ci/run` on a fresh clone of 2a9b417 with an empty environment passed all 8 steps in 1,053 s, ECO 2's bench (220 s) in the lane of the slice flow (run ci-lanes).
 
 Open:
 
@@ -388,6 +418,21 @@ new via on a cell's pin as a change of M1 from the DEF's via records, and a
 spare's output pin has no via before its first use, so that item cannot pass;
 the M1 mask itself is unchanged (`make check-masks-eco2`), and the item
 stands in `signoff/pending` as a 'tool:' row.
+
+A clean `make signoff SIGNOFF_FLAGS=--release` of commit 42e32cc, on a fresh
+clone with an empty build folder, in 1 h 36 min (run release-1.4):
+
+| Level | Verdict | Checks | Setup SS / hold FF |
+|---|---|---|---|
+| `atu_slice` | SIGNOFF PASS | 29 passed, 5 not applicable | +104.2 / +12.6 ps |
+| `atu_top_eco2` (1.4) | SIGNOFF FAIL at the release bars | 31 passed, frozen failed on its M1 item only (a listed 'tool:' row), 2 not applicable | +187.6 / +8.8 ps |
+
+All 19 own checks passed on the 1.4 layout, the 1.3 hand-off rebuilt
+against its committed manifest among them. `make handoff` puts the views
+of release 1.4 in `build/handoff`, with the spare-cell list, the masks that
+changed, the notes of 1.4 and a manifest (`doc/releases/1.4`). Run records
+eco2 (spares, nets and their lengths, masks, new paths, 1.3 against 1.4)
+and release-1.4.
 
 ## Layout of the repository
 
