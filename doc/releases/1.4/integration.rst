@@ -10,8 +10,11 @@ the height of the west and east ports. What the block does at its ports and
 registers is given in *Marseillaise-ATU interface*. This note gives what the
 parent needs to place, connect, time, power and test it.
 
-Both levels are signed off on the layout described here. Release 1.4 is
-revision 3 of the design: the routed top of release 1.3 with ECO 2, a change
+The slice is signed off on the layout described here, and the top of
+release 1.4 passes every sign-off check but one item of the frozen check,
+which counts ECO 2's new vias on the cells' M1 pins as changes of M1
+although the M1 mask is unchanged (see `Masks`_). Release 1.4 is revision 3
+of the design: the routed top of release 1.3 with ECO 2, a change
 in the metal layers alone that sets ``ID`` to 0x4154_5503 and adds
 ``STATUS[4]`` (see *Marseillaise-ATU interface*, section Revisions). ECO 2
 takes 11 of the top's spare cells and routes their nets on M2 to M4; no cell
@@ -24,8 +27,8 @@ it carries the spare cells of release 1.2 for metal-only changes. The
 outline, the slices' places, the pins and the supply sites are those of
 release 1.0. The figures below are from the 1.3 layout of run top13-layout
 (r23) and its whole sign-off run top13-record unless a run is named. ECO 2
-moves none of the timing, clock and drop figures given here (run
-eco2-record).
+moves none of the timing, clock and drop figures given here (runs
+eco2-record and release-1.4).
 
 Outline and pins
 ----------------
