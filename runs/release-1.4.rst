@@ -77,7 +77,10 @@ Hand-off and release 1.3
 built) collected release 1.4 in ``build/handoff``: the slice's views and the
 ECO 2 top's GDS, LEF, three Liberty views, netlist, SPEF, both SDC files,
 ``spare_cells.txt`` and ``masks.txt``, with the 1.4 notes.
-``doc/releases/1.4/manifest.tsv`` is its manifest.
+``doc/releases/1.4/manifest.tsv`` is its manifest. The notes' opening said
+that both levels were signed off; after this run they were corrected (commit
+0f38b21), and ``make handoff`` in the same clone at that commit rewrote the
+manifest, in which only the notes' row changed.
 
 ``make signoff-1.3`` in the working build (1 h 24 min, 5,058 s) remade
 release 1.3: the slice SIGNOFF PASS (29 checks), the 1.3 top SIGNOFF PASS
