@@ -428,7 +428,11 @@ clone with an empty build folder, in 1 h 36 min (run release-1.4):
 | `atu_top_eco2` (1.4) | SIGNOFF FAIL at the release bars | 31 passed, frozen failed on its M1 item only (a listed 'tool:' row), 2 not applicable | +187.6 / +8.8 ps |
 
 All 19 own checks passed on the 1.4 layout, the 1.3 hand-off rebuilt
-against its committed manifest among them. `make handoff` puts the views
+against its committed manifest among them. Each new own check was seen to
+fail on a bad input: the spare list on a used spare left tied and on a free
+spare untied (`make eco2-spares-bad`), the masks with M2 held (`make
+eco2-masks-bad`), and the manifest comparison on 1.2's manifest (`make
+check-handoff-bad`). `make handoff` puts the views
 of release 1.4 in `build/handoff`, with the spare-cell list, the masks that
 changed, the notes of 1.4 and a manifest (`doc/releases/1.4`). Run records
 eco2 (spares, nets and their lengths, masks, new paths, 1.3 against 1.4)
