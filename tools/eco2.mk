@@ -118,6 +118,7 @@ ECO2_VIEWS_FLOW = $(ECO2_FLOW) WORK_HOME=$(ECO2_VIEWS).new/flow \
   TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/atu_slice_typ.lib'
 
 .PHONY: eco2-views eco2-spares eco2-spares-bad eco2-masks eco2-masks-bad eco2-routed-def eco2-picture \
+  eco2-via-pins eco2-via-pins-bad \
   eco2-drc-windows
 
 eco2-views: $(ECO2_VIEW_FILES)
@@ -195,6 +196,28 @@ $(ECO2_PICTURES)/atu_top_eco2_region.png: $(ECO2_ROUTED_DEF) $(REPO_DIR)/eco/atu
 	    $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SLICE_VIEWS)/atu_slice.lef" \
 	  openroad -exit -no_init $(REPO_DIR)/eco/atu_top_eco2_picture.tcl > $(ECO2_PICTURES)/picture.log 2>&1
 	test -s $@
+
+# The cell pin under each via that the frozen check counts as a change of M1 (release 1.4.1's except
+# list), read with the open tools from the routed DEF; fails when a via lands on no pin of its net
+ECO2_VIA_LEFS = $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SLICE_VIEWS)/atu_slice.lef
+
+eco2-via-pins: $(ECO2_ROUTED_DEF) $(REPO_DIR)/eco/atu_top_eco2_via_pins.tcl $(REPO_DIR)/eco/atu_top_eco2_frozen_vias.txt
+	mkdir -p $(ECO2_REPORTS)
+	VIA_DEF=$< VIA_LEFS="$(ECO2_VIA_LEFS)" VIA_LIST=$(REPO_DIR)/eco/atu_top_eco2_frozen_vias.txt \
+	  VIA_TABLE=$(ECO2_REPORTS)/via_pins.tsv \
+	  openroad -exit -no_init $(REPO_DIR)/eco/atu_top_eco2_via_pins.tcl > $(ECO2_REPORTS)/via_pins.log 2>&1
+	tail -1 $(ECO2_REPORTS)/via_pins.log
+
+# The same with one via moved off its pin (bad input): must fail
+eco2-via-pins-bad: $(ECO2_ROUTED_DEF)
+	mkdir -p $(ECO2_REPORTS)
+	(grep -v '^#' $(REPO_DIR)/eco/atu_top_eco2_frozen_vias.txt | head -3; echo '_05344_ 70.000 142.749') > $(ECO2_REPORTS)/via_pins_bad.txt
+	VIA_DEF=$< VIA_LEFS="$(ECO2_VIA_LEFS)" VIA_LIST=$(ECO2_REPORTS)/via_pins_bad.txt \
+	  VIA_TABLE=$(ECO2_REPORTS)/via_pins_bad.tsv \
+	  openroad -exit -no_init $(REPO_DIR)/eco/atu_top_eco2_via_pins.tcl > $(ECO2_REPORTS)/via_pins_bad.log 2>&1; \
+	status=$$?; tail -1 $(ECO2_REPORTS)/via_pins_bad.log; \
+	test $$status -eq 1 && grep -q '^4 vias, 1 without a pin$$' $(ECO2_REPORTS)/via_pins_bad.log
 
 # Windows of the ECO 2 top's sign-off DRC that hold the spares in use and the rerouted nets
 eco2-drc-windows:
