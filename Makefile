@@ -30,8 +30,9 @@ all: handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 place: slice-place top-place
 
 # Hand-off views
-# make handoff gives release 1.4, whose top is ECO 2's layout on the 1.3 top,
-# with the list of its spare cells and the masks that ECO 2 changes; make
+# make handoff gives release 1.4.1, whose top is ECO 2's layout on the 1.3 top,
+# with the list of its spare cells and the masks that ECO 2 changes (the views
+# of release 1.4, with the notes of 1.4.1); make
 # handoff-1.3 gives release 1.3, whose top is laid out again by the flow
 # variant of flow/top13, with the list of its spare cells; make handoff-1.2
 # gives release 1.2 (flow/top12, with its spare cells), make handoff-1.1
@@ -64,7 +65,7 @@ endef
 .PHONY: handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-manifests handoff-manifests-1.3
 
 handoff: slice eco2 eco2-views eco2-spares eco2-masks
-	$(call copy_handoff,$(HANDOFF),$(ECO2_VIEWS),$(ECO2_RESULTS),1.4,$(ECO2_REPORTS)/spare_cells.txt $(ECO2_REPORTS)/masks.txt)
+	$(call copy_handoff,$(HANDOFF),$(ECO2_VIEWS),$(ECO2_RESULTS),1.4.1,$(ECO2_REPORTS)/spare_cells.txt $(ECO2_REPORTS)/masks.txt)
 
 handoff-1.3: slice top13 top13-views top13-spares
 	$(call copy_handoff,$(HANDOFF_1_3),$(TOP13_VIEWS),$(TOP13_RESULTS),1.3,$(TOP13_REPORTS)/spare_cells.txt)
@@ -79,9 +80,16 @@ handoff-1.0: slice top top-views
 	$(call copy_handoff,$(HANDOFF_1_0),$(TOP_VIEWS),$(TOP_RESULTS),1.0)
 
 # The committed manifests are copies of those of a clean build, each in its release's folder. Those of
-# 1.3 and earlier stay as they were released: check-handoff-1.3 compares a rebuilt 1.3 with its own.
+# 1.4 and earlier stay as they were released: check-handoff-1.3 compares a rebuilt 1.3 with its own.
 handoff-manifests: handoff
-	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.4/manifest.tsv
+	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.4.1/manifest.tsv
+
+# Release 1.4.1 ships the views of 1.4: its hand-off against 1.4's committed manifest, where only the
+# notes may differ, and the top's GDS, whose merge writes its dates
+.PHONY: handoff-against-1.4
+handoff-against-1.4: handoff
+	python3 scripts/compare_manifests.py doc/releases/1.4/manifest.tsv $(HANDOFF)/MANIFEST.tsv \
+	  --except integration.rst --except atu_top/atu_top.gds
 
 handoff-manifests-1.3: handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 	cp $(HANDOFF_1_3)/MANIFEST.tsv doc/releases/1.3/manifest.tsv

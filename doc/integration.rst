@@ -10,10 +10,12 @@ the height of the west and east ports. What the block does at its ports and
 registers is given in *Marseillaise-ATU interface*. This note gives what the
 parent needs to place, connect, time, power and test it.
 
-The slice is signed off on the layout described here, and the top of
-release 1.4 passes every sign-off check but one item of the frozen check,
-which counts ECO 2's new vias on the cells' M1 pins as changes of M1
-although the M1 mask is unchanged (see `Masks`_). Release 1.4 is revision 3
+Both levels are signed off on the layout described here. Release 1.4.1 is
+the layout of release 1.4, unchanged, signed off with the frozen check's
+except list: the 31 nets on which ECO 2 put a via onto a cell's M1 pin where
+1.3 had none, which the check counts as changes of M1 although the M1 mask is
+unchanged (see `Masks`_). Release 1.4 went out with that item open; its views
+are the same. Release 1.4 is revision 3
 of the design: the routed top of release 1.3 with ECO 2, a change
 in the metal layers alone that sets ``ID`` to 0x4154_5503 and adds
 ``STATUS[4]`` (see *Marseillaise-ATU interface*, section Revisions). ECO 2
@@ -547,8 +549,10 @@ routed database (M2 to M4 with their vias). The hand-off's ``masks.txt``
 GDS. V0 and M1 and everything from V4 up are unchanged. The new vias down to
 the cells' pins land inside the pins' own M1 shapes, so the M1 mask is the
 same, although the sign-off command's frozen check, which reads the vias'
-records rather than the mask, counts each of them as a change of M1. The
-cell layers and the slices are those of release 1.3.
+records rather than the mask, counts each of them as a change of M1. In
+release 1.4.1 the check excepts those 31 nets by name, one via each, and
+``make eco2-via-pins`` gives the cell pin under each via from the routed
+layout. The cell layers and the slices are those of release 1.3.
 
 Registers
 ---------
@@ -561,7 +565,7 @@ Registers. Each copy of the block needs its own APB select.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 1.4 below in
+``make handoff`` collects the views of release 1.4.1 below in
 ``build/handoff/atu_top`` and ``build/handoff/atu_slice``, ``make handoff-1.3``
 those of release 1.3 in ``build/handoff-1.3``, ``make handoff-1.2``
 those of release 1.2 in ``build/handoff-1.2``, ``make handoff-1.1`` those of
@@ -606,12 +610,12 @@ and the slice's views serve a tool that opens the top's hierarchy. Every view is
      -
      -
    * - Spare cells
-     - ``spare_cells.txt`` (releases 1.2 to 1.4)
+     - ``spare_cells.txt`` (releases 1.2 to 1.4.1)
      -
      -
      -
    * - Masks changed
-     - ``masks.txt`` (release 1.4, against 1.3)
+     - ``masks.txt`` (releases 1.4 and 1.4.1, against 1.3)
      -
      -
      -
@@ -639,8 +643,9 @@ clock's insertion inside the slice in their arcs.
 
 The five releases differ only in the top. Releases 1.1, 1.2 and 1.3 are
 revision 2 of the design (``ID`` reads 0x4154_5502, ``STRAY_COUNT`` holds at
-255), and release 1.4 is revision 3 (``ID`` reads 0x4154_5503, ``STATUS[4]``
-shows the saturated count), the 1.3 top with ECO 2 in its metal layers. The top of release 1.1 is the layout of ECO 1, which adds 11 gates to
+255), and releases 1.4 and 1.4.1 are revision 3 (``ID`` reads 0x4154_5503,
+``STATUS[4]`` shows the saturated count), the 1.3 top with ECO 2 in its metal
+layers; 1.4.1 ships the views of 1.4 with these notes. The top of release 1.1 is the layout of ECO 1, which adds 11 gates to
 the 1.0 layout and moves no cell, and the tops of releases 1.2 and 1.3 are
 revision 2's synthesis laid out again with the outline, pins, slice places
 and supply grid of 1.0; release 1.3 differs from 1.2 in its clock's delay
@@ -663,8 +668,8 @@ to M4.
      - Revision
      - Top level
    * - ``build/handoff``
-     - 3 (release 1.4)
-     - ECO 2 on the routed 1.3 top, from its spare cells
+     - 3 (release 1.4.1)
+     - ECO 2 on the routed 1.3 top, from its spare cells, as in 1.4
    * - ``build/handoff-1.3``
      - 2 (release 1.3)
      - the top laid out again for its own power, with spare cells
