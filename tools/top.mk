@@ -57,7 +57,7 @@ top-views: $(TOP_VIEW_FILES)
 define write_top_views
 rm -rf $(2).new
 mkdir -p $(2).new $(2)
-grep -v set_driving_cell $(REPO_DIR)/constraints/atu_top.sdc > $(2).new/atu_top_model.sdc
+grep -v set_driving_cell $(if $(4),$(4),$(REPO_DIR)/constraints/atu_top.sdc) > $(2).new/atu_top_model.sdc
 for corner in slow typ fast; do \
   ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(2).new ABSTRACT_DB=$(1)/6_final.odb \
   ABSTRACT_SPEF=$(1)/6_final.spef ABSTRACT_SDC=$(2).new/atu_top_model.sdc \

@@ -10,6 +10,12 @@ TOP12_CONFIG ?= $(REPO_DIR)/flow/top12/config.mk
 TOP12_EXTRA_INPUTS ?=
 TOP12_EXTRA_HOOKS ?=
 TOP12_FLOW_ARGS ?=
+# The netlist, constraints and slice views that the layout reads: revision 2's synthesis and the 1.x
+# slice unless a make of its own names others (the 900 MHz grade's, in tools/g900.mk)
+TOP12_NETLIST ?= $(ECO1_SYNTH)/atu_top.v
+TOP12_SDC ?= $(REPO_DIR)/constraints/atu_top.sdc
+TOP12_SLICE_VIEWS ?= $(SLICE_VIEWS)
+TOP12_VIEWS_STAMP ?= $(TOP_VIEWS_STAMP)
 TOP12_BUILD := $(REPO_DIR)/build/$(TOP12_NAME)
 TOP12_WORK := $(TOP12_BUILD)/flow
 TOP12_RESULTS := $(TOP12_WORK)/results/asap7/atu_top/$(TOP12_VARIANT)
@@ -25,7 +31,7 @@ TOP12_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP12_CONFIG) \
   WORK_HOME=$(TOP12_WORK) \
   FLOW_VARIANT=$(TOP12_VARIANT) \
-  SLICE_VIEWS=$(SLICE_VIEWS) \
+  SLICE_VIEWS=$(TOP12_SLICE_VIEWS) \
   OPENROAD_EXE=$(LAYPNR) \
   PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/top12_route.tcl $(TOP12_FLOW_ARGS) \
   -o $(TOP12_RESULTS)/1_2_yosys.v -o $(TOP12_RESULTS)/1_2_yosys.sdc
@@ -39,11 +45,11 @@ top12: top12-gds top12-timing top12-routed-picture
 
 # Revision 2's netlist is the one that the ECO's equivalence check reads. Any change of the hooks
 # or of the netlist starts the layout afresh.
-$(TOP12_RESULTS)/1_2_yosys.v: $(ECO1_SYNTH)/atu_top.v $(TOP12_STAMPS)/hooks $(TOP12_EXTRA_INPUTS)
+$(TOP12_RESULTS)/1_2_yosys.v: $(TOP12_NETLIST) $(TOP12_STAMPS)/hooks $(TOP12_EXTRA_INPUTS)
 	rm -rf $(TOP12_RESULTS) $(TOP12_WORK)/logs $(TOP12_WORK)/reports $(TOP12_WORK)/objects
 	mkdir -p $(TOP12_RESULTS)
 	cp $< $@
-	cp $(REPO_DIR)/constraints/atu_top.sdc $(TOP12_RESULTS)/1_2_yosys.sdc
+	cp $(TOP12_SDC) $(TOP12_RESULTS)/1_2_yosys.sdc
 
 $(TOP12_RESULTS)/2_floorplan.odb: $(TOP12_RESULTS)/1_2_yosys.v
 	$(TOP12_FLOW) do-1_synth do-floorplan
@@ -72,7 +78,7 @@ $(TOP12_RESULTS)/5_route.odb: $(TOP12_RESULTS)/5_1_grt.odb
 $(TOP12_RESULTS)/6_final.odb: $(TOP12_RESULTS)/5_route.odb
 	$(TOP12_FLOW) do-finish
 
-$(TOP12_RESULTS)/6_final.gds: $(TOP12_RESULTS)/6_final.odb $(SLICE_VIEWS)/atu_slice.gds
+$(TOP12_RESULTS)/6_final.gds: $(TOP12_RESULTS)/6_final.odb $(TOP12_SLICE_VIEWS)/atu_slice.gds
 	$(TOP12_FLOW) do-gds
 
 top12-floorplan: $(TOP12_RESULTS)/2_floorplan.odb
@@ -94,13 +100,13 @@ top12-timing: $(TOP12_RESULTS)/6_final.odb
 TOP12_VIEWS := $(TOP12_BUILD)/views
 TOP12_VIEW_FILES = $(addprefix $(TOP12_VIEWS)/atu_top,.lef _slow.lib _typ.lib _fast.lib _model.sdc)
 TOP12_VIEWS_FLOW = $(TOP12_FLOW) WORK_HOME=$(TOP12_VIEWS).new/flow \
-  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/atu_slice_typ.lib'
+  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP12_SLICE_VIEWS)/atu_slice_typ.lib'
 
 top12-views: $(TOP12_VIEW_FILES)
 
-$(TOP12_VIEW_FILES) &: $(TOP12_RESULTS)/6_final.odb $(TOP_VIEWS_STAMP) \
-  $(addprefix $(SLICE_VIEWS)/atu_slice_,slow.lib typ.lib fast.lib)
-	$(call write_top_views,$(TOP12_RESULTS),$(TOP12_VIEWS),$(TOP12_VIEWS_FLOW))
+$(TOP12_VIEW_FILES) &: $(TOP12_RESULTS)/6_final.odb $(TOP12_VIEWS_STAMP) \
+  $(addprefix $(TOP12_SLICE_VIEWS)/atu_slice_,slow.lib typ.lib fast.lib)
+	$(call write_top_views,$(TOP12_RESULTS),$(TOP12_VIEWS),$(TOP12_VIEWS_FLOW),$(TOP12_SDC))
 
 # Pictures and the DEF the open tools read
 top12-routed-def: $(TOP12_ROUTED_DEF)
@@ -114,7 +120,7 @@ $(TOP12_PICTURES)/atu_top_routed.png: $(TOP12_ROUTED_DEF)
 	mkdir -p $(TOP12_PICTURES)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTING=1 \
 	  PICTURE_LEFS="$(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	    $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SLICE_VIEWS)/atu_slice.lef" \
+	    $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP12_SLICE_VIEWS)/atu_slice.lef" \
 	  openroad -exit -no_init $(REPO_DIR)/flow/top/picture.tcl > $(TOP12_PICTURES)/routed_picture.log 2>&1
 	test -s $@
 
