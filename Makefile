@@ -11,6 +11,7 @@ include tools/eco.mk
 include tools/top12.mk
 include tools/top13.mk
 include tools/eco2.mk
+include tools/g900.mk
 include tools/register_skew.mk
 include tools/versions.mk
 include scripts/checks.mk
