@@ -53,7 +53,7 @@ set_input_delay {*}$outside -min 0 $spine_inputs
 # the cycle for the same 660 ps crossing, its 40 ps of uncertainty, up to
 # 100 ps of skew between the two registers and its setup time, none of which
 # scales with the period, so an output must leave the slice within 211 ps of
-# the mean clock (350 ps at 1,250 ps).
+# the mean clock (350 ps at 1,250 ps), less our own 40 ps of uncertainty.
 set spine_outputs [get_ports {scan_out* in_credit cmd_done rsp_valid rsp_marker rsp_addr* rsp_tag* rsp_fault* walk_valid walk_addr* walk_entry* stray init_done}]
 set_output_delay {*}$outside -max 900 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs

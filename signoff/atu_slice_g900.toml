@@ -87,13 +87,13 @@ min = 0.005
 
 # The slice's own cells (clock network, registers, logic) on the workload, as the top's own-power
 # goal counts them: at most 9/8 of release 1.3's figure plus 5%. Release 1.3's slice report gives
-# 0.9273 + 1.3263 + 0.6649 = 2.9185 mW; 2.9185 x 9/8 x 1.05 = 3.4477 mW. The macros' fixed
+# 0.9273 + 1.3263 + 0.6649 = 2.9185 mW; 2.9185 x 9/8 x 1.05 = 3.4475 mW. The macros' fixed
 # allowance and the SRAMs' own power are left out, since they would hide the cells' energy per
 # translation.
 [[goal]]
 figure = "own_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 3.4477
+max = 3.4475
 
 # The testbench at 1.111 ns: one translation a cycle and hits in 7 cycles, as at 1.25 ns, since the
 # grade changes no pipeline stage

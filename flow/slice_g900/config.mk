@@ -11,3 +11,7 @@ export PLATFORM_DIR = $(REPO_DIR)/build/slice_g900/platform/asap7
 # core_clk at 1,111 ps
 export SDC_FILE = $(REPO_DIR)/constraints/atu_slice_g900.sdc
 export SLICE_SDC = $(REPO_DIR)/constraints/atu_slice_g900.sdc
+
+# Repair after the tree, with the input ports' hold uncertainty (flow/slice_g900/cts_post.tcl)
+export POST_CTS_TCL = $(G900_SLICE_FLOW_DIR)/cts_post.tcl
+export HOLD_INPUT_UNCERTAINTY = 20
