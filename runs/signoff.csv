@@ -14,6 +14,22 @@ atu_slice,setup_slack_ns,0.104194
 atu_slice,synth_cells,26836
 atu_slice,timed_endpoints,30450
 atu_slice,wire_length_um,324161
+atu_slice_g900,bench_cycles,11243
+atu_slice_g900,bench_hit_latency_cycles,7
+atu_slice_g900,bench_translations_per_cycle,1
+atu_slice_g900,cell_area_um2,5361.46
+atu_slice_g900,core_area_um2,18739.2
+atu_slice_g900,die_area_um2,19344
+atu_slice_g900,excepted_endpoints,0
+atu_slice_g900,exceptions,2
+atu_slice_g900,hold_slack_ns,0.009693
+atu_slice_g900,own_power_mw,3.4147
+atu_slice_g900,period_ns,1.111
+atu_slice_g900,power_mw,41.1564
+atu_slice_g900,setup_slack_ns,0.030776
+atu_slice_g900,synth_cells,26763
+atu_slice_g900,timed_endpoints,30450
+atu_slice_g900,wire_length_um,332900
 atu_top,bench_cycles,11038
 atu_top,bench_hit_latency_cycles,7
 atu_top,bench_translations_per_cycle,1
