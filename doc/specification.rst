@@ -9,7 +9,8 @@ and merges their responses back onto one port. Each slice holds a 4-way
 translation cache, a stage-1 and a stage-2 walk cache, a tenant context table
 and a walker with ``WALK_ENTRIES`` nested walks in flight. Table reads from all
 slices meet in one arbiter at the east edge, toward the DRAM channel fabric.
-The design runs at 800 MHz in ASAP7.
+The design runs at 800 MHz in ASAP7, and at 900 MHz in the grade of release
+2.0 (see `The 900 MHz grade`_).
 
 What is seen at the ports and registers, the address and entry formats, the
 fault codes and the outcome of colliding requests are given in
@@ -867,6 +868,119 @@ next to the APB registers. As for ECO 1, the files that build releases 1.0
 to 1.3 stay as they are, the change is kept as patches that the build applies
 to a copy of the sources and as a scripted stage on the routed 1.3 database,
 and the ECO has its own sign-off configuration with the top's limits.
+
+The 900 MHz grade
+-----------------
+
+Release 2.0 is a faster grade of the same design. Both levels are
+synthesized and laid out again from revision 3 of the RTL (``ID``
+0x4154_5503) with ``core_clk`` at 1.111 ns (900 MHz), which carries 900 M
+translations/s at one request per cycle. ``apb_clk`` stays at 10 ns, shift
+mode runs both clocks at 10 ns, and the uncertainties (40 ps setup, 8 ps
+hold), the derates (5%, and 10% on the SRAMs) and the corners (SS, TT, FF)
+are those of release 1.x. The specification's limits bound the period from
+above (1.25 ns) and give the top's port budgets in nanoseconds, so every
+input and output delay is kept and the 139 ps by which the cycle shrinks
+comes out of the time left to the logic. Hold does not depend on the period.
+
+Ports and spine at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By the formula of `Clocking`_, a port keeps the period less its delay and
+40 ps of setup uncertainty. The figures at 1.25 ns are in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port group
+     - Input / output delay
+     - Input, pin to register
+     - Output, clock to pin
+   * - fabric request and response
+     - 500 / 625 ps
+     - 571 ps (710 ps)
+     - 446 ps (585 ps)
+   * - walk request and response
+     - 600 / 550 ps
+     - 471 ps (610 ps)
+     - 521 ps (660 ps)
+   * - APB, and scan in shift mode
+     - 4.0 / 4.0 ns
+     - 5.96 ns (unchanged)
+     - 5.96 ns (unchanged)
+
+The crossing of `Spine crossing`_ keeps its wire. A cycle of 1,111 ps less
+40 ps of uncertainty, up to 100 ps of skew and about 100 ps for launch and
+capture leaves about 871 ps, and after the 660 ps to the far column the hash
+and credit check at the west end keep about 211 ps (350 ps). Every setup
+path of the top loses the same 139 ps, so the top's worst setup of +187.4 ps
+in release 1.3 becomes about +48 ps, and its flat setup across the boundary
+(+232.2 ps) about +93 ps, both estimated from the 1.3 layout (run
+release-1.3). We still add no spine stage, because a stage on the far columns
+alone would break the equal latency and one on every column would cost a
+cycle of hit latency.
+
+The slice's boundary follows from the same crossing. Its wire, the clock to
+output, the skew and the setup time do not scale with the period, so the
+slice's input and output delays stay 800 ps and 900 ps in the grade's
+constraints. An input then leaves 271 ps from the slice pin to its register
+(410 ps). An output must reach its pin within 211 ps of the mean clock
+(350 ps), the period less 900 ps. The 900 ps already holds the top's 40 ps of
+uncertainty and the slice's timing takes its own 40 ps as well, so an output
+path is timed against 171 ps (310 ps), 40 ps tighter than the crossing needs.
+
+Clock budgets at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every row of the clock budget in `Clocking`_ holds at 1.111 ns, and none
+changes. The corner pin to slice clock pin (330 ps), the slice clock pin to
+its registers and macros (220 ps) and their sum (550 ps, 578 ps derated) are
+delays of the tree, and the insertion limit (595 ps) is set in picoseconds as
+well, so the 17 ps margin under it does not shrink. Insertion enters no timing
+budget, because the port budgets count from the mean arrival at the port
+registers and a path between the top and a slice sees only the skew between
+its two registers. The skew across all registers of all slices (100 ps) and
+the spread of the port registers (25 ps from their mean) are picoseconds of
+the tree, not shares of the period, and the crossing above already takes the
+full 100 ps. The sign-off command's bar on port registers is 5% of the period
+or 30 ps on ASAP7, which is 55.6 ps at 1.111 ns (its reports give 62.5 ps at
+1.25 ns), so 25 ps still holds (22.7 ps on the 1.3 top, run release-1.3). The
+one figure that moves is the insertion's share of the cycle, from 46% to 52%
+for the derated 578 ps.
+
+Closure, power and the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice as laid out for release 1.x would miss setup at 1.111 ns by about
+35 ps in the sign-off command's extraction and by about 59 ps in the flow's.
+These are estimates, its worst setup at 1.25 ns (+104.2 ps in run
+slice-signoff and +80.0 ps in run slice-routed) less 139 ps. Laid out again
+at 1.111 ns, the slice's real limits were elsewhere: the flow spent its repair
+on the scan enable, which sign-off times in neither mode, and the input ports'
+hold. The closure is recorded in the run record of release 2.0.
+
+Dynamic power grows with the clock, by 9/8 at 900 MHz. Each level bounds the
+power of its own cells (clock network, registers and logic, at TT on the
+sustained workload) to 9/8 of release 1.3's figure plus 5% (run
+release-1.3). The top took 5.9441 mW, so its bound is 7.02 mW. The slice's
+cells took 2.9185 mW (0.9273 + 1.3263 + 0.6649 mW), so theirs is 3.4475 mW.
+The slice's total is not bounded. Of its 38.2557 mW, 14.8 mW is the fixed
+allowance per macro and about 20.5 mW the SRAMs' own modelled power, and a
+bound on the total at 9/8 plus 5% (45.2 mW) would let the cells more than
+double their energy per translation and still pass. The drop limits stay
+1.0% in the slice and 2.0% at the top. Scaled from release 1.3 (1.6879% at
+312 mW), the die at both bounds would take about 338 mW and the top's drop
+would be about 1.83%, an estimate.
+
+The sign-off command runs the testbench at the design's period, 1.111 ns in
+the grade. The grade changes no pipeline stage, so the sustained workload
+must show the same figures as at 1.25 ns, a hit latency of 7 cycles and one
+translation per cycle. The reset minimums of `Reset`_ are counted in cycles
+of their own clock and stand. The core now runs 9 cycles in each ``apb_clk``
+period instead of 8, so it sees the APB side's request fall sooner than that
+section counts on, and its 256 cycles of initialisation still last about
+284 ns, more than 28 ``apb_clk`` cycles.
 
 Model checking
 --------------
