@@ -18,6 +18,9 @@ include scripts/checks.mk
 include tools/timing.mk
 include tools/analysis.mk
 include scripts/signoff.mk
+include scripts/signoff_g900.mk
+include scripts/handoff_g900.mk
+include scripts/cells_g900.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff-runs
@@ -25,20 +28,21 @@ SIGNOFF_OUT := build/signoff-runs
 .PHONY: all place handoff bench early ci model signoff clean
 
 # Both levels to GDS (the slice first, since the top reads its views), the
-# ECO on the top's layout, the 1.2 and 1.3 tops, ECO 2 on the 1.3 top, then
-# the hand-off views of the five releases
-all: handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
+# ECO on the top's layout, the 1.2 and 1.3 tops, ECO 2 on the 1.3 top, the
+# 900 MHz grade's two levels, then the hand-off views of the six releases
+all: handoff handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 place: slice-place top-place
 
 # Hand-off views
-# make handoff gives release 1.4.1, whose top is ECO 2's layout on the 1.3 top,
+# make handoff gives release 2.0, the 900 MHz grade, in build/handoff-2.0
+# (scripts/handoff_g900.mk). make handoff-1.4 gives release 1.4.1, whose top is ECO 2's layout on the 1.3 top,
 # with the list of its spare cells and the masks that ECO 2 changes (the views
 # of release 1.4, with the notes of 1.4.1); make
 # handoff-1.3 gives release 1.3, whose top is laid out again by the flow
 # variant of flow/top13, with the list of its spare cells; make handoff-1.2
 # gives release 1.2 (flow/top12, with its spare cells), make handoff-1.1
 # release 1.1, whose top is the ECO's layout, and make handoff-1.0 the views
-# of release 1.0. The slice is the same in all five. Each release ships the
+# of release 1.0. The slice is the same in releases 1.0 to 1.4.1. Each release ships the
 # notes that went out with it, kept under doc/releases, and a manifest of
 # every file with its size and SHA-256.
 HANDOFF := build/handoff
@@ -63,9 +67,11 @@ $(if $(5),cp $(5) $(1)/atu_top/)
 python3 scripts/handoff_manifest.py $(1) $(4) $(1)/MANIFEST.tsv
 endef
 
-.PHONY: handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-manifests handoff-manifests-1.3
+.PHONY: handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-manifests handoff-manifests-1.4 handoff-manifests-1.3
 
-handoff: slice eco2 eco2-views eco2-spares eco2-masks
+handoff: handoff-2.0
+
+handoff-1.4: slice eco2 eco2-views eco2-spares eco2-masks
 	$(call copy_handoff,$(HANDOFF),$(ECO2_VIEWS),$(ECO2_RESULTS),1.4.1,$(ECO2_REPORTS)/spare_cells.txt $(ECO2_REPORTS)/masks.txt)
 
 handoff-1.3: slice top13 top13-views top13-spares
@@ -82,13 +88,15 @@ handoff-1.0: slice top top-views
 
 # The committed manifests are copies of those of a clean build, each in its release's folder. Those of
 # 1.4 and earlier stay as they were released: check-handoff-1.3 compares a rebuilt 1.3 with its own.
-handoff-manifests: handoff
+handoff-manifests: handoff-manifests-2.0
+
+handoff-manifests-1.4: handoff-1.4
 	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.4.1/manifest.tsv
 
 # Release 1.4.1 ships the views of 1.4: its hand-off against 1.4's committed manifest, where only the
 # notes may differ, and the top's GDS, whose merge writes its dates
 .PHONY: handoff-against-1.4
-handoff-against-1.4: handoff
+handoff-against-1.4: handoff-1.4
 	python3 scripts/compare_manifests.py doc/releases/1.4/manifest.tsv $(HANDOFF)/MANIFEST.tsv \
 	  --except integration.rst --except atu_top/atu_top.gds
 

@@ -24,6 +24,9 @@ mkdir -p $(SIGNOFF_LOGS); \
 passed=0; failed=0; broken=" "; summary=; \
 for step in $(1); do \
   case $$step in \
+    signoff-run-g900-slice|g900-top) needs=g900-slice ;; \
+    *slice-g900) needs=g900-slice ;; \
+    signoff-run-g900-top|g900-top-*|*-g900) needs=g900-top ;; \
     signoff-run-slice|top) needs=slice ;; \
     signoff-run-top|eco1|top12|top13) needs=top ;; \
     eco2) needs=top13 ;; \
@@ -43,7 +46,7 @@ for step in $(1); do \
     status=$${PIPESTATUS[0]}; \
   fi; \
   case $$step in \
-    slice|top|eco1|top12|top13|eco2) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
+    slice|top|eco1|top12|top13|eco2|g900-slice|g900-top) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
     *) line=$$(grep -E '^(PASS|FAIL|SIGNOFF|not run|check_floorplan:)' $$log | tail -n 1) ;; \
   esac; \
   if [ $$status -eq 0 ]; then \
@@ -59,11 +62,15 @@ echo "$$passed passed, $$failed failed$(if $(findstring n,$(firstword -$(MAKEFLA
 [ $$failed -eq 0 ]
 endef
 
-# make signoff signs off the current release, 1.4 (its steps are listed at the end, with its checks).
-# make signoff-1.3 and signoff-1.2 remake releases 1.3 and 1.2, and make signoff-1.1 release 1.1: the
+# make signoff signs off the current release, 2.0, the 900 MHz grade (its steps and checks are in
+# scripts/signoff_g900.mk). make signoff-1.4 remakes release 1.4.1 (its steps are listed at the end,
+# with its checks), make signoff-1.3 and signoff-1.2 releases 1.3 and 1.2, and make signoff-1.1 release 1.1: the
 # slice, the 1.0 top and the ECO top, each by a whole run, with the own checks on the 1.0 and ECO
 # layouts.
 signoff:
+	+@$(call signoff_steps,$(SIGNOFF_FLOW_2_0) $(SIGNOFF_CHECKS_2_0))
+
+signoff-1.4:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_4) $(SIGNOFF_CHECKS_1_4))
 
 signoff-1.2:
@@ -73,6 +80,9 @@ signoff-1.1:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO1))
 
 signoff-checks:
+	+@$(call signoff_steps,$(SIGNOFF_CHECKS_2_0))
+
+signoff-checks-1.4:
 	+@$(call signoff_steps,$(SIGNOFF_CHECKS_1_4))
 
 signoff-checks-1.2:
@@ -377,7 +387,7 @@ check-register-skew-bad:
 	grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/skew_bad.log; \
 	test $$status -ne 0 && grep -q '^FAIL core_clk spread' $(CHECKS_BUILD)/skew_bad.log
 
-# Release 1.4, which make signoff runs
+# Release 1.4.1, which make signoff-1.4 runs
 # The slice of release 1.0, the top of release 1.0 (the slices' places are checked against it), the
 # 1.3 top built by its own rules as the frozen start, and ECO 2 on it. Release 1.3's own checks run
 # on the ECO 2 layout, each with its results in place of the 1.3 top's, and the drop on each rail
@@ -403,7 +413,7 @@ LAYOUT_PRODUCTS += $(ECO2_SOURCE)/patched $(ECO2_SYNTH)/atu_top.v \
 # Revision 3's RTL for the four-state run: ECO 1's patch and then ECO 2's, in one file
 ECO2_RTL_PATCHES := $(ECO2_BUILD)/rtl_eco1_eco2.patch
 
-.PHONY: signoff-1.3 signoff-checks-1.3 signoff-run-eco2 $(SIGNOFF_CHECKS_1_4)
+.PHONY: signoff-1.4 signoff-checks-1.4 signoff-1.3 signoff-checks-1.3 signoff-run-eco2 $(SIGNOFF_CHECKS_1_4)
 
 signoff-1.3:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_3) $(SIGNOFF_CHECKS_1_3))
