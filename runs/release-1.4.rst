@@ -24,7 +24,9 @@ touches. The item is listed in ``signoff/pending`` with a reason that
 starts with 'tool:' (the check reads the vias' DEF records; a used spare's
 output pin had no via in 1.3, so no use of a spare can pass it; the M1 mask
 is unchanged), and ``--release`` allows no open item, so the ECO 2 top is not
-signed off at the release bars. Every other item of the frozen check
+signed off at the release bars. Release 1.4.1 supersedes that row: the
+check's own ``except`` list names the 31 nets, and the same layout is signed
+off (run release-1.4.1). Every other item of the frozen check
 passed: ports, pins, pin order, outline, clock tree, placement, base layers,
 and the layers V0 and V4 to Pad unchanged against the routed 1.3 DEF that
 this clone rebuilt. The other checks passed: lock, equivalence with revision
