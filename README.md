@@ -24,7 +24,8 @@ The slice and 1.3 top figures are from the clean release run of release 1.3
 release bars. Release 1.4 is the 1.3 top with ECO 2 in its metal layers;
 its clean release run (run release-1.4 at commit 42e32cc) gave the same
 slice and a top within 0.2 ps and 0.0002 mW of 1.3 in every figure below
-(goals table). The slice's figures equal those of the
+(goals table), and release 1.4.1's (run release-1.4.1 at commit 1b1b5ce)
+gave the same figures with both levels signed off. The slice's figures equal those of the
 release runs of 1.0, 1.1 and 1.2. Where a release 1.2 figure differs it is
 given in brackets. Slack is at the SS
 corner for setup and the FF corner for hold, with 5% derates and the
@@ -121,6 +122,17 @@ The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 
 Closed:
 
+- Release 1.4.1 (the 1.4 layout, unchanged, signed off with the frozen
+  check's `except` list) is commit 1b1b5ce. A clean `make signoff
+  SIGNOFF_FLAGS=--release` of it, in 1 h 31 min, gave SIGNOFF PASS for the
+  slice (29 checks) and for the ECO 2 top (32 checks), and all 19 own checks
+  passed (run release-1.4.1). The frozen check excepts 31 nets by name, the
+  names that its M1 item printed in run release-1.4, one new VIA12 each; every
+  via lands inside an M1 pin of a cell on its net (`make eco2-via-pins`), and
+  the M1 mask is unchanged (`make check-masks-eco2`). `make handoff-1.4`
+  (then `make handoff`) gave a manifest equal to 1.4's in every row but the
+  notes and the top's GDS (merge dates). `signoff/pending` holds only release
+  1.2's own-power row.
 - Release 1.4 (revision 3 by ECO 2, metal only, on the 1.3 top) is commit
   42e32cc. A clean `make signoff SIGNOFF_FLAGS=--release` of it, in 1 h
   36 min, gave SIGNOFF PASS for the slice (29 checks), passed all 19 of the
@@ -132,8 +144,8 @@ Closed:
   planted revision 2 `STATUS` on revision 3, DRC, LVS, timing, power, IR,
   its 13 goals (cells added, removed, resized and moved all 0, 1.3's goals
   held) and the record check. It failed only the frozen check's M1 item,
-  open below, so it is not signed off at the release bars (run
-  release-1.4). 11 spares of groups 0 and 1 are in use, the new nets run on
+  so it was not signed off at the release bars (run release-1.4); release
+  1.4.1 signs off the same layout. 11 spares of groups 0 and 1 are in use, the new nets run on
   M2 to M4 only, and the masks that changed are V1, M2, V2, M3, V3 and M4.
   The DRC deck's windows held all 11 spares and all 37 rerouted nets.
 - Release 1.3 is remade: in the 1.4 release clone, `make handoff-1.3` gave
@@ -211,13 +223,6 @@ Closed:
 
 Open:
 
-- Release 1.4's ECO 2 top cannot reach SIGNOFF PASS: the sign-off
-  command's frozen check counts every via at a new place as a change of M1
-  from the DEF's via records, and each of the 11 spares' output pins had no
-  via in 1.3, so its M1 item fails with 31 changes (run eco2-record) while
-  the M1 mask is unchanged (`make check-masks-eco2`, the project's stand-in,
-  which fails when a held layer changes). The item is a 'tool:' row in
-  `signoff/pending`; every other check of the ECO 2 top passed.
 - Release 1.2's top stays as released: its own power on the workload is
   6.0475 mW, 0.8% over release 1.1's 6.0005 mW, and its row stands in
   `signoff/pending`. Release 1.3 recovers that power in a layout of its own
@@ -437,6 +442,32 @@ of release 1.4 in `build/handoff`, with the spare-cell list, the masks that
 changed, the notes of 1.4 and a manifest (`doc/releases/1.4`). Run records
 eco2 (spares, nets and their lengths, masks, new paths, 1.3 against 1.4)
 and release-1.4.
+
+## Release 1.4.1
+
+Release 1.4.1 is the layout of release 1.4, unchanged, signed off. The
+sign-off command's frozen check names a change of a layer by its net, and
+its `except` list takes such names with a reason. The 31 nets whose new
+VIA12 the check counted as a change of M1 in run release-1.4 are listed in
+`signoff/atu_top_eco2.toml`, each in full, found by running the check alone
+until it printed no more (runs eco2-except). Eleven are the stage's own
+`eco2_*` nets, 18 are 1.3 nets that it connected or routed again, and two
+are the spare groups' tie nets. `make eco2-via-pins` gives the cell pin under
+each via from the routed DEF: 29 spare pins and two pins of 1.3 cells on
+rerouted nets. `layers` keeps M1, and the 'tool:' row is gone from
+`signoff/pending`.
+
+A clean `make signoff SIGNOFF_FLAGS=--release` of commit 1b1b5ce, on a fresh
+clone with an empty build folder, in 1 h 31 min (run release-1.4.1):
+
+| Level | Verdict | Checks | Setup SS / hold FF |
+|---|---|---|---|
+| `atu_slice` | SIGNOFF PASS | 29 passed, 5 not applicable | +104.2 / +12.6 ps |
+| `atu_top_eco2` (1.4.1) | SIGNOFF PASS | 32 passed, 2 not applicable | +187.6 / +8.8 ps |
+
+All 19 own checks passed. The hand-off (`make handoff-1.4`, notes and
+manifest in `doc/releases/1.4.1`) equals 1.4's in every layout row. Run
+record release-1.4.1 lists each excepted net with its via and pin.
 
 ## Layout of the repository
 
