@@ -80,6 +80,23 @@ atu_top_eco2,setup_slack_ns,0.187552
 atu_top_eco2,synth_cells,11296
 atu_top_eco2,timed_endpoints,26742
 atu_top_eco2,wire_length_um,505838
+atu_top_g900,bench_cycles,11243
+atu_top_g900,bench_hit_latency_cycles,7
+atu_top_g900,bench_translations_per_cycle,1
+atu_top_g900,cell_area_um2,3646.46
+atu_top_g900,core_area_um2,26223.5
+atu_top_g900,die_area_um2,189516
+atu_top_g900,excepted_endpoints,821
+atu_top_g900,exceptions,20
+atu_top_g900,hold_slack_ns,0.008974
+atu_top_g900,max_delays_ns,11.111
+atu_top_g900,own_power_mw,6.58616
+atu_top_g900,period_ns,1.111
+atu_top_g900,power_mw,335.838
+atu_top_g900,setup_slack_ns,0.079179
+atu_top_g900,synth_cells,11285
+atu_top_g900,timed_endpoints,26742
+atu_top_g900,wire_length_um,525997
 atu_top_rel12,bench_cycles,11038
 atu_top_rel12,bench_hit_latency_cycles,7
 atu_top_rel12,bench_translations_per_cycle,1
