@@ -3,13 +3,15 @@ Marseillaise-ATU design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings DR-1 to DR-16
-come from that review, R2-1 to R2-4 from a second review of the fixed
-plan, F-1 to F-4 from the protocol models, DR-17 to DR-21 from the review of
-the job that laid the top out again (release 1.2), DR-22 to DR-26 from
-the review of the job that recovered its own power (release 1.3), and DR-27
-to DR-29 from the review of the metal-only ECO 2 (release 1.4). Each row gives the failing case, the fix now in the specification and
-the test or run that covers it. Every cover named here exists and passes on
-the design as it stands, except where the row says otherwise.
+come from that review, R2-1 to R2-4 from a second review of the fixed plan,
+F-1 to F-4 from the protocol models, DR-17 to DR-21 from the review of the job
+that laid the top out again (release 1.2), DR-22 to DR-26 from the review of
+the job that recovered its own power (release 1.3), DR-27 to DR-29 from the
+review of the metal-only ECO 2 (release 1.4), and DR-30 to DR-34 from the
+review of the 900 MHz grade (release 2.0). Each row gives the failing case,
+the fix now in the specification and the test or run that covers it. Every
+cover named here exists and passes on the design as it stands, except where
+the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +347,77 @@ the design as it stands, except where the row says otherwise.
        (0 with the count at 255) and again 3 cycles later (1).
      - ECO 2's bench patch, ``+test=apb`` (``make ci-bench-eco2``, run
        release-1.4)
+   * - DR-30
+     - The 1.x top's shared settings fix ``func`` to the 1.25 ns SDC and
+       name the 1.x slice's views and run report, and the sign-off command
+       refuses a key set twice. A grade configuration that includes them
+       either stops on a second ``func`` mode or times the top at 1.25 ns
+       against the 800 MHz slice, and the period goal fails.
+     - serious
+     - The grade has common settings of its own
+       (``signoff/atu_top_g900_common.toml``): the parts that do not depend
+       on the clock carried over, its own two modes at 1.111 ns, and its
+       slice entry on the grade slice's views and run report. Each grade
+       configuration includes only that file and the locked limits.
+     - to be covered by run release-2.0, which has not run yet (the period
+       figure, the power and the IR checks at 1.111 ns)
+   * - DR-31
+     - The design files keep ``period_ns`` at 1.25 and the command runs
+       every bench at the design file's period, so the power check finds
+       the workload 12.5% slower than the signed-off period and fails, and
+       the IR check, which needs that power, cannot run.
+     - serious
+     - Design files of the grade (``designs/atu_slice_g900.json``,
+       ``designs/atu_top_g900.json``) with ``core_clk`` at 1.111 ns. The
+       top's names revision 3's sources and ECO 2's patched bench, since the
+       locked ``tb/`` is revision 1.
+     - to be covered by run release-2.0, which has not run yet (the period
+       figure, the power and the IR checks at 1.111 ns)
+   * - DR-32
+     - A bound on the slice's total power at 9/8 of release 1.3's plus 5%
+       (45.2 mW) does not bound energy per translation. Of the slice's
+       38.2557 mW, 14.8 mW is the fixed allowance per macro and about
+       20.5 mW the SRAMs' own modelled power, so the cells could more than
+       double their energy per translation and still pass, while the top's
+       drop with every level at its ceiling would reach about 1.99% of its
+       2.0%.
+     - moderate
+     - The slice's own cells (clock, sequential and combinational power, as
+       the top's own-power goal counts them) are bounded at 9/8 of release
+       1.3's 2.9185 mW plus 5%, 3.4475 mW, derived in the configuration from
+       the report of release 1.3's slice as remade by ``make signoff-1.3``
+       (the same 38.2557 mW in all). The top's own-power bound of 7.02 mW
+       stands.
+     - the own-power goal in ``signoff/atu_slice_g900.toml``, run
+       g900-slice-s2 (own cells 3.4147 mW against at most 3.4475 mW)
+   * - DR-33
+     - Revision 3's only synthesis is mapped at 1.25 ns against the 800 MHz
+       slice's timing model and is 1.4.1's equivalence reference. A grade
+       top laid out from it leaves the response merge's arbitration paths
+       (about 340 ps repaired after the tree already at 1.25 ns) to the
+       repair, and synthesizing it again for the grade would change 1.4.1.
+     - moderate
+     - The grade has its own synthesis of revision 3 with the grade's SDC
+       and the grade slice's timing model, in its own build folder
+       (``make g900-top-synth``, ``build/top_g900/synth``).
+     - the grade's synthesis log (11,293 cells, worst slack -172.3 ps before
+       layout, against -104.4 ps for revision 3 at 1.25 ns in
+       ``build/eco2/synth``) and the top's repair after the clock tree
+       (55 endpoints with setup violations in the grade against 327 in
+       release 1.3's layout, ``4_1_cts.log`` of ``build/top_g900`` and
+       ``build/top13``)
+   * - DR-34
+     - ``make signoff`` lives in a make file that builds 1.4.1 and
+       ``make handoff`` in the Makefile, so moving them to 2.0 edits files
+       that build 1.4.1, and with ``make handoff`` on 2.0 nothing rebuilds
+       the 1.4.1 hand-off. The 1.x tops also read the slice's build folder
+       and run report, so a grade slice built there would rebuild 1.x on it.
+     - moderate
+     - The Makefile and the sign-off make file change only to re-point
+       targets. 1.4.1's recipes move unchanged to ``make signoff-1.4`` and a
+       new ``make handoff-1.4``, whose hand-off ``check-handoff-1.4``
+       compares with 1.4.1's committed manifest. The grade slice has build
+       and run folders of its own (``build/slice_g900``,
+       ``build/signoff-runs/g900-slice-full``).
+     - to be covered by run release-2.0, which has not run yet:
+       ``make signoff-1.4`` and ``make handoff-1.4`` (``check-handoff-1.4``)

@@ -964,7 +964,8 @@ Dynamic power grows with the clock, by 9/8 at 900 MHz. Each level bounds the
 power of its own cells (clock network, registers and logic, at TT on the
 sustained workload) to 9/8 of release 1.3's figure plus 5% (run
 release-1.3). The top took 5.9441 mW, so its bound is 7.02 mW. The slice's
-cells took 2.9185 mW (0.9273 + 1.3263 + 0.6649 mW), so theirs is 3.4475 mW.
+cells took 2.9185 mW (0.9273 + 1.3263 + 0.6649 mW, in the report of the
+same slice remade by ``make signoff-1.3``), so theirs is 3.4475 mW.
 The slice's total is not bounded. Of its 38.2557 mW, 14.8 mW is the fixed
 allowance per macro and about 20.5 mW the SRAMs' own modelled power, and a
 bound on the total at 9/8 plus 5% (45.2 mW) would let the cells more than

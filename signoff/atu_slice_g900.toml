@@ -86,8 +86,9 @@ figure = "hold_slack_ns"
 min = 0.005
 
 # The slice's own cells (clock network, registers, logic) on the workload, as the top's own-power
-# goal counts them: at most 9/8 of release 1.3's figure plus 5%. Release 1.3's slice report gives
-# 0.9273 + 1.3263 + 0.6649 = 2.9185 mW; 2.9185 x 9/8 x 1.05 = 3.4475 mW. The macros' fixed
+# goal counts them: at most 9/8 of release 1.3's figure plus 5%. Release 1.3's slice, whose report
+# was remade by make signoff-1.3 at the same total (38.2557 mW), gives 0.9273 + 1.3263 + 0.6649 =
+# 2.9185 mW; 2.9185 x 9/8 x 1.05 = 3.4475 mW. The macros' fixed
 # allowance and the SRAMs' own power are left out, since they would hide the cells' energy per
 # translation.
 [[goal]]
