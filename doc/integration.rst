@@ -10,27 +10,42 @@ the height of the west and east ports. What the block does at its ports and
 registers is given in *Marseillaise-ATU interface*. This note gives what the
 parent needs to place, connect, time, power and test it.
 
-Both levels are signed off on the layout described here. Release 1.4.1 is
-the layout of release 1.4, unchanged, signed off with the frozen check's
-except list: the 31 nets on which ECO 2 put a via onto a cell's M1 pin where
-1.3 had none, which the check counts as changes of M1 although the M1 mask is
-unchanged (see `Masks`_). Release 1.4 went out with that item open; its views
-are the same. Release 1.4 is revision 3
-of the design: the routed top of release 1.3 with ECO 2, a change
-in the metal layers alone that sets ``ID`` to 0x4154_5503 and adds
-``STATUS[4]`` (see *Marseillaise-ATU interface*, section Revisions). ECO 2
-takes 11 of the top's spare cells and routes their nets on M2 to M4; no cell
-is added, removed, resized or moved (see `Spare cells`_). Release 1.3 is
-revision 2 with the slices of release 1.0 and the top laid out again as in
-release 1.2, for less power: its clock gates' trees are balanced against each
-other, with the delay buffers of the gates that are mostly closed behind the
-gate rather than ahead of it, its scan chains are ordered by clock gate, and
-it carries the spare cells of release 1.2 for metal-only changes. The
-outline, the slices' places, the pins and the supply sites are those of
-release 1.0. The figures below are from the 1.3 layout of run top13-layout
-(r23) and its whole sign-off run top13-record unless a run is named. ECO 2
-moves none of the timing, clock and drop figures given here (runs
-eco2-record and release-1.4).
+Release 2.0 is the 900 MHz grade of the block, with ``core_clk`` at 1.111 ns
+in functional mode. It is revision 3 of the design, as releases 1.4 and 1.4.1
+are (``ID`` reads 0x4154_5503, see *Marseillaise-ATU interface*, section
+Revisions), and both of its levels are synthesized and laid out again at that
+period. The slice keeps the outline, pins and macro places of the 1.x slice.
+The top is its own synthesis of revision 3, laid out with the outline, pins,
+slice places, supply sites, padded clock gates and the 220 spare cells in ten
+groups of release 1.3. The slice is signed off at 1.111 ns on slice layout r3
+(run g900-slice-s2), with +30.8 ps of setup at SS and +9.7 ps of hold at FF in
+the sign-off command's extraction. The top is signed off at 1.111 ns on top
+layout r2 (run g900-top-s1), with +79.2 ps of setup at SS and +9.0 ps of hold
+at FF. Unless a release or run is named, the figures below are those of
+release 2.0: the slice's from run g900-slice-s2, and the top's from run
+g900-top-s1, or from top layout r2 and the project's own checks on it, which
+read the flow's extraction with the grade's slices in place.
+
+Releases 1.0 to 1.4.1 run ``core_clk`` at 800 MHz, and both of their levels
+are signed off. Release 1.4.1 is the layout of release 1.4, unchanged, signed
+off with the frozen check's except list: the 31 nets on which ECO 2 put a via
+onto a cell's M1 pin where 1.3 had none, which the check counts as changes of
+M1 although the M1 mask is unchanged (see `Masks`_). Release 1.4 went out with
+that item open; its views are the same. Release 1.4 is revision 3 of the
+design: the routed top of release 1.3 with ECO 2, a change in the metal layers
+alone that sets ``ID`` to 0x4154_5503 and adds ``STATUS[4]``. ECO 2 takes 11
+of the top's spare cells and routes their nets on M2 to M4; no cell is added,
+removed, resized or moved (see `Spare cells`_). Release 1.3 is revision 2 with
+the slices of release 1.0 and the top laid out again as in release 1.2, for
+less power: its clock gates' trees are balanced against each other, with the
+delay buffers of the gates that are mostly closed behind the gate rather than
+ahead of it, its scan chains are ordered by clock gate, and it carries the
+spare cells of release 1.2 for metal-only changes. The outline, the slices'
+places, the pins and the supply sites are those of release 1.0 in every
+release, 2.0 included. Figures of releases 1.3 to 1.4.1 are from the 1.3
+layout of run top13-layout (r23) and its whole sign-off run top13-record
+unless a run is named. ECO 2 moves none of the timing, clock and drop figures
+given here (runs eco2-record and release-1.4).
 
 Outline and pins
 ----------------
@@ -106,55 +121,74 @@ Clocks
 H-tree along the spine that feeds the eight slices and the top's registers.
 ``apb_clk`` enters beside it (x = 2.448 um) and serves only the APB registers
 and the synchronizers at the spine's west end. The two clocks are
-asynchronous. The parent supplies 800 MHz on ``core_clk`` and 100 MHz on
-``apb_clk`` in functional mode, and 100 MHz on both in scan shift.
+asynchronous. In functional mode the parent supplies ``core_clk`` at 900 MHz
+(1.111 ns) for release 2.0 and at 800 MHz for releases 1.0 to 1.4.1, and
+``apb_clk`` at 100 MHz for all of them. In scan shift both run at 100 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 17 17 16
+   :widths: 37 16 16 16 15
 
    * - ``core_clk`` at SS with 5% derates
+     - Release 2.0
      - Release 1.3
      - Release 1.2
      - Limit
    * - Insertion from the pin to the slice registers (flat)
+     - 508.3 ps
      - 503.3 ps
      - 503.8 ps
      - 595 ps
    * - Pin to the slice clock pins, derated (before derate)
+     - 308.9 (294.2) ps
      - 307.8 (293.2) ps
      - 308.3 (293.6) ps
      - 330 ps before derate
    * - Skew across the registers of all slices
+     - 54.4 ps
      - 36.5 ps
      - 39.9 ps
      - 100 ps
    * - Mean arrival at the 329 port registers
+     - 509.4 ps
      - 499.0 ps
      - 497.0 ps
      -
    * - Port registers from their mean
+     - 11.4 ps
      - 7.1 ps
      - 11.2 ps
      - 25 ps
    * - Spread of arrival over the top's own registers
+     - 26.7 ps
      - 24.7 ps
      - 29.4 ps
      - 35 ps
    * - The same on ``apb_clk``
+     - 28.1 ps
      - 30.7 ps
      - 15.2 ps
      - 50 ps
 
-The first five rows come from the project's clock report, which times the
-routed top with every slice's routed netlist and parasitics, and the last two
-from the project's register skew script on the top alone; both read the
-flow's extraction. The 1.2 figures are those of run release-1.2. The
+The insertion, the skew and both port register rows come from the project's
+clock report, which times the routed top with every slice's routed netlist
+and parasitics. The insertion to the slice clock pins comes from the flow's
+routed timing report, and the last two rows from the project's register skew
+script on the top alone. All of them read the flow's extraction. The 2.0
+figures are those of top layout r2 with the slices of slice layout r3, and
+the 1.2 figures those of run release-1.2. The
 ``apb_clk`` groups are balanced only to within 20 ps of the latest, since
 their bar is 50 ps. The sign-off run top13-record measured the mean arrival at the ``core_clk`` port registers as
 483.7 ps at SS, 380.8 ps at TT and 325.4 ps at FF, and at the ``apb_clk``
 port registers as 208.1 ps at SS; the ``core_clk`` port registers lay within
-14.5 ps of their mean at SS and 22.7 ps at FF.
+14.5 ps of their mean at SS and 22.7 ps at FF. On the 2.0 top the flow's
+extraction puts the mean arrival at the ``core_clk`` port registers at
+509.4 ps at SS and 339.4 ps at FF, with every port register within 11.4 ps
+and 8.4 ps of it (top layout r2). The sign-off run g900-top-s1 measured that
+mean as 491.8 ps at SS, 386.9 ps at TT and 330.3 ps at FF, and at the
+``apb_clk`` port registers as 215.0 ps at SS, with the ``core_clk`` port
+registers within 16.3 ps of their mean at the worst corner. The sign-off
+command's bar on port registers is 5% of the period, 55.6 ps at 1.111 ns.
 
 The top's clock gates sit at the centre of their registers. Each gate's tree
 is padded with delay buffers until its registers' mean arrival is within
@@ -162,11 +196,15 @@ is padded with delay buffers until its registers' mean arrival is within
 extracted layout. The 85 gates that are open on fewer than a quarter of the
 clock's edges on the testbench's workload carry their delay buffers behind
 the gate, between its output and its tree, where they switch only while the
-gate is open; the other 26 carry them ahead. On the routed layout the
+gate is open; the other 26 carry them ahead. The 2.0 top pads the same
+gates in the same way. On the routed 1.3 layout the
 slices' registers see the clock at 491.5 ps and the top's gate groups from
 492.3 to 513.0 ps (SS, flow extraction), so paths from the top into the
 slices lose up to about 22 ps of setup margin against a top clocked with
-the slices, and paths the other way gain it. The flat timing check gives their slack (see `Estimates`_).
+the slices, and paths the other way gain it. On the 2.0 top the means of
+the gate groups run from 501.9 to 527.5 ps (SS, flow extraction, top layout
+r2). The flat timing check gives the slack of the paths between the levels
+(see `Estimates`_).
 
 Resets
 ------
@@ -188,7 +226,7 @@ takes effect and how the ports behave after it are given in
      - After it rises
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - 1250 ps, 10 ns
+     - 1111 ps (1250 ps in 1.x), 10 ns
      - ``req_ready`` rises and ``walk_flush`` falls 256 to 300 ``core_clk``
        cycles later
    * - ``apb_rst_n``
@@ -202,7 +240,8 @@ Port budgets
 Every output leaves a register next to its pin, and every data input goes
 straight into one, so the budgets below are the parent's share of a cycle.
 A budget counts from the mean clock arrival at the block's port registers,
-not from the clock pin, which is about 500 ps later at SS (see `Clocks`_).
+not from the clock pin, which is about 510 ps later at SS in release 2.0 and
+about 500 ps later in releases 1.0 to 1.4.1 (see `Clocks`_).
 The parent should therefore clock the registers that talk to these ports with
 about the same insertion, or move the budgets by the difference. Both SDCs
 find that mean with a helper that the sign-off tooling installs
@@ -251,9 +290,13 @@ derates.
      - not timed
      - 4.0 ns in and out
 
-Every minimum input and output delay is 0. The periods are 1250 ps for
-``core_clk`` and 10 ns for ``apb_clk`` in functional mode, and 10 ns for both
-in shift mode. Scan data is not timed in functional mode because none moves
+Every minimum input and output delay is 0. In functional mode the period of
+``core_clk`` is 1111 ps in release 2.0 and 1250 ps in releases 1.0 to 1.4.1,
+and that of ``apb_clk`` is 10 ns. In shift mode both are 10 ns. The budgets
+are the same in every release, so the 139 ps by which the 2.0 cycle is
+shorter comes out of the block's own share. *Marseillaise-ATU
+specification*, section The 900 MHz grade, gives what each port group keeps
+at 1.111 ns. Scan data is not timed in functional mode because none moves
 with ``scan_en`` low, and in shift mode the functional ports are held steady
 by the tester and no scan path reaches them. The hand-off SDCs hold every
 exception with its reason.
@@ -272,7 +315,10 @@ build. Since release 1.2 each of the top's chains keeps the flops that it
 held in 1.1 and runs through them one clock gate's registers at a time, so
 that 193 of its 5,937 links join registers behind different gates (4,627 in
 1.1); the order of the flops inside a chain is therefore not that of 1.1.
-Release 1.3 keeps release 1.2's chains and order.
+Release 1.3 keeps release 1.2's chains and order. In release 2.0 both levels
+are stitched again on their own placement, by clock gate in the top as in
+1.2, so the order of the flops is new in both, while every chain keeps the
+length and polarity of the table.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +362,8 @@ Release 1.3 keeps release 1.2's chains and order.
 
 The longest chain takes 3588 shift cycles, about 36 us at 100 MHz. A shift
 simulation of the routed netlists has pushed 96 bits through each of the 20
-chains. No test patterns are delivered.
+chains, in release 2.0 on top layout r2 with the netlist of slice layout r3.
+No test patterns are delivered.
 
 Supplies
 --------
@@ -333,7 +380,7 @@ drop analysis takes its sources there.
    * - Rail
      - Bump sites (um from the southwest corner)
      - Sites
-     - Average current a site
+     - Average current a site (1.3 to 1.4.1)
    * - VDD
      - x = 27.5 + 50 i (i = 0 to 13), y = 25 + 50 j (j = 0 to 4)
      - 70
@@ -343,16 +390,23 @@ drop analysis takes its sources there.
      - 65
      - 6.9 mA
 
-The power check gives 312 mW on the testbench's sustained workload at the
-typical corner, which is 446 mA per rail at 0.70 V. A parent that supplies
-0.63 V at the same power should plan for 495 mA. The figure counts every
-SRAM about twice (see `Estimates`_), so it is pessimistic.
+The bump sites are the same in every release. For releases 1.3 to 1.4.1 the
+power check gives 312 mW on the testbench's sustained workload at the typical
+corner (run top13-record), which is 446 mA per rail at 0.70 V. A parent that
+supplies 0.63 V at the same power should plan for 495 mA. The figure counts
+every SRAM about twice (see `Estimates`_), so it is pessimistic. In release
+2.0 each slice takes 41.2 mW at 900 MHz, against 38.3 mW at 800 MHz (run
+slice-signoff), and its own cells take 3.4147 mW of it against their bound of
+3.4475 mW (run g900-slice-s2). The whole 2.0 die takes 335.8 mW on the same
+workload (run g900-top-s1), 480 mA per rail at 0.70 V and 533 mA at 0.63 V,
+or 6.9 mA a VDD site and 7.4 mA a VSS site on average, and the top's own
+cells take 6.5862 mW of it against their bound of 7.02 mW.
 
 The specification's static drop of 3% per rail is shared between the levels,
 because their drops add. It gives 1.0% to the slice and 2.0% to the top,
 counted from ideal supplies at the bump sites, so by that split the parent's
 own drop up to the bumps has no share of it. Measured at 0.70 V, the two
-levels leave the margin below.
+levels of releases 1.3 to 1.4.1 leave the margin below.
 
 .. list-table::
    :header-rows: 1
@@ -378,6 +432,12 @@ The top's drops are those of releases 1.1 and 1.2 to the first decimal
 (1.4487% and 1.6879% against 1.4493% and 1.6883% in 1.1), since the grid, the
 bump sites and the slices are unchanged and the top's own cells draw
 5.94 mW of the 312 mW.
+
+In release 2.0 the slice's drop is 0.47% (3.26 mV) on VDD and 0.55%
+(3.86 mV) on VSS, within its 1.0% (run g900-slice-s2), and the top's is
+1.56% (10.9 mV) on VDD and 1.82% (12.7 mV) on VSS, within its 2.0% (run
+g900-top-s1). The sums are 2.02% and 2.37%, which leaves 0.98% and 0.63% of
+the 3%. The top's drop rises with the die's power, from 312 to 335.8 mW.
 
 The sum adds the worst point of each level, which need not lie in the same
 place, so the margin left is if anything larger.
@@ -429,70 +489,99 @@ spare. The spares are not in the scan chains, the flop's clock is tied low
 with its other inputs until a change connects it, and the layout flow may
 neither move nor resize them (they are marked dont-touch). Their names are ``spare_<group>_<cell>_<n>``,
 the tie cell ``spare_<group>_tie`` and its net ``spare_<group>_low``.
+Release 2.0 carries the same groups, placed again by its own layout next to
+the same logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 18 54
+   :widths: 10 13 13 13 13 38
 
    * - Group
-     - Centre x (um)
-     - Centre y (um)
+     - 2.0 centre x (um)
+     - 2.0 centre y (um)
+     - 1.3 centre x (um)
+     - 1.3 centre y (um)
      - Next to
    * - 0
+     - 45.7
+     - 125.2
      - 43.8
      - 126.2
      - the APB registers (``u_apb_regs``)
    * - 1
+     - 62.5
+     - 142.1
      - 73.2
      - 142.6
      - the teardown sequencer (``u_teardown``)
    * - 2
+     - 132.5
+     - 140.3
      - 142.1
      - 137.6
      - the spine's logic
    * - 3
+     - 202.6
+     - 136.2
      - 210.9
      - 134.3
      - the spine's logic
    * - 4
+     - 272.6
+     - 136.7
      - 279.7
      - 137.4
      - the spine's logic
    * - 5
+     - 342.8
+     - 137.9
      - 348.6
      - 136.1
      - the spine's logic
    * - 6
+     - 413.2
+     - 134.9
      - 417.3
      - 137.3
      - the spine's logic
    * - 7
+     - 483.1
+     - 140.1
      - 486.3
      - 139.5
      - the spine's logic
    * - 8
+     - 553.4
+     - 136.5
      - 555.1
      - 136.0
      - the spine's logic
    * - 9
+     - 623.3
+     - 130.6
      - 624.1
      - 128.2
      - the spine's logic
 
-Neighbouring groups stand at most 69 um apart along the spine. The centres
-are the mean places of each group's cells in the routed layout of run
-top13-layout (r23), the same to 0.1 um as in release 1.2; three spares of
-group 4 moved by up to 0.16 um. The hand-off's ``spare_cells.txt`` lists
-every spare with its cell, group, place (lower left corner, um) and state,
-from ``make eco2-spares`` in release 1.4 (``make top13-spares`` in 1.3); its
-last lines check that every group has its tie cell and flop, that every free
-spare's inputs are on the group's tie net and, in 1.4, that no input of a
-spare in use is left there.
+Neighbouring groups stand at most 70.3 um apart along the spine in release
+2.0 and 69 um in 1.3. The centres are the mean places of each group's cells
+in the routed layout, of top layout r2 for 2.0 and of run top13-layout (r23)
+for 1.3. The 1.3 centres are the same to 0.1 um as in release 1.2; three
+spares of group 4 moved by up to 0.16 um. The hand-off's ``spare_cells.txt``
+lists every spare with its cell, group, place (lower left corner, um) and
+state. It comes from ``make g900-top-spares`` in release 2.0
+(``build/top_g900/reports/spare_cells.txt``), from ``make eco2-spares`` in
+releases 1.4 and 1.4.1 and from ``make top13-spares`` in 1.3. Its last lines
+check that every group has its tie cell and flop, that every free spare's
+inputs are on the group's tie net and, in 1.4 and 1.4.1, that no input of a
+spare in use is left there. In release 2.0 all 210 spares are free, because
+revision 3's change is part of the synthesized logic there.
 
-ECO 2 uses 11 spares, seven of group 0 and four of group 1, the two groups
-next to the APB registers. Each used spare keeps its name, place and
-``dont_touch`` mark; its inputs left the tie net and its output drives a net
-named ``eco2_*``. The 1.4 list gives each one's function with its nets.
+ECO 2 uses 11 spares in releases 1.4 and 1.4.1, seven of group 0 and four of
+group 1, the two groups next to the APB registers. Each used spare keeps its
+name, place and ``dont_touch`` mark; its inputs left the tie net and its
+output drives a net named ``eco2_*``. The 1.4 list gives each one's function
+with its nets.
 
 .. list-table::
    :header-rows: 1
@@ -536,11 +625,15 @@ named ``eco2_*``. The 1.4 list gives each one's function with its nets.
      - read data bit 4: bit 4 of revision 2, or the saturated count on a
        ``STATUS`` read
 
-Groups 0 and 1 keep 14 and 17 free spares, and groups 2 to 9 all 21 each,
-flops included.
+In 1.4 and 1.4.1 groups 0 and 1 keep 14 and 17 free spares, and groups 2 to
+9 all 21 each, flops included.
 
 Masks
 -----
+
+This section applies to releases 1.4 and 1.4.1 only. Release 2.0 is a new
+layout of both levels rather than a change in the metal layers, so every
+mask is new and its hand-off has no ``masks.txt``.
 
 Release 1.4 changes only masks above the base layers, and of those only V1,
 M2, V2, M3, V3 and M4, the layers that ECO 2's rerouted nets use on the
@@ -565,13 +658,15 @@ Registers. Each copy of the block needs its own APB select.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 1.4.1 below in
-``build/handoff/atu_top`` and ``build/handoff/atu_slice``, ``make handoff-1.3``
+``make handoff`` collects the views of release 2.0 below in
+``build/handoff-2.0/atu_top`` and ``build/handoff-2.0/atu_slice``.
+``make handoff-1.4`` collects those of release 1.4.1 (the views of release
+1.4 with the 1.4.1 notes) in ``build/handoff``, ``make handoff-1.3``
 those of release 1.3 in ``build/handoff-1.3``, ``make handoff-1.2``
 those of release 1.2 in ``build/handoff-1.2``, ``make handoff-1.1`` those of
 release 1.1 in ``build/handoff-1.1``, and ``make handoff-1.0`` those of release
-1.0 in ``build/handoff-1.0``. The parent needs only the first set,
-and the slice's views serve a tool that opens the top's hierarchy. Every view is written from the final routed layout. The corners are SS (0.63 V, 100 C), TT
+1.0 in ``build/handoff-1.0``. The parent needs only the folder of the release
+it takes, and the slice's views serve a tool that opens the top's hierarchy. Every view is written from the final routed layout. The corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 .. list-table::
@@ -610,7 +705,7 @@ and the slice's views serve a tool that opens the top's hierarchy. Every view is
      -
      -
    * - Spare cells
-     - ``spare_cells.txt`` (releases 1.2 to 1.4.1)
+     - ``spare_cells.txt`` (releases 1.2 to 2.0)
      -
      -
      -
@@ -641,7 +736,7 @@ corner's clock to output. The SDC read there has no ``set_driving_cell``,
 which would otherwise be added to every arc. The slice's views keep the
 clock's insertion inside the slice in their arcs.
 
-The five releases differ only in the top. Releases 1.1, 1.2 and 1.3 are
+Releases 1.0 to 1.4.1 differ only in the top. Releases 1.1, 1.2 and 1.3 are
 revision 2 of the design (``ID`` reads 0x4154_5502, ``STRAY_COUNT`` holds at
 255), and releases 1.4 and 1.4.1 are revision 3 (``ID`` reads 0x4154_5503,
 ``STATUS[4]`` shows the saturated count), the 1.3 top with ECO 2 in its metal
@@ -650,15 +745,28 @@ the 1.0 layout and moves no cell, and the tops of releases 1.2 and 1.3 are
 revision 2's synthesis laid out again with the outline, pins, slice places
 and supply grid of 1.0; release 1.3 differs from 1.2 in its clock's delay
 buffers, its repairs and its cells' thresholds. The slice's views, the SDC
-files, the outline and the pins are the same in all five releases. The top's
-Liberty views differ in their table values, since each is written from its
-own layout and extraction, and its LEF abstracts are identical in all five.
+files, the outline and the pins are the same in all five of these releases.
+The top's Liberty views differ in their table values, since each is written
+from its own layout and extraction, and its LEF abstracts are identical in
+all five.
 The register changes are given in *Marseillaise-ATU interface*, section
 Revisions. A parent moving from 1.2 to 1.3 changes no pin, port budget,
 supply or scan chain, but takes the new GDS, netlist, parasitics and
 Liberty views of the top. A parent moving from 1.3 to 1.4 takes the top's
 new GDS, netlist, parasitics and Liberty views; its masks change only from V1
 to M4.
+
+Release 2.0 is revision 3, as 1.4 and 1.4.1 are, and every view of both levels
+is new except the LEF abstracts, which are the same bytes as those of 1.x. In
+``build/handoff-2.0`` the files ``atu_top.sdc`` and ``atu_top_shift.sdc`` hold
+the grade's constraints under the names of 1.x, so a parent can swap the
+folder without renaming files, and ``atu_slice.sdc`` is the grade slice's,
+again without ``set_driving_cell``. They keep every port budget and exception
+of 1.x with ``core_clk`` at 1.111 ns, a period that now also bounds the
+crossings between the clocks in both modes and ``core_rst_n`` in functional
+mode. A parent moving from 1.4.1 to 2.0 changes no pin, port budget, supply
+site, register or scan chain length, but takes every other view of both levels
+and supplies ``core_clk`` at 900 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +775,10 @@ to M4.
    * - Folder
      - Revision
      - Top level
+   * - ``build/handoff-2.0``
+     - 3 (release 2.0)
+     - revision 3 synthesized and laid out again at 1.111 ns on the grade's
+       slices, with the spare cells of 1.3
    * - ``build/handoff``
      - 3 (release 1.4.1)
      - ECO 2 on the routed 1.3 top, from its spare cells, as in 1.4
@@ -689,11 +801,12 @@ which lists every file of the folder with its size and SHA-256. The
 manifests of a clean build are committed under ``doc/releases``, one for
 each release.
 
-Two builds of the same commit give the same bytes in every view except the
-top's GDS. The GDS merge writes the date of the merge into the header of the
-library and of each structure, so two copies of ``atu_top.gds`` differ in
-those date fields and nowhere else (148 records of each release's two
-builds, all of them library and structure headers). The slice's GDS is
+In releases 1.0 to 1.4.1 two builds of the same commit gave the same bytes
+in every view except the top's GDS. The GDS merge writes the date of the
+merge into the header of the library and of each structure, so two copies of
+``atu_top.gds`` differ in those date fields and nowhere else (148 records of
+each of those releases' two builds, all of them library and structure
+headers). The slice's GDS is
 written again without dates, so it repeats. A manifest names the commit it
 was built from in its header, so its own bytes change with the commit, and it
 does not list itself.
@@ -727,14 +840,22 @@ Power is computed at the typical corner on the testbench's sustained workload,
 with activity from a simulation without cell delays, so glitches are left
 out. The power check adds the specification's 2.0 mW for every active 256x64
 and 1.2 mW for every active 128x64 to each SRAM's own Liberty power, so the
-SRAMs count about twice (35.3 of the 38.3 mW of each slice). The 312 mW and
-the currents and drops above rest on it and are pessimistic estimates.
+SRAMs count about twice (35.3 of the 38.3 mW of each 1.x slice, and 37.7 of
+the 41.2 mW of the 2.0 slice in run g900-slice-s2). The 312 mW of 1.3 to
+1.4.1, the 335.8 mW of 2.0 and the currents and drops above rest on it and
+are pessimistic estimates.
 *Marseillaise-ATU specification*, section Power grid, gives the figures.
 
 The top's slack in sign-off is timed with the slices by their Liberty views.
 The project's flat timing check times the whole hierarchy from the routed
 netlists and parasitics of both levels, and agrees with the views on the
-binding paths (run flat-timing, on the 1.0 top). On the 1.3 top it gives
-+197.6 ps of setup top to top and +232.2 ps across the boundary at SS func,
-and +10.3 ps of hold top to top and +10.6 ps across the boundary at FF func
-(run top13-layout, r23).
+binding paths (run flat-timing, on the 1.0 top). On the 2.0 top it gives +78.5
+ps of setup top to top and +100.6 ps across the boundary at SS func, and +10.1
+ps of hold top to top and +16.2 ps across the boundary at FF func (top layout
+r2 with the slices of slice layout r3). Inside the slices it gives +55.6 ps of
+setup. The slice's own worst paths (+30.8 ps in run g900-slice-s2) run to and
+from its pins against the budgets of its constraints, and the flat check times
+those paths across the boundary instead. On the 1.3 top it gives +197.6 ps of
+setup top to top and +232.2 ps across the boundary at SS func, and +10.3 ps of
+hold top to top and +10.6 ps across the boundary at FF func (run top13-layout,
+r23).

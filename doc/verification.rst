@@ -232,3 +232,21 @@ late (read 3 cycles after the APB reset). The four-state check runs on
 revision 3's RTL (``make check-four-state-eco2``), and the scan shift on the
 1.4 netlist. Only the ``apb`` run reaches a saturated count, so bit 4 = 1 is
 never seen during traffic or beside a busy teardown or a command in flight.
+
+Release 2.0
+-----------
+
+The 900 MHz grade changes no RTL and no testbench. The sign-off command runs
+each bench at the design file's period, 1.111 ns in ``designs/*_g900.json``,
+so the same runs now show the grade's figures: the slice's bench (15 of 15
+items) and the top's bench on revision 3 (16 of 16) pass, every hit is taken
+7 cycles after its request and the workload sustains one translation a cycle
+(runs g900-slice-s2 and g900-top-s1). The bench's cycle figure is 11,243
+against 11,038 at 1.25 ns. The APB accesses keep their 10 ns period, which
+now spans 9 core cycles in place of 8, and we take that to be the cause
+without having traced it. Coverage is 100% of lines at both levels,
+the mutants reach 90% / 85% in the slice and 100% / 85% in the top, the same
+as at 1.25 ns, and the planted revision 2 ``STATUS`` is caught by the top's
+bench. Gate-level simulation passes 24 of 24 items on each level's routed
+netlist, the four-state run covers revision 3 (``make check-four-state-g900``)
+and the scan shift both grade netlists.
