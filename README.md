@@ -12,13 +12,19 @@ design is ASAP7 at 800 MHz: a top level (`atu_top`) with eight hardened slices
 horizontal spine. Software sets up tenants and teardowns through seven APB
 registers. Release 1.4 is revision 3 of the function: `ID` reads
 0x4154_5503, `STRAY_COUNT` holds at 255 as in revision 2, and `STATUS[4]`
-is set while it does (see the interface, Revisions).
+is set while it does (see the interface, Revisions). Release 2.0 is a
+900 MHz grade of revision 3: both levels synthesized and laid out again with
+`core_clk` at 1.111 ns, in the same outline, pins and places (see the
+specification, The 900 MHz grade).
 
 ![Top level of release 1.3 routed: eight slices in two rows around the spine; release 1.4 differs only in the nets of 11 spare cells](doc/images/atu_top_rel13_routed.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
+The 900 MHz column is from the grade's sign-off runs g900-slice-s2 (slice)
+and g900-top-s1 (top) at commit a9e20aa's layouts and from `make
+signoff-checks-2.0` on them (run g900-closure).
 The slice and 1.3 top figures are from the clean release run of release 1.3
 (run release-1.3 at commit 606496d), which signed off both levels at the
 release bars. Release 1.4 is the 1.3 top with ECO 2 in its metal layers;
@@ -31,31 +37,31 @@ given in brackets. Slack is at the SS
 corner for setup and the FF corner for hold, with 5% derates and the
 specification's uncertainties.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | release-1.3, both levels |
-| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | release-1.3 |
-| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | release-1.3 |
-| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | release-1.3, flat timing |
-| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | bench run +test=workload |
-| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | bench run +test=workload |
-| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | release-1.3, clock report |
-| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | release-1.3, clock report |
-| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | release-1.3 |
-| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | release-1.3 |
-| Channels between slices | at most 12 um | 10.02 um widest | release-1.3 |
-| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | slice-outline-52, release-1.3 |
-| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | signoff-clean |
-| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | release-1.3 |
-| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | release-1.3 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | release-1.3 |
-| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | release-1.3 |
-| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | signoff-clean |
-| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | release-1.3 |
-| Cells in all levels | about 221,000 | 225,967 at synthesis | signoff-clean |
-| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted | release-1.1 |
-| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted | eco2-record |
-| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks | eco2-record, `make eco2-masks` |
+| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | Run |
+|---|---|---|---|---|
+| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | release-1.3, both levels |
+| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | release-1.3 |
+| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | release-1.3 |
+| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | release-1.3, flat timing |
+| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | bench run +test=workload |
+| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | bench run +test=workload |
+| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | release-1.3, clock report |
+| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | release-1.3, clock report |
+| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | release-1.3 |
+| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | release-1.3 |
+| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | release-1.3 |
+| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | slice-outline-52, release-1.3 |
+| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | signoff-clean |
+| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | release-1.3 |
+| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | release-1.3 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | release-1.3 |
+| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | release-1.3 |
+| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | signoff-clean |
+| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | release-1.3 |
+| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | signoff-clean |
+| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | release-1.1 |
+| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | eco2-record |
+| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | eco2-record, `make eco2-masks` |
 
 Goals of release 1.3 (the top laid out again for its own power), from run
 release-1.3 and its own checks, against releases 1.1 and 1.2, and the same
@@ -75,6 +81,25 @@ its own checks:
 | SLVT cells among the top's own cells | at most 3,413 (1.2) | 1,079 | 3,413 | 2,579 | 2,579 |
 | Spare cells | as in 1.2 | none | 220 in 10 groups, at most 69 um apart | the same cells and groups, at most 69 um apart | the same; 11 in use (7 of group 0, 4 of group 1) |
 | Cells added / removed / resized / moved (1.4) | 0 each | | | | 0 / 0 / 0 / 0 |
+
+Goals of release 2.0 (the 900 MHz grade), from runs g900-slice-s2 and
+g900-top-s1 and the own checks on their layouts:
+
+| Goal | Bound | 2.0 |
+|---|---|---|
+| Period that sign-off timed, `core_clk` | at most 1.111 ns | 1.111 ns, both levels |
+| Hold at FF, both modes | at least +5 ps | slice +9.7 ps, top +9.0 ps, flat +10.1 ps |
+| Flat setup and hold over the hierarchy, SS and FF, both modes | at least 0 | setup +55.6 ps, hold +10.1 ps at worst |
+| Top's own power on the workload | at most 7.02 mW (9/8 of 1.3's 5.9441 mW, plus 5%) | 6.5862 mW |
+| Slice's own cells' power on the workload | at most 3.4475 mW (9/8 of 1.3's 2.9185 mW, plus 5%) | 3.4147 mW |
+| IR drop per rail, slice / top | at most 1.0% / 2.0% | slice 0.47% / 0.55%, top 1.56% / 1.82% (VDD / VSS) |
+| SLVT share of each level's cells | at most 28% | slice 2.6% (837), top 4.0% (728; 2,579 in 1.3) |
+| Spread over the top's registers, `core_clk` / `apb_clk` | at most 35 / 50 ps | 26.7 / 28.1 ps |
+| Skew across all slices | at most 100 ps | 54.4 ps |
+| Insertion from the corner pin | at most 595 ps (restated in the specification) | 508.3 ps |
+| Channels between slices | at most 12 um | 10.02 um |
+| Outline and macro places | those of 1.x | equal (`check-macro-places-slice-g900`, `check-slice-places-g900`) |
+| Testbench at 1.111 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 cycles, both levels |
 
 On the bench's APB run, which opens the gates that the workload leaves
 mostly closed more often than any other run (9.5% of their edges against
@@ -122,6 +147,13 @@ The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 
 Closed:
 
+- Release 2.0, the 900 MHz grade: both levels laid out again at 1.111 ns
+  and signed off in whole runs of the working build, the slice (run
+  g900-slice-s2, 28 checks, setup +30.8 ps, hold +9.7 ps) and the top on
+  that slice (run g900-top-s1, 31 checks, setup +79.2 ps, hold +9.0 ps),
+  each with its goals met, and every own check of 2.0 passed on those
+  layouts (run g900-closure). No RTL changed. See Release 2.0 below for the
+  clean release run.
 - Release 1.4.1 (the 1.4 layout, unchanged, signed off with the frozen
   check's `except` list) is commit 1b1b5ce. A clean `make signoff
   SIGNOFF_FLAGS=--release` of it, in 1 h 31 min, gave SIGNOFF PASS for the
@@ -468,6 +500,44 @@ clone with an empty build folder, in 1 h 31 min (run release-1.4.1):
 All 19 own checks passed. The hand-off (`make handoff-1.4`, notes and
 manifest in `doc/releases/1.4.1`) equals 1.4's in every layout row. Run
 record release-1.4.1 lists each excepted net with its via and pin.
+
+## Release 2.0
+
+Release 2.0 is the 900 MHz grade of revision 3: the same function with
+`core_clk` at 1.111 ns (900 M translations/s), `apb_clk` at 10 ns and shift
+at 10 ns. Both levels are synthesized and laid out again in build folders of
+their own (`make g900-slice`, `make g900-top`; settings in `flow/slice_g900`
+and `flow/top_g900`, constraints `constraints/*_g900.sdc`, rules in
+`tools/g900.mk`), while releases 1.0 to 1.4.1 stay buildable as released
+(`make signoff-1.4`, `make handoff-1.4` and the earlier targets). The port
+delays of 1.x stand; the specification's section The 900 MHz grade derives
+what they leave at 1.111 ns and which clock budgets hold.
+
+![Top level of release 2.0 routed at 1.111 ns](doc/images/atu_top_g900_routed.png)
+
+![Slice of release 2.0 routed at 1.111 ns](doc/images/atu_slice_g900_routed.png)
+
+The slice keeps its RTL, outline, pins and macro places. At 1.111 ns its
+limits were not in the logic (run g900-closure): the flow's repair spent
+itself on `scan_en`'s setup into 7,000 scan enables, which sign-off times
+in neither mode, so the flow drops that path for setup, and the input ports'
+hold into the context word, whose gated group is clocked 20 ps after the
+port registers' mean, came out at +3.4 ps, so the repair after the tree
+times the registers that capture from an input with 20 ps of hold
+uncertainty. The top is revision 3 synthesized again at 1.111 ns against
+the grade slice's timing model (55 ends to repair after the tree against
+327 in 1.3) and laid out with release 1.3's hooks, an SLVT recovery floor
+of 100 ps and a routed setup margin of 60 ps.
+
+| Level | Verdict (working build) | Checks | Setup SS / hold FF | Own power |
+|---|---|---|---|---|
+| `atu_slice_g900` | SIGNOFF PASS (run g900-slice-s2) | 28 passed, 6 not applicable | +30.8 / +9.7 ps | 3.4147 mW of cells (41.16 mW with the SRAMs) |
+| `atu_top_g900` | SIGNOFF PASS (run g900-top-s1) | 31 passed, 3 not applicable | +79.2 / +9.0 ps | 6.5862 mW |
+
+`make signoff` now signs off 2.0 (`scripts/signoff_g900.mk`: both levels'
+runs and 21 own checks, with 1.4.1's hand-off rebuilt against its manifest,
+and the cells of each level by class against 1.3). `make handoff` gives the
+2.0 views in `build/handoff-2.0` with the notes in `doc/releases/2.0`.
 
 ## Layout of the repository
 
