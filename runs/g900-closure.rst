@@ -1,5 +1,5 @@
 g900-closure: both levels closed at 1.111 ns for release 2.0
-===========================================================
+============================================================
 
 The 900 MHz grade lays both levels out again with ``core_clk`` at 1.111 ns
 (``make g900-slice``, ``make g900-top``, settings in ``flow/slice_g900`` and
@@ -154,3 +154,73 @@ registers and the port registers within 11.4 ps of their mean at SS.
 
 (``make cells-by-class-top``, layout r2 against release 1.3.) The lower
 recovery floor returned three quarters of 1.3's SLVT cells to LVT.
+
+Sign-off and own checks
+-----------------------
+
+Whole sign-off runs in the working build, at 6 threads beside the release
+run of 1.4.1:
+
+::
+
+   SIGNOFF PASS atu_slice_g900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=41.156 period_ns=1.111 setup_slack_ns=0.030776 hold_slack_ns=0.009693 ... own_power_mw=3.4147
+   SIGNOFF PASS atu_top_g900: 31 passed; not applicable: antenna, rebuilt, record
+   figures: ... power_mw=335.84 period_ns=1.111 setup_slack_ns=0.079179 hold_slack_ns=0.008974 ... own_power_mw=6.5862
+
+Both runs wrote their figures to ``runs/signoff.csv`` (``--record``). The
+top's drop is 1.5587% on VDD and 1.8153% on VSS against 2.0%, the slice's
+0.46557% and 0.55171% against 1.0%. The top's bench passes 16 of 16 items
+at 1.111 ns with hits in 7 cycles and one translation a cycle, its mutants
+reach 100% and 85%, and the planted revision 2 ``STATUS`` is caught.
+
+``make signoff-checks-2.0`` then passed all 21 own checks on these layouts
+in 6 min 41 s, with the two cell reports:
+
+::
+
+   passed  check-slvt-design-g900     PASS SLVT share 2.7% (7424 of 278353, at most 28%)
+   passed  check-clock-g900           PASS clock report: insertion, skew and port registers within their limits
+   passed  check-flat-floors-g900     PASS flat-floors: 8 of 8 passed
+   passed  check-register-skew-g900   PASS register skew
+   passed  check-ir-rails-top-g900    PASS ir-rails: 2 of 2 passed
+   passed  check-handoff-1.4          PASS hand-off: 21 files, all equal to .../doc/releases/1.4.1/manifest.tsv but atu_top/atu_top.gds
+
+Flat timing over the hierarchy at 1.111 ns (``make check-flat-timing-g900``,
+the flow's extraction of both levels), setup / hold in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner, mode
+     - Whole design
+     - Inside slices
+     - Top to slice
+     - Top to top
+   * - SS func
+     - +55.6 / +22.2
+     - +55.6 / +36.3
+     - +100.6 / +22.2
+     - +78.5 / +28.1
+   * - FF func
+     - +254.1 / +10.1
+     - +486.9 / +13.9
+     - +520.4 / +16.2
+     - +254.1 / +10.1
+
+The spine crossing came out at +100.6 ps across the boundary and the top's
+own paths at +78.5 ps, above the +48 ps that the specification's budget
+foretold, since the grade's synthesis and repair worked on those paths at
+1.111 ns. The clock report gives 508.3 ps of insertion (595 ps limit),
+54.4 ps of skew across all slices (36.5 ps in 1.3) and the port registers
+within their bar. It reads the 1.x constraints for the clock, whose
+arrivals do not depend on the period; the flat timing and the register
+spread (26.7 ps on ``core_clk``, 28.1 ps on ``apb_clk``) read the grade's.
+
+Not done
+--------
+
+- No RTL change was needed, so none was tried.
+- The slice's own-cell power (3.4147 mW) has 1% left under its bound.
+- Skew across all slices rose from 36.5 to 54.4 ps; it was not traced.

@@ -1,5 +1,5 @@
 release-1.4.1: make signoff at the release bars, the 1.4 layout with the frozen check's except list
-=================================================================================================
+===================================================================================================
 
 Release 1.4.1 is the layout of release 1.4, unchanged, signed off with the
 frozen check's ``except`` list. In run release-1.4 the check's ``layer/M1``

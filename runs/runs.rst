@@ -336,4 +336,41 @@ exist only from global and detailed routing on.
      - 0
      - 3,646 top, 5,306 slice
 
+   * - g900-closure (slice r1)
+     - slice
+     - routed at 1.111 ns with the 1.x settings: 87 ends failing, all scan enables, which sign-off does not time
+     - -24.3
+     - -372
+     - +8.9 (FF)
+     - 0
+     - n/a
+     - n/a
+   * - g900-closure (slice r2), g900-slice-s1
+     - slice
+     - scan_en's setup dropped in the flow; sign-off +41.6 ps setup, +3.4 ps hold (goal +5)
+     - +17.9
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 5,292
+   * - g900-closure (slice r3), g900-slice-s2
+     - slice
+     - input captures repaired with 20 ps of hold uncertainty; SIGNOFF PASS, +30.8 / +9.7 ps, own cells 3.4147 mW
+     - +9.7
+     - 0
+     - +9.7 (FF, sign-off)
+     - 0
+     - 0
+     - 5,361
+   * - g900-closure (top r2), g900-top-s1
+     - top
+     - revision 3 synthesized at 1.111 ns on the grade slice; SIGNOFF PASS, +79.2 / +9.0 ps, own power 6.5862 mW; 21 own checks passed
+     - +77.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 3,646
+
 The records of these runs are in this folder, one file a run.
