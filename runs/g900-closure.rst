@@ -218,6 +218,47 @@ within their bar. It reads the 1.x constraints for the clock, whose
 arrivals do not depend on the period; the flat timing and the register
 spread (26.7 ps on ``core_clk``, 28.1 ps on ``apb_clk``) read the grade's.
 
+Power of release 1.4.1 against 2.0
+-----------------------------------
+
+On the bench's sustained workload at TT, from the whole sign-off runs (1.4.1:
+run release-1.4.1, the same slice and top figures as run release-1.4; 2.0:
+runs g900-slice-s2 and g900-top-s1), in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.4.1 (800 MHz)
+     - 2.0 (900 MHz)
+     - Ratio
+   * - Top's own cells (clock, registers, logic)
+     - 5.9443
+     - 6.5862
+     - 1.108
+   * - Top's clock network
+     - 2.0634
+     - 2.2794
+     - 1.105
+   * - Slice's own cells
+     - 2.9185
+     - 3.4147
+     - 1.170
+   * - Slice with its SRAMs
+     - 38.256
+     - 41.156
+     - 1.076
+   * - Whole die
+     - 312.0
+     - 335.8
+     - 1.076
+
+The top's cells grow by less than the clock's 1.125, since the grade's top
+has 1,851 fewer SLVT cells. The slice's cells grow by more, with 126 more
+buffers and 176 more SLVT cells from the repairs at the faster clock, and
+keep 1% under their bound.
+
 Not done
 --------
 
