@@ -25,10 +25,13 @@ handoff-manifests-2.0: handoff-2.0
 	cp $(HANDOFF_2_0)/MANIFEST.tsv $(REPO_DIR)/doc/releases/2.0/manifest.tsv
 
 # Release 1.4.1, rebuilt from the committed files, against its committed manifest. Only the top's GDS
-# may differ, since the GDS merge writes its dates.
+# may differ, since the GDS merge writes its dates. The 1.3 top is made first, as in make signoff-1.4:
+# the masks that handoff-1.4 ships compare ECO 2's GDS with the 1.3 top's, which only the 1.3 top's own
+# rules make.
 .PHONY: check-handoff-1.4
 
 check-handoff-1.4:
+	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top13
 	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-1.4
 	python3 $(REPO_DIR)/scripts/compare_manifests.py $(REPO_DIR)/doc/releases/1.4.1/manifest.tsv \
 	  $(REPO_DIR)/$(HANDOFF)/MANIFEST.tsv --except atu_top/atu_top.gds
