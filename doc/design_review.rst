@@ -359,8 +359,9 @@ the row says otherwise.
        on the clock carried over, its own two modes at 1.111 ns, and its
        slice entry on the grade slice's views and run report. Each grade
        configuration includes only that file and the locked limits.
-     - to be covered by run release-2.0, which has not run yet (the period
-       figure, the power and the IR checks at 1.111 ns)
+     - run release-2.0: both levels report ``core_clk`` at 1.111 ns and
+       meet the period goal, and their power and IR checks passed at that
+       period
    * - DR-31
      - The design files keep ``period_ns`` at 1.25 and the command runs
        every bench at the design file's period, so the power check finds
@@ -371,8 +372,9 @@ the row says otherwise.
        ``designs/atu_top_g900.json``) with ``core_clk`` at 1.111 ns. The
        top's names revision 3's sources and ECO 2's patched bench, since the
        locked ``tb/`` is revision 1.
-     - to be covered by run release-2.0, which has not run yet (the period
-       figure, the power and the IR checks at 1.111 ns)
+     - run release-2.0: both levels report ``core_clk`` at 1.111 ns and
+       meet the period goal, and their power and IR checks passed at that
+       period
    * - DR-32
      - A bound on the slice's total power at 9/8 of release 1.3's plus 5%
        (45.2 mW) does not bound energy per translation. Of the slice's
@@ -419,5 +421,7 @@ the row says otherwise.
        compares with 1.4.1's committed manifest. The grade slice has build
        and run folders of its own (``build/slice_g900``,
        ``build/signoff-runs/g900-slice-full``).
-     - to be covered by run release-2.0, which has not run yet:
-       ``make signoff-1.4`` and ``make handoff-1.4`` (``check-handoff-1.4``)
+     - run release-2.0: ``make signoff-1.4`` (SIGNOFF PASS for both 1.4.1
+       levels, 19 own checks) and ``check-handoff-1.4`` (21 files equal to
+       1.4.1's manifest but the top's GDS); the grade's runs wrote only
+       their own folders
