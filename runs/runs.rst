@@ -372,5 +372,14 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,646
+   * - release-2.0
+     - slice, top
+     - clean rebuild of 8522507 at the release bars: grade slice and top SIGNOFF PASS at 1.111 ns, 20 own checks passed, check-handoff-1.4 stopped on a missing rule (fixed in 36cb49c, then passed); make signoff-1.4 remade 1.4.1 (5,575 s and 5,403 s)
+     - +79.2 top, +30.8 slice (sign-off)
+     - 0
+     - +9.0 top, +9.7 slice
+     - 0
+     - 0
+     - 3,646 top, 5,361 slice
 
 The records of these runs are in this folder, one file a run.
