@@ -89,8 +89,18 @@ Hand-off
 ``doc/releases/2.0/manifest.tsv``. It names the clone's absolute folder in
 its header, since the rule names the folder from the repository's root.
 
-Not run
--------
+Second run at 36cb49c
+---------------------
 
-A second clean run of the whole of ``make signoff`` at 36cb49c was started
-after the fix; its outcome is given in the README only if it finished.
+The whole of ``make signoff SIGNOFF_FLAGS=--release`` ran again on a fresh
+clone of 36cb49c, in 1 h 33 min (5,583 s):
+
+::
+
+   passed  signoff-run-g900-slice     SIGNOFF PASS atu_slice_g900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   passed  signoff-run-g900-top       SIGNOFF PASS atu_top_g900: 32 passed; not applicable: antenna, rebuilt
+   passed  check-handoff-1.4          PASS hand-off: 21 files, all equal to .../doc/releases/1.4.1/manifest.tsv but atu_top/atu_top.gds
+   31 passed, 0 failed
+
+Both levels signed off and every own check passed, with the same routed
+DEFs of both levels as the first run and the working build.

@@ -156,7 +156,9 @@ Closed:
   every goal met, and all 20 own checks on the grade's layouts passed (run
   release-2.0). Its 21st step, `check-handoff-1.4`, stopped on a missing
   rule for the 1.3 top's GDS; 36cb49c makes the 1.3 top first, and the
-  check then passed in the same clone. `make signoff-1.4` at the release
+  check then passed in the same clone. A second clean run of the whole of
+  `make signoff SIGNOFF_FLAGS=--release` at 36cb49c gave 31 steps passed and
+  none failed, both levels signed off. `make signoff-1.4` at the release
   bars remade 1.4.1 (both levels SIGNOFF PASS, 19 own checks) and its
   hand-off equals 1.4.1's manifest. No RTL changed (run g900-closure).
 - Release 1.4.1 (the 1.4 layout, unchanged, signed off with the frozen
@@ -260,9 +262,6 @@ Closed:
 
 Open:
 
-- Release 2.0's clean release run had one own step fail on a make rule
-  (above); the rule is fixed and the step passed, but the whole run has
-  not been repeated at the fixed commit unless run release-2.0 says so.
 - The grade slice's own cells take 3.4147 mW of their 3.4475 mW bound, 1%
   of margin. Skew across all slices is 54.4 ps at 1.111 ns against 36.5 ps
   in 1.3, within 100 ps; the rise was not traced.
@@ -563,7 +562,8 @@ GDS, which `make signoff` of 2.0 does not build (fixed in 36cb49c, then
 passed in the same clone). `make signoff-1.4 SIGNOFF_FLAGS=--release` in a
 clone of 51ab488 (the same make files and 1.x inputs) remade 1.4.1 in
 1 h 30 min with both levels signed off, and `make check-handoff-1.4` gave
-its committed manifest in every file but the top's GDS.
+its committed manifest in every file but the top's GDS. A second clean run
+of `make signoff` at 36cb49c passed all 31 steps (1 h 33 min).
 
 `make signoff` now signs off 2.0 (`scripts/signoff_g900.mk`: both levels'
 runs and 21 own checks, with 1.4.1's hand-off rebuilt against its manifest,
