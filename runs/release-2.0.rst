@@ -1,5 +1,5 @@
 release-2.0: make signoff at the release bars, the 900 MHz grade, and 1.4.1 remade
-=================================================================================
+==================================================================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
 8522507 with an empty build folder of its own, at 8 threads, in 1 h 33 min
