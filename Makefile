@@ -21,6 +21,7 @@ include scripts/signoff.mk
 include scripts/signoff_g900.mk
 include scripts/handoff_g900.mk
 include scripts/cells_g900.mk
+include scripts/clock_skew.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff-runs
