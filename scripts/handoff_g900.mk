@@ -35,3 +35,14 @@ check-handoff-1.4:
 	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-1.4
 	python3 $(REPO_DIR)/scripts/compare_manifests.py $(REPO_DIR)/doc/releases/1.4.1/manifest.tsv \
 	  $(REPO_DIR)/$(HANDOFF)/MANIFEST.tsv --except atu_top/atu_top.gds
+
+# Release 2.0, rebuilt from the committed files, against its committed manifest. Comment lines are
+# not compared, so the committed header may name the release clone's folder. Only the top's GDS may
+# differ, since the GDS merge writes its dates (the slice's GDS is written without them). The rules of
+# handoff-2.0 make both layouts of the grade from the checkout, so nothing needs to be made first.
+.PHONY: check-handoff-2.0
+
+check-handoff-2.0:
+	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-2.0
+	python3 $(REPO_DIR)/scripts/compare_manifests.py $(REPO_DIR)/doc/releases/2.0/manifest.tsv \
+	  $(HANDOFF_2_0)/MANIFEST.tsv --except atu_top/atu_top.gds
