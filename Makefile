@@ -12,6 +12,7 @@ include tools/top12.mk
 include tools/top13.mk
 include tools/eco2.mk
 include tools/g900.mk
+include tools/compact.mk
 include tools/register_skew.mk
 include tools/versions.mk
 include scripts/checks.mk
@@ -19,8 +20,11 @@ include tools/timing.mk
 include tools/analysis.mk
 include scripts/signoff.mk
 include scripts/signoff_g900.mk
+include scripts/signoff_compact.mk
 include scripts/handoff_g900.mk
+include scripts/handoff_compact.mk
 include scripts/cells_g900.mk
+include scripts/cells_compact.mk
 include scripts/clock_skew.mk
 
 SIGNOFF ?= signoff
