@@ -7,8 +7,9 @@ come from that review, R2-1 to R2-4 from a second review of the fixed plan,
 F-1 to F-4 from the protocol models, DR-17 to DR-21 from the review of the job
 that laid the top out again (release 1.2), DR-22 to DR-26 from the review of
 the job that recovered its own power (release 1.3), DR-27 to DR-29 from the
-review of the metal-only ECO 2 (release 1.4), and DR-30 to DR-34 from the
-review of the 900 MHz grade (release 2.0). Each row gives the failing case,
+review of the metal-only ECO 2 (release 1.4), DR-30 to DR-34 from the review
+of the 900 MHz grade (release 2.0), and DR-35 to DR-38 from the review of the
+compact derivative (release 3.0). Each row gives the failing case,
 the fix now in the specification and the test or run that covers it. Every
 cover named here exists and passes on the design as it stands, except where
 the row says otherwise.
@@ -425,3 +426,64 @@ the row says otherwise.
        levels, 19 own checks) and ``check-handoff-1.4`` (21 files equal to
        1.4.1's manifest but the top's GDS); the grade's runs wrote only
        their own folders
+   * - DR-35
+     - A fallback of the compact slice from 65% to 60% cannot meet the die
+       goal. At 60% the slice's core needs about 16,250 um2 and the top
+       about 666 x 250.83 um (167,100 um2), 4% over 161,000 um2. Below
+       about 62.5% the top's goal can never be met and ``signoff/pending``
+       can never be empty.
+     - moderate
+     - The top's die goal stays at most 161,000 um2, and the slice's
+       fallback stops at 62.5% (specification, section The compact
+       derivative). A goal missed after three well-founded attempts stays
+       in ``signoff/pending`` with its best figure and cause, the README
+       says that the level is not signed off, and the hand-off and release
+       go on from the best routed database.
+     - to be covered by run release-3.0, which has not run yet: the
+       die-area goals of ``signoff/atu_slice_compact.toml`` and
+       ``signoff/atu_top_compact.toml`` (the top at most 161,000 um2) and
+       the rule for ``signoff/pending``
+   * - DR-36
+     - The utilization check holds the routed slice to 50% to 56% and CI's
+       placed check to 48% to 60%. The compact slice starts at 65% and
+       reads about 68.5% to 68.9% routed, so a correct layout fails, and
+       widening the windows in place would fail 1.4.1 and 2.0, whose
+       recipes stay as they are.
+     - serious
+     - Each release's rule gives its own window. The compact slice is held
+       to 64.5% to 66% on its floorplan DEF after the scan swap and to at
+       most 70% routed, a ceiling derived from the growth of the 1.x and
+       2.0 slices. The 1.x and 2.0 slices keep 50% to 56% routed and 48% to
+       60% after placement.
+     - to be covered by run release-3.0, which has not run yet:
+       ``make check-utilization-slice-compact`` on the floorplan DEF and
+       ``check-utilization-routed-compact`` on the routed DEF, with
+       ``check-utilization-routed`` and ``check-utilization-slice-g900``
+       passing their own windows
+   * - DR-37
+     - The crossing was measured to the die's width (622 um against
+       689 um), while the specification's 660 ps is for 570 um to the far
+       column's request and response pins. Read that way it grows to about
+       720 ps on a smaller die, the slice's budgets to 860 ps in and 960 ps
+       out, and the hash and credit check keeps 290 ps instead of 350 ps.
+     - moderate
+     - The specification derives the crossing from the far column's pins,
+       about 474.7 to 536.6 um from the west end, as at most about 518 um
+       and 600 ps. The slice keeps its budgets of 800 ps in and 900 ps out,
+       and the 60 ps on each side is margin.
+     - the crossing's derivation (specification, section The compact
+       derivative), and to be covered by run release-3.0, which has not run
+       yet: ``make check-flat-timing-compact`` across the boundary of the
+       compact layout
+   * - DR-38
+     - A spine set from routing alone drops edge pins beside a slice. The
+       730 wires fit 30 um at about 67% of the M4 and M6 tracks, but the
+       walk port's 129 pins take 32.7 um at the 0.24 um step, so
+       ``walk_rsp_data[63:52]`` fall beside ``u_slice3``, whose M1 to M6
+       blockage reaches the east edge, and cannot be routed.
+     - serious
+     - The spine's height is the larger of the routing height and the pin
+       column. It stays 40 um, as in 1.x, and the pin step stays 0.24 um.
+     - to be covered by run release-3.0, which has not run yet:
+       ``make check-port-pins-compact`` on the compact top (every fabric and
+       walk pin within the spine's height, none beside a slice)

@@ -983,6 +983,205 @@ period instead of 8, so it sees the APB side's request fall sooner than that
 section counts on, and its 256 cycles of initialisation still last about
 284 ns, more than 28 ``apb_clk`` cycles.
 
+The compact derivative
+----------------------
+
+Release 3.0 is the design of release 1.4.1 in a smaller outline. The function
+is revision 3 (``ID`` 0x4154_5503), and the clocks (``core_clk`` at 1.25 ns,
+``apb_clk`` at 10 ns, both at 10 ns in shift mode), the constraints, the
+memories and the order of the top's ports along each edge are those of
+release 1.4.1. Both levels are synthesized and laid out again. The slice now
+starts at 65% utilization instead of 52%, and the sizes below follow from
+that figure.
+
+Outline
+~~~~~~~
+
+The slice's cells with their scan twins take 4,791.6 um2 (26,850 cells at the
+floorplan, after the scan swap) and its nine macros 4,955.8 um2, as in `Slice
+area`_. At 65% they need a core of about 15,000 um2. Its height must hold the
+way block's two rows of 42 um macros and a strip of about 19 um along the pin
+edge for the queues, which gives 382 rows of 0.27 um (103.14 um). The width
+then follows from the area as 2,694 sites of 0.054 um (145.476 um), and the
+core of 15,004.4 um2 holds the cells and macros at 65.0%. It keeps 1.08 um to
+each die edge, where the pins are, which makes the slice 147.636 x 105.3 um,
+with the aspect of release 1.x (1.40).
+
+The top sets its four columns 157.248 um apart, which is 27 pitches of the M7
+straps (5.824 um), so that the pair of straps over each slice's middle falls
+at the same place in every column (see `Power grid and bumps`_). The channels
+are then 9.612 um wide, within the limit of 12 um. Four slices and three
+channels take 619.38 um. Two rows and the 40 um spine take 250.6 um, which
+whole rows round up to 250.83 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.x
+     - Release 3.0
+   * - Slice core
+     - 162.54 x 115.29 um, 52%
+     - 145.476 x 103.14 um (15,004.4 um2), 65.0%
+   * - Slice
+     - 164.7 x 117.45 um (19,344 um2)
+     - 147.636 x 105.3 um (15,546.1 um2)
+   * - Column pitch, channels
+     - 174.72 um (30 strap pitches), 10.02 um
+     - 157.248 um (27 strap pitches), 9.612 um
+   * - Spine
+     - 40.2 um
+     - 40.23 um
+   * - Top die
+     - 688.8 x 275.1 um (189,489 um2)
+     - 619.38 x 250.83 um (155,359.1 um2)
+   * - Aspect of the top die
+     - 2.50
+     - 2.47
+
+The top's die must stay at or below 161,000 um2 with an aspect of 2.3 to 2.7.
+The compact die is 18% smaller than that of release 1.x and 3.5% below the
+goal.
+
+Macro places
+~~~~~~~~~~~~
+
+The slice keeps the arrangement of `Floorplan`_ with new places. The script
+``flow/slice_compact/macros.tcl`` finds the nine macros by instance name and
+places them from the core's edges. Locations are lower-left corners
+in the slice's coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Macro
+     - Location (um)
+     - Orientation
+   * - way 0
+     - 45.098, 62.100
+     - MY
+   * - way 1
+     - 45.098, 19.980
+     - R180
+   * - way 2
+     - 85.818, 62.100
+     - R0
+   * - way 3
+     - 85.818, 19.980
+     - MX
+   * - tenant context
+     - 1.080, 62.100
+     - MY
+   * - stage-1 walk cache way 0
+     - 1.080, 40.230
+     - MY
+   * - stage-1 walk cache way 1
+     - 1.080, 18.360
+     - MY
+   * - stage-2 walk cache way 0
+     - 129.836, 62.370
+     - R0
+   * - stage-2 walk cache way 1
+     - 129.836, 40.500
+     - R0
+
+The way block's north pair sits against the core's top edge (104.22 um). The
+four read ports meet on the centre line at y = 62.0 um, and the central column
+is 24 um wide, so the compare and way select sit within 20 um of every read
+port. The west column (the context at the top, then the stage-1 walk cache)
+is flush with the core's west and top edges, one row between macros, and the
+stage-2 walk cache stands on the east edge, centred on the read line. Under
+the way block this leaves a strip 18.9 um high for the queues (21.4 um in
+1.x). Halos stay 4 um beside a macro and 2 um above and below. Outside the
+macros the cells fill about 48% of the core, and the placer's target density
+rises with it to 0.70 (0.62 in 1.x).
+
+Spine height
+~~~~~~~~~~~~
+
+The spine must hold the top's routing and its edge pins. At its busiest it
+carries about 730 horizontal wires, which would fit a 30 um spine at about 67%
+of its M4 and M6 tracks (`Spine crossing`_). The fabric and walk pins are
+placed from 2 um below the north slice row downward, at a step of 0.24 um. The
+fabric port's 125 pins then take 2 + 124 x 0.24 = 31.8 um and the walk port's
+129 pins 32.7 um. A pin below the spine would sit beside a slice whose M1 to
+M6 blockage reaches the die edge, and could not be routed. So the spine's
+height is the larger of the routing height and the pin column. We keep the
+40 um of release 1.x, which leaves 7.5 um under the last walk pin, and the pin
+step stays 0.24 um.
+
+Crossing and slice budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The far column (``u_slice3`` and ``u_slice7``) spans x = 471.744 to 619.38 um.
+Its request and response pins are on the west half of its pin edge, 3.0 to
+about 64.8 um into the slice, which puts them about 474.7 to 536.6 um from
+the die's west end. In release 1.x they lay 527 to 598 um from it, the wire
+that `Spine crossing`_ counts as 570 um and 660 ps. The compact pins are 52 to
+61 um nearer. The wire is then at most about 518 um, and at the same 660 ps
+for 570 um it takes about 600 ps derated. Of the 1,010 ps that the cycle
+leaves for the crossing and the logic before it, the hash and credit check at
+the west end now keep about 410 ps (350 ps in 1.x).
+
+Taken from the shorter crossing, the slice's port budgets would be 740 ps in
+and 840 ps out. We keep the 800 ps and 900 ps of the slice's constraints and
+count the 60 ps on each side as margin. An input still leaves 410 ps from the
+slice pin to its register, where the crossing would allow 470 ps, and an
+output must still reach its pin within 350 ps of the mean clock, where the
+crossing would allow 410 ps.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of `Power grid`_. The M7 straps come in VDD and VSS pairs,
+0.544 um wide, 0.096 um apart and 5.824 um from pair to pair, and the power
+grid script computes their offset from the slice width so that a pair sits over
+the middle of each slice (3.34 um for the compact slice). M8 (pitch 5.4 um)
+and M9 (pitch 50/7 = 7.143 um) are as in 1.x, so an M9 strap lies under each
+bump site of either rail.
+
+The bump sites are 50 um apart on each rail, and the VSS sites sit 25 um east
+of the VDD sites, each on the M9 strap under it. ``scripts/bump_map.py``
+generates the map from the routed top, and a check compares the committed map
+with a fresh one. Of the VDD strap centres within one pitch of a 12.5 um edge
+margin, the generator takes the one that leaves the outermost sites most
+evenly spaced from the two edges. On the compact die that gives 12 columns of
+5 sites on each rail, VDD from x = 20.357 um and VSS from 45.357 um, in rows
+50 um apart from y = 25.415 um. The outermost sites lie 20.4 um from the west
+edge and 24.0 um from the east edge. Each rail has 60 sites against 70 in 1.x.
+
+With fewer sites on the smaller die, the top's static drop is estimated at
+about 1.83% on VSS and 1.69% on VDD against its 2.0%, which leaves about
+0.17 points. The slice's limit stays 1.0%. Each level also bounds the power of
+its own cells, counted as in `Closure, power and the testbench`_: the top's at
+6.00 mW (release 1.3's bound) and the slice's at 3.0644 mW, 1.05 times
+release 1.3's 2.9185 mW.
+
+Utilization windows
+~~~~~~~~~~~~~~~~~~~
+
+The compact slice is held to 64.5% to 66% on its floorplan DEF, after the
+scan swap, when the flops have their scan twins. Routing then adds repair
+buffers and the clock tree. The 1.x slice grew from 52.0% at the floorplan to
+54.8% routed, and that of release 2.0 to 55.1%, which is 525 to 581 um2 on a
+core of 18,739 um2. The same area adds 3.5 to 3.9 points to the compact core of
+15,004 um2. The compact slice should then read about 68.5% to 68.9% routed,
+and 69.9% from the top of its window, which sets its routed ceiling at 70%.
+The slices of releases 1.x and 2.0 keep their windows, 50% to 56% on the
+routed layout and 48% to 60% after placement in CI, because the recipes that
+build them stay as they are.
+
+If the slice cannot close at 65%, it may fall back to a lower utilization,
+but not below 62.5%, because the die goal then fails. At 62.5% the core needs
+15,596 um2, 151.2 um wide at the same height, and four such slices with
+channels of 9 um take about 640.7 x 250.83 um (160,700 um2). The die script
+rounds the column pitch up to whole strap pitches, which there widens each
+channel to 9.658 um (161,190 um2). With that script the goal holds only from
+about 62.8%. At 60% the top would be about 666 x 250.83 um (167,100 um2),
+4% over the goal.
+
 Model checking
 --------------
 
