@@ -191,6 +191,7 @@ $(SLICE_BUILD)/atu_slice_placed.def: $(SLICE_RESULTS)/3_place.odb
 
 slice-check-floorplan: $(SLICE_BUILD)/atu_slice_placed.def
 	CHECK_DEF=$< FLOW_CONFIG=$(SLICE_FLOW_DIR)/config.mk PLATFORM_DIR=$(SLICE_PLATFORM) \
+	  FLOORPLAN_UTILIZATION_LOWEST=$(SLICE_FLOORPLAN_LOWEST) FLOORPLAN_UTILIZATION_HIGHEST=$(SLICE_FLOORPLAN_HIGHEST) \
 	  openroad -exit -no_init $(REPO_DIR)/scripts/check_floorplan.tcl
 
 SLICE_PICTURE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(SLICE_PLATFORM) \
