@@ -186,3 +186,6 @@ ci-early: slice-check-floorplan top-synth
 	$(SIGNOFF) run signoff/atu_top.toml --early build/top/synth/atu_top.v --out $(SIGNOFF_OUT)/top-early
 
 ci-checks: check-four-state check-slvt check-utilization
+ci-checks: UTILIZATION_TARGET = $(SLICE_UTILIZATION_TARGET)
+ci-checks: UTILIZATION_LOWEST = $(SLICE_UTILIZATION_LOWEST)
+ci-checks: UTILIZATION_HIGHEST = $(SLICE_UTILIZATION_HIGHEST)

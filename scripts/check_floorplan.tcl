@@ -12,6 +12,19 @@ proc result {ok text} {
   }
 }
 
+# Utilization window after placement, from the caller (percent)
+foreach {name variable} {lowest FLOORPLAN_UTILIZATION_LOWEST highest FLOORPLAN_UTILIZATION_HIGHEST} {
+  if {![info exists ::env($variable)] || ![string is double -strict [string trim $::env($variable)]]} {
+    puts "FAIL floorplan: $variable is not set to a number"
+    exit 1
+  }
+  set utilization_$name [string trim $::env($variable)]
+}
+if {$utilization_lowest > $utilization_highest} {
+  puts "FAIL floorplan: the utilization window $utilization_lowest% to $utilization_highest% is empty"
+  exit 1
+}
+
 proc um {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
@@ -53,12 +66,10 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
-# The outline holds the floorplan's cells and macros at 52%. Taps, port
-# buffers and repair add several points by the end of placement.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-result [expr {$utilization >= 48.0 && $utilization <= 60.0}] \
-  [format "utilization %.1f%% (48%% to 60%% after placement)" $utilization]
+result [expr {$utilization >= $utilization_lowest && $utilization <= $utilization_highest}] \
+  [format "utilization %.1f%% (%g%% to %g%% after placement)" $utilization $utilization_lowest $utilization_highest]
 
 # Routing layers
 result [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M6"}] "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER]"

@@ -1,15 +1,24 @@
-# Utilization of a slice at the floorplan, from a DEF
-
-# The outline was sized for 52%. We allow 50% to 56%: below 50% the outline
-# is larger than the logic needs, and above 56% the local density between the
-# macros passes the 50% that placement and the scan swap still need room for.
-set target 52.0
-set lowest 50.0
-set highest 56.0
+# Utilization of a slice's cells and macros over its core, from a DEF
 
 proc fail {text} {
   puts "FAIL utilization: $text"
   exit 1
+}
+
+# Window from the caller (percent)
+# Every bound must be given: each release has its own outline and stage.
+foreach {name variable} {target UTILIZATION_TARGET lowest UTILIZATION_LOWEST highest UTILIZATION_HIGHEST} {
+  if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {
+    fail "$variable is not set"
+  }
+  set value [string trim $::env($variable)]
+  if {![string is double -strict $value]} {
+    fail "$variable is not a number: $value"
+  }
+  set $name $value
+}
+if {$lowest > $target || $target > $highest} {
+  fail "target $target% outside the window $lowest% to $highest%"
 }
 
 # Design

@@ -44,13 +44,31 @@ check-channels: $(CHANNEL_DEF)
 	  grep -q '^PASS' $(CHECKS_BUILD)/channels.log && exit $$status; \
 	  grep -q '^FAIL' $(CHECKS_BUILD)/channels.log || echo "FAIL channels: the check did not finish"; exit 1
 
-# Slice utilization at the floorplan
+# Utilization windows of the 1.x slice (percent)
+# The outline was sized for 52%. Below 50% it is larger than the logic needs, and above 56% the local
+# density between the macros passes the 50% that placement and the scan swap still need room for.
+# Taps, port buffers and repair add several points by the end of placement, where the floorplan
+# check allows 48% to 60%. Each caller of the two checks passes its window.
+SLICE_UTILIZATION_TARGET := 52
+SLICE_UTILIZATION_LOWEST := 50
+SLICE_UTILIZATION_HIGHEST := 56
+SLICE_FLOORPLAN_LOWEST := 48
+SLICE_FLOORPLAN_HIGHEST := 60
+
+checks: UTILIZATION_TARGET = $(SLICE_UTILIZATION_TARGET)
+checks: UTILIZATION_LOWEST = $(SLICE_UTILIZATION_LOWEST)
+checks: UTILIZATION_HIGHEST = $(SLICE_UTILIZATION_HIGHEST)
+
+# Slice utilization at the floorplan, in the window given by UTILIZATION_TARGET, UTILIZATION_LOWEST
+# and UTILIZATION_HIGHEST
 UTILIZATION_DEF ?= $(CHECKS_BUILD)/views/atu_slice_floorplan.def
 UTILIZATION_LEFS ?= $(CELL_LEFS) $(SLICE_MACRO_LEFS)
 
 check-utilization: $(UTILIZATION_DEF)
 	mkdir -p $(CHECKS_BUILD)
-	CHECK_DEF=$< CHECK_LEFS="$(UTILIZATION_LEFS)" openroad -exit -no_init $(REPO_DIR)/scripts/check_utilization.tcl \
+	CHECK_DEF=$< CHECK_LEFS="$(UTILIZATION_LEFS)" UTILIZATION_TARGET="$(UTILIZATION_TARGET)" \
+	  UTILIZATION_LOWEST="$(UTILIZATION_LOWEST)" UTILIZATION_HIGHEST="$(UTILIZATION_HIGHEST)" \
+	  openroad -exit -no_init $(REPO_DIR)/scripts/check_utilization.tcl \
 	  > $(CHECKS_BUILD)/utilization.log 2>&1; \
 	  status=$$?; grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components of' $(CHECKS_BUILD)/utilization.log; \
 	  grep -q '^PASS' $(CHECKS_BUILD)/utilization.log && exit $$status; \

@@ -46,6 +46,9 @@ GOAL_FLAT_FLOORS_2_0 := $(foreach session,ss_func ss_shift ff_func ff_shift,--mi
 # Drop on each rail (percent): the 3% limit shared out as 1.0% in the slice and 2.0% at the top
 GOAL_RAIL_DROPS_SLICE_2_0 := --max VDD=1.0 --max VSS=1.0
 GOAL_RAIL_DROPS_TOP_2_0 := --max VDD=2.0 --max VSS=2.0
+# Slice utilization (percent): the 1.x outline and its windows, routed and after placement
+GOAL_UTILIZATION_2_0 := SLICE_UTILIZATION_TARGET=52 SLICE_UTILIZATION_LOWEST=50 SLICE_UTILIZATION_HIGHEST=56
+GOAL_FLOORPLAN_2_0 := SLICE_FLOORPLAN_LOWEST=48 SLICE_FLOORPLAN_HIGHEST=60
 
 # Final results of the grade
 G900_SLICE_FINAL_DEF ?= $(G900_SLICE_RESULTS)/6_final.def
@@ -115,10 +118,11 @@ check-channels-g900:
 
 check-utilization-slice-g900:
 	+$(CHECK_MAKE) check-utilization-routed SLICE_FINAL_DEF=$(G900_SLICE_FINAL_DEF) \
-	  SLICE_PLATFORM=$(G900_SLICE_PLATFORM) CHECKS_BUILD=$(G900_SLICE_CHECKS_BUILD)
+	  SLICE_PLATFORM=$(G900_SLICE_PLATFORM) CHECKS_BUILD=$(G900_SLICE_CHECKS_BUILD) $(GOAL_UTILIZATION_2_0)
 
 check-floorplan-slice-g900:
-	+$(CHECK_MAKE) check-floorplan-routed SLICE_FINAL_DEF=$(G900_SLICE_FINAL_DEF) SLICE_PLATFORM=$(G900_SLICE_PLATFORM)
+	+$(CHECK_MAKE) check-floorplan-routed SLICE_FINAL_DEF=$(G900_SLICE_FINAL_DEF) SLICE_PLATFORM=$(G900_SLICE_PLATFORM) \
+	  $(GOAL_FLOORPLAN_2_0)
 
 # The grade slice keeps the outline and macro places of the 1.x slice, and the grade top the
 # slices' places of the 1.0 top.
