@@ -36,3 +36,21 @@ check-utilization-compact-bad: $(COMPACT_SLICE_FLOORPLAN_DEF)
 	status=$$?; grep -E '^(PASS|FAIL)' $(COMPACT_UTILIZATION_BAD)/check.log; \
 	test $$status -ne 0 && grep -q '^FAIL utilization: atu_slice [0-9.]*% (target 65%, 64.5% to 66%)' \
 	  $(COMPACT_UTILIZATION_BAD)/check.log
+
+# Fabric and walk pins on the west and east edges, within the spine's height
+check-port-pins-compact:
+	python3 $(REPO_DIR)/scripts/check_port_pins.py $(COMPACT_TOP_FINAL_DEF) --slice-lef $(COMPACT_SLICE_LEF)
+
+# The top with walk_rsp_data[52] moved down to an eighth of the die's height, beside a south slice
+COMPACT_PORT_PINS_BAD = $(COMPACT_CHECKS_BUILD)/port_pins_bad
+
+check-port-pins-bad:
+	mkdir -p $(COMPACT_PORT_PINS_BAD)
+	awk '/^DIEAREA / { height = $$8 } /^ *- walk_rsp_data\[52\] / { moving = 1 } \
+	  moving && $$2 ~ /^(PLACED|FIXED)$$/ { $$5 = int(height / 8) } moving && /;/ { moving = 0 } { print }' \
+	  $(COMPACT_TOP_FINAL_DEF) > $(COMPACT_PORT_PINS_BAD)/moved.def
+	python3 $(REPO_DIR)/scripts/check_port_pins.py $(COMPACT_PORT_PINS_BAD)/moved.def --slice-lef $(COMPACT_SLICE_LEF) \
+	  > $(COMPACT_PORT_PINS_BAD)/check.log; \
+	status=$$?; cat $(COMPACT_PORT_PINS_BAD)/check.log; \
+	test $$status -eq 1 && grep -q '^FAIL port pins: 1 of 129 walk pins outside the spine, worst walk_rsp_data\[52\] ' \
+	  $(COMPACT_PORT_PINS_BAD)/check.log
