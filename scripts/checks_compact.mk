@@ -54,3 +54,50 @@ check-port-pins-bad:
 	status=$$?; cat $(COMPACT_PORT_PINS_BAD)/check.log; \
 	test $$status -eq 1 && grep -q '^FAIL port pins: 1 of 129 walk pins outside the spine, worst walk_rsp_data\[52\] ' \
 	  $(COMPACT_PORT_PINS_BAD)/check.log
+
+# Latest arrival of scan_en at every scan enable pin, flat at the slow corner
+# No sign-off mode times scan_en, which the shift constraints hold high. The top's netlist and
+# parasitics are read with the slice's under each of its eight instances, as in the flat timing.
+COMPACT_SCAN_EN_WORK = $(COMPACT_CHECKS_BUILD)/scan_en
+COMPACT_SCAN_EN_TIMEOUT ?= 1800
+COMPACT_SCAN_EN_THREADS ?= 4
+COMPACT_SCAN_EN_LEFS = $(addprefix $(COMPACT_SLICE_PLATFORM)/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_128x64.lef)
+COMPACT_SCAN_EN_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(COMPACT_SLICE_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+COMPACT_SCAN_EN_MACRO_LIBERTY = $(addprefix $(COMPACT_SLICE_PLATFORM)/lib/NLDM/,fakeram_256x64.lib fakeram7_128x64.lib)
+
+# One session in folder $(1) with the shift constraints $(2); leaves passed=1 or 0 in the shell
+define scan_en_arrival
+mkdir -p $(1); \
+SCAN_EN_REPORTS=$(1) SCAN_EN_LEFS="$(COMPACT_SCAN_EN_LEFS)" SCAN_EN_LIBERTY="$(COMPACT_SCAN_EN_LIBERTY)" \
+  SCAN_EN_MACRO_LIBERTY="$(COMPACT_SCAN_EN_MACRO_LIBERTY)" SCAN_EN_TOP_NETLIST=$(COMPACT_TOP_FINAL_NETLIST) \
+  SCAN_EN_TOP_SPEF=$(COMPACT_TOP_FINAL_SPEF) SCAN_EN_SLICE_NETLIST=$(COMPACT_SLICE_NETLIST) \
+  SCAN_EN_SLICE_SPEF=$(COMPACT_SLICE_SPEF) SCAN_EN_SDC=$(2) \
+  timeout --kill-after=30 $(COMPACT_SCAN_EN_TIMEOUT) openroad -threads $(COMPACT_SCAN_EN_THREADS) -no_init -exit \
+  $(REPO_DIR)/scripts/scan_en_arrival.tcl > $(1)/scan_en.log 2>&1; \
+status=$$?; passed=0; \
+grep -E '^(netlists|linked design|clock|note|checked|worst|latest|PASS|FAIL)' $(1)/scan_en.log; \
+if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+  echo "FAIL scan_en arrival: the timer ran past $(COMPACT_SCAN_EN_TIMEOUT) s"; \
+elif [ $$status -eq 0 ] && grep -q '^PASS scan_en arrival: ' $(1)/scan_en.log; then \
+  passed=1; \
+elif ! grep -q '^FAIL scan_en arrival: ' $(1)/scan_en.log; then \
+  echo "FAIL scan_en arrival: the timer stopped with status $$status, see $(1)/scan_en.log"; \
+fi;
+endef
+
+check-scan-en-compact:
+	@$(call scan_en_arrival,$(COMPACT_SCAN_EN_WORK),$(COMPACT_TOP_SHIFT_SDC)) test $$passed -eq 1
+
+# The shift constraints with scan_en 9.99 ns late on both clocks, on which the check must fail
+COMPACT_SCAN_EN_BAD = $(COMPACT_SCAN_EN_WORK)/bad
+
+check-scan-en-bad:
+	mkdir -p $(COMPACT_SCAN_EN_BAD)
+	{ cat $(COMPACT_TOP_SHIFT_SDC); \
+	  echo 'set_input_delay 9990 -clock core_clk [get_ports scan_en]'; \
+	  echo 'set_input_delay 9990 -clock apb_clk -add_delay [get_ports scan_en]'; } > $(COMPACT_SCAN_EN_BAD)/shift_late.sdc
+	@$(call scan_en_arrival,$(COMPACT_SCAN_EN_BAD),$(COMPACT_SCAN_EN_BAD)/shift_late.sdc) \
+	  test $$passed -eq 0 && grep -q '^FAIL scan_en arrival: [0-9]* pins past their limit' $(COMPACT_SCAN_EN_BAD)/scan_en.log
