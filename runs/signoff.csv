@@ -14,6 +14,22 @@ atu_slice,setup_slack_ns,0.104194
 atu_slice,synth_cells,26836
 atu_slice,timed_endpoints,30450
 atu_slice,wire_length_um,324161
+atu_slice_compact,bench_cycles,11038
+atu_slice_compact,bench_hit_latency_cycles,7
+atu_slice_compact,bench_translations_per_cycle,1
+atu_slice_compact,cell_area_um2,5358.02
+atu_slice_compact,core_area_um2,15004.4
+atu_slice_compact,die_area_um2,15546.1
+atu_slice_compact,excepted_endpoints,0
+atu_slice_compact,exceptions,2
+atu_slice_compact,hold_slack_ns,0.012439
+atu_slice_compact,own_power_mw,2.97757
+atu_slice_compact,period_ns,1.25
+atu_slice_compact,power_mw,38.3147
+atu_slice_compact,setup_slack_ns,0.118756
+atu_slice_compact,synth_cells,26836
+atu_slice_compact,timed_endpoints,30450
+atu_slice_compact,wire_length_um,302683
 atu_slice_g900,bench_cycles,11243
 atu_slice_g900,bench_hit_latency_cycles,7
 atu_slice_g900,bench_translations_per_cycle,1
