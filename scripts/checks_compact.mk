@@ -4,6 +4,9 @@
 .PHONY: check-utilization-slice-compact check-utilization-routed-compact check-utilization-compact-bad \
   check-port-pins-compact check-port-pins-bad check-scan-en-compact check-scan-en-bad
 
+# Every variable that a rule reads must be given, or the rule fails before it runs.
+compact_given = $(foreach name,$(1),$(if $(strip $($(name))),,echo "FAIL $@: $(name) is not set"; exit 1;))
+
 # Slice utilization (percent)
 # The outline holds 65% at the floorplan, after the scan swap. Repair buffers and the clock tree
 # then add about 3.5 to 3.9 points on this core, so the routed slice may reach 70% but keeps the
@@ -12,11 +15,13 @@ COMPACT_UTILIZATION_FLOORPLAN := UTILIZATION_TARGET=65 UTILIZATION_LOWEST=64.5 U
 COMPACT_UTILIZATION_ROUTED := UTILIZATION_TARGET=65 UTILIZATION_LOWEST=64.5 UTILIZATION_HIGHEST=70
 
 check-utilization-slice-compact: $(COMPACT_SLICE_FLOORPLAN_DEF)
+	@$(call compact_given,COMPACT_SLICE_FLOORPLAN_DEF COMPACT_SLICE_PLATFORM COMPACT_CHECKS_BUILD)
 	+$(CHECK_MAKE) check-utilization UTILIZATION_DEF=$(COMPACT_SLICE_FLOORPLAN_DEF) \
 	  SLICE_PLATFORM=$(COMPACT_SLICE_PLATFORM) CHECKS_BUILD=$(COMPACT_CHECKS_BUILD)/utilization_floorplan \
 	  $(COMPACT_UTILIZATION_FLOORPLAN)
 
 check-utilization-routed-compact:
+	@$(call compact_given,COMPACT_SLICE_FINAL_DEF COMPACT_SLICE_PLATFORM COMPACT_CHECKS_BUILD)
 	+$(CHECK_MAKE) check-utilization UTILIZATION_DEF=$(COMPACT_SLICE_FINAL_DEF) \
 	  SLICE_PLATFORM=$(COMPACT_SLICE_PLATFORM) CHECKS_BUILD=$(COMPACT_CHECKS_BUILD)/utilization_routed \
 	  $(COMPACT_UTILIZATION_ROUTED)
@@ -26,6 +31,7 @@ check-utilization-routed-compact:
 COMPACT_UTILIZATION_BAD = $(COMPACT_CHECKS_BUILD)/utilization_bad
 
 check-utilization-compact-bad: $(COMPACT_SLICE_FLOORPLAN_DEF)
+	@$(call compact_given,COMPACT_SLICE_FLOORPLAN_DEF COMPACT_SLICE_PLATFORM COMPACT_CHECKS_BUILD)
 	mkdir -p $(COMPACT_UTILIZATION_BAD)
 	awk '/^DIEAREA / { height = $$8; $$8 = int(height * 1.25) } \
 	  /^ROW / && !added { print; $$2 = $$2 "_added"; $$5 = int(height * 1.2); added = 1 } { print }' \
@@ -39,12 +45,14 @@ check-utilization-compact-bad: $(COMPACT_SLICE_FLOORPLAN_DEF)
 
 # Fabric and walk pins on the west and east edges, within the spine's height
 check-port-pins-compact:
+	@$(call compact_given,COMPACT_TOP_FINAL_DEF COMPACT_SLICE_LEF)
 	python3 $(REPO_DIR)/scripts/check_port_pins.py $(COMPACT_TOP_FINAL_DEF) --slice-lef $(COMPACT_SLICE_LEF)
 
 # The top with walk_rsp_data[52] moved down to an eighth of the die's height, beside a south slice
 COMPACT_PORT_PINS_BAD = $(COMPACT_CHECKS_BUILD)/port_pins_bad
 
 check-port-pins-bad:
+	@$(call compact_given,COMPACT_TOP_FINAL_DEF COMPACT_SLICE_LEF COMPACT_CHECKS_BUILD)
 	mkdir -p $(COMPACT_PORT_PINS_BAD)
 	awk '/^DIEAREA / { height = $$8 } /^ *- walk_rsp_data\[52\] / { moving = 1 } \
 	  moving && $$2 ~ /^(PLACED|FIXED)$$/ { $$5 = int(height / 8) } moving && /;/ { moving = 0 } { print }' \
@@ -88,13 +96,18 @@ elif ! grep -q '^FAIL scan_en arrival: ' $(1)/scan_en.log; then \
 fi;
 endef
 
+COMPACT_SCAN_EN_INPUTS := COMPACT_TOP_FINAL_NETLIST COMPACT_TOP_FINAL_SPEF COMPACT_SLICE_NETLIST COMPACT_SLICE_SPEF \
+  COMPACT_TOP_SHIFT_SDC COMPACT_SLICE_PLATFORM COMPACT_CHECKS_BUILD
+
 check-scan-en-compact:
+	@$(call compact_given,$(COMPACT_SCAN_EN_INPUTS))
 	@$(call scan_en_arrival,$(COMPACT_SCAN_EN_WORK),$(COMPACT_TOP_SHIFT_SDC)) test $$passed -eq 1
 
 # The shift constraints with scan_en 9.99 ns late on both clocks, on which the check must fail
 COMPACT_SCAN_EN_BAD = $(COMPACT_SCAN_EN_WORK)/bad
 
 check-scan-en-bad:
+	@$(call compact_given,$(COMPACT_SCAN_EN_INPUTS))
 	mkdir -p $(COMPACT_SCAN_EN_BAD)
 	{ cat $(COMPACT_TOP_SHIFT_SDC); \
 	  echo 'set_input_delay 9990 -clock core_clk [get_ports scan_en]'; \
