@@ -194,3 +194,33 @@ compact-top compact-top-floorplan compact-top-place compact-top-cts compact-top-
 compact-top-gds compact-top-timing compact-top-views compact-top-routed-def compact-top-routed-picture compact-top-spares \
 compact-top-spares-bad: $(COMPACT_TOP_SYNTH)/atu_top.v
 	+$(COMPACT_TOP_MAKE) $(patsubst compact-top%,top12%,$@)
+
+# DEFs that the open tools read: the floorplan after the scan swap, and the placed slice
+COMPACT_SLICE_FLOORPLAN_DEF := $(COMPACT_SLICE_BUILD)/atu_slice_floorplan.def
+COMPACT_SLICE_PLACED_DEF := $(COMPACT_SLICE_BUILD)/atu_slice_placed.def
+
+$(COMPACT_SLICE_FLOORPLAN_DEF): $(COMPACT_SLICE_RESULTS)/2_floorplan.odb
+	DEF_SOURCE_DB=$< DEF_TARGET=$@ $(LAYPNR) -exit $(SLICE_FLOW_DIR)/write_def.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(COMPACT_SLICE_PLACED_DEF): $(COMPACT_SLICE_RESULTS)/3_place.odb
+	DEF_SOURCE_DB=$< DEF_TARGET=$@ $(LAYPNR) -exit $(SLICE_FLOW_DIR)/write_def.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Floorplan check of the placed compact slice
+# The check reads the export lines of the 1.x slice's settings, which the compact settings include
+# and whose layers and halos they keep. Placement takes the slice from 65% to about 67%, under the
+# routed ceiling of 70%.
+.PHONY: compact-slice-check-floorplan compact-slice-picture
+
+compact-slice-check-floorplan: $(COMPACT_SLICE_PLACED_DEF)
+	CHECK_DEF=$< FLOW_CONFIG=$(SLICE_FLOW_DIR)/config.mk PLATFORM_DIR=$(COMPACT_SLICE_PLATFORM) \
+	  FLOORPLAN_UTILIZATION_LOWEST=64.5 FLOORPLAN_UTILIZATION_HIGHEST=70 \
+	  openroad -exit -no_init $(REPO_DIR)/scripts/check_floorplan.tcl
+
+compact-slice-picture: $(COMPACT_SLICE_PICTURES)/atu_slice_placed.png
+
+$(COMPACT_SLICE_PICTURES)/atu_slice_placed.png: $(COMPACT_SLICE_PLACED_DEF)
+	mkdir -p $(COMPACT_SLICE_PICTURES)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(COMPACT_SLICE_PLATFORM) \
+	  MACRO_LEFS="$(COMPACT_SLICE_PLATFORM)/lef/fakeram_256x64.lef $(COMPACT_SLICE_PLATFORM)/lef/fakeram7_128x64.lef" \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit -no_init $(SLICE_FLOW_DIR)/picture.tcl > $(COMPACT_SLICE_PICTURES)/picture.log 2>&1
+	test -s $@
