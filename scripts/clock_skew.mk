@@ -14,7 +14,7 @@ SLICE_SKEW_LEFS = $(SLICE_SKEW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(SLICE_SKEW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_SKEW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(SLICE_SKEW_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_SKEW_PLATFORM)/lef/fakeram7_128x64.lef
 
-.PHONY: clock-skew clock-skew-1.3 clock-skew-2.0 clock-skew-bad
+.PHONY: clock-skew clock-skew-1.3 clock-skew-2.0 clock-skew-3.0 clock-skew-bad
 
 clock-skew:
 	mkdir -p $(SLICE_SKEW_OUT)
@@ -46,6 +46,12 @@ clock-skew-2.0:
 	  SLICE_SKEW_TOP_NETLIST=$(G900_TOP_RESULTS)/6_final.v SLICE_SKEW_TOP_SPEF=$(G900_TOP_RESULTS)/6_final.spef \
 	  SLICE_SKEW_SLICE_NETLIST=$(G900_SLICE_VIEWS)/atu_slice.v SLICE_SKEW_SLICE_SPEF=$(G900_SLICE_VIEWS)/atu_slice.spef \
 	  SLICE_SKEW_PLATFORM=$(G900_SLICE_PLATFORM) SLICE_SKEW_OUT=$(SLICE_SKEW_OUT)/2.0
+
+clock-skew-3.0:
+	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-skew \
+	  SLICE_SKEW_TOP_NETLIST=$(COMPACT_TOP_RESULTS)/6_final.v SLICE_SKEW_TOP_SPEF=$(COMPACT_TOP_RESULTS)/6_final.spef \
+	  SLICE_SKEW_SLICE_NETLIST=$(COMPACT_SLICE_VIEWS)/atu_slice.v SLICE_SKEW_SLICE_SPEF=$(COMPACT_SLICE_VIEWS)/atu_slice.spef \
+	  SLICE_SKEW_PLATFORM=$(COMPACT_SLICE_PLATFORM) SLICE_SKEW_OUT=$(SLICE_SKEW_OUT)/3.0
 
 # Bad input
 # The 1.3 top with the clock pin of u_slice3 left open, as if the slice had fallen off its leaf. The

@@ -32,6 +32,8 @@ signoff-run-compact-top:
 	$(SIGNOFF) run signoff/atu_top_compact.toml --out $(SIGNOFF_OUT)/compact-top-full -j 8 $(SIGNOFF_FLAGS)
 
 # Goals of release 3.0
+# Slice utilization after placement and routing (percent), the window of the floorplan check
+GOAL_FLOORPLAN_3_0 := SLICE_FLOORPLAN_LOWEST=64.5 SLICE_FLOORPLAN_HIGHEST=70
 # SLVT share of each level's cells (percent), the specification's limit
 GOAL_SLVT_SHARE_3_0 := 28
 # Channels between the slice columns (um), the specification's limit
@@ -58,6 +60,13 @@ COMPACT_TOP_FINAL_SPEF ?= $(COMPACT_TOP_RESULTS)/6_final.spef
 COMPACT_TOP_SHIFT_SDC := $(REPO_DIR)/constraints/atu_top_shift.sdc
 COMPACT_SLICE_CHECKS_BUILD = $(CHECKS_BUILD)/slice_compact
 COMPACT_TOP_CHECKS_BUILD = $(CHECKS_BUILD)/top_compact
+
+# Files that the compact checks of scripts/checks_compact.mk read
+COMPACT_CHECKS_BUILD = $(COMPACT_SLICE_CHECKS_BUILD)
+COMPACT_SLICE_LEF = $(COMPACT_SLICE_VIEWS)/atu_slice.lef
+COMPACT_SLICE_NETLIST = $(COMPACT_SLICE_VIEWS)/atu_slice.v
+COMPACT_SLICE_SPEF = $(COMPACT_SLICE_VIEWS)/atu_slice.spef
+include $(REPO_DIR)/scripts/checks_compact.mk
 
 LAYOUT_PRODUCTS += $(COMPACT_SLICE_BUILD)/platform.stamp $(COMPACT_SLICE_SYNTH)/atu_slice.v \
   $(addprefix $(COMPACT_SLICE_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb \
@@ -109,6 +118,13 @@ check-slvt-design-compact:
 check-channels-compact:
 	+$(CHECK_MAKE) check-channels-routed $(COMPACT_AS_TOP) CHANNEL_LIMIT=$(GOAL_CHANNEL_WIDTH_3_0) \
 	  CHANNEL_LEFS='$$(CELL_LEFS) $(COMPACT_SLICE_VIEWS)/atu_slice.lef'
+
+# Floorplan check on the routed slice
+# The check reads the export lines of the 1.x slice's settings, which the compact settings include
+# and whose layers and halos they keep.
+check-floorplan-slice-compact:
+	+$(CHECK_MAKE) check-floorplan-routed SLICE_FINAL_DEF=$(COMPACT_SLICE_FINAL_DEF) \
+	  SLICE_PLATFORM=$(COMPACT_SLICE_PLATFORM) $(GOAL_FLOORPLAN_3_0)
 
 # Withdrawn SRAM in the compact netlists, GDS and views
 check-no-256x128-slice-compact:
