@@ -62,6 +62,23 @@ atu_top,setup_slack_ns,0.16395
 atu_top,synth_cells,11279
 atu_top,timed_endpoints,26742
 atu_top,wire_length_um,513384
+atu_top_compact,bench_cycles,11038
+atu_top_compact,bench_hit_latency_cycles,7
+atu_top_compact,bench_translations_per_cycle,1
+atu_top_compact,cell_area_um2,3481.84
+atu_top_compact,core_area_um2,23579.8
+atu_top_compact,die_area_um2,155359
+atu_top_compact,excepted_endpoints,821
+atu_top_compact,exceptions,20
+atu_top_compact,hold_slack_ns,0.009087
+atu_top_compact,max_delays_ns,11.25
+atu_top_compact,own_power_mw,5.57295
+atu_top_compact,period_ns,1.25
+atu_top_compact,power_mw,312.091
+atu_top_compact,setup_slack_ns,0.156668
+atu_top_compact,synth_cells,11299
+atu_top_compact,timed_endpoints,26742
+atu_top_compact,wire_length_um,473334
 atu_top_eco1,bench_cycles,11038
 atu_top_eco1,bench_hit_latency_cycles,7
 atu_top_eco1,bench_translations_per_cycle,1
