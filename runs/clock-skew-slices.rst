@@ -294,11 +294,79 @@ Release 2.0 (``make clock-skew-2.0``, the grade top over the grade slice):
 In every instance the earliest sink is ``u_walker.u_pending.free_pick[17]``
 and the latest ``u_teardown.td_tenant[2]``.
 
+Release 3.0
+-----------
+
+The compact derivative (``make clock-skew-3.0``, on the layouts of runs
+compact-slice-s1 and compact-top-s1) reads 478.4 ps of insertion and 37.6 ps
+of skew across the slices, of which 4.7 ps is the top's paths and 32.9 ps the
+slice's own tree. The compact slice's tree spreads as the 1.x slice's did
+(32.2 ps against 30.2 ps), not as the grade slice's, and the top's paths
+spread less than in either earlier release. The shorter die took about
+20 ps from each slice pin (284.1 ps at ``u_slice0`` against 311.8 ps in 1.3),
+and the slew at the pins is sharper (29.0 to 33.0 ps against 44 to 49 ps).
+We take both to come from the shorter leaf wires, which was not traced
+further.
+
+::
+
+    core_clk at SS, 5% derates, 57472 slice clock pins
+      insertion delay to the slices   478.4 ps  u_slice0/u_lookup.e3_page[10]$_DFF_P_/CLK
+      skew across all slices           37.6 ps  earliest u_slice7/u_walker.g_entry[2].u_entry.parked[4]$_SDFF_PP0_/CLK
+      of which the top's paths          4.7 ps  (u_slice0 pin 284.1 ps, u_slice7 pin 279.3 ps)
+      and the slices' own trees        32.9 ps  (latest 194.3 ps below its pin, earliest 161.4 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Pin (slew)
+     - Own earliest / latest / mean
+     - Earliest / latest
+
+   * - ``u_slice0``
+     - 284.1 (33.0)
+     - 162.1 / 194.3 / 179.3
+     - 446.1 / 478.4
+   * - ``u_slice1``
+     - 281.8 (32.8)
+     - 162.0 / 194.2 / 179.3
+     - 443.8 / 476.1
+   * - ``u_slice2``
+     - 280.7 (32.3)
+     - 161.9 / 194.1 / 179.2
+     - 442.6 / 474.8
+   * - ``u_slice3``
+     - 279.4 (29.0)
+     - 161.4 / 193.6 / 178.6
+     - 440.8 / 473.0
+   * - ``u_slice4``
+     - 283.3 (31.9)
+     - 161.9 / 194.1 / 179.1
+     - 445.2 / 477.4
+   * - ``u_slice5``
+     - 281.8 (32.7)
+     - 162.0 / 194.2 / 179.2
+     - 443.8 / 476.0
+   * - ``u_slice6``
+     - 280.6 (32.2)
+     - 161.9 / 194.1 / 179.2
+     - 442.6 / 474.8
+   * - ``u_slice7``
+     - 279.3 (29.0)
+     - 161.4 / 193.6 / 178.6
+     - 440.7 / 473.0
+
+In every instance the earliest sink is
+``u_walker.g_entry[2].u_entry.parked[4]`` and the latest
+``u_lookup.e3_page[10]``. The top's path to each slice is again seven
+BUFx12f cells.
+
 Outcome
 -------
 
-No layout was changed. Both releases keep the skew inside 100 ps, with
-45.6 ps left in 2.0. Should a later release need the margin, the slice's own
+No layout was changed. All three releases keep the skew inside 100 ps, with
+45.6 ps left in 2.0 and 62.4 ps in 3.0. Should a later release need the margin, the slice's own
 tree is the larger part to work on (the 1.x tree, logged at 20.4 ps by the
 tree builder, gave 30.2 ps flat). At the top, the columns differ only through
 the unequal loads of leaf 3 and of the two halves.

@@ -381,5 +381,32 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,646 top, 5,361 slice
+   * - compact-floorplan (slice r1)
+     - slice
+     - compact outline at 65.0%, routed; GRT overflow on 12 edges as in 1.x, 0 DRC
+     - +84.7
+     - 0
+     - +8.8 (FF)
+     - 12 edges
+     - 0
+     - n/a
+   * - compact-closure (slice r2), compact-slice-s1
+     - slice
+     - input captures repaired with 20 ps of hold uncertainty; SIGNOFF PASS, +118.8 / +12.4 ps, own cells 2.9776 mW
+     - +118.8 (sign-off)
+     - 0
+     - +12.4 (FF, sign-off)
+     - 15 edges
+     - 0
+     - 5,358
+   * - compact-floorplan and compact-closure (top r1), compact-top-s1
+     - top
+     - die 619.38 x 250.83 um; SIGNOFF PASS, +156.7 / +9.1 ps, own power 5.5730 mW, drop 1.72% (VSS); 25 own checks passed
+     - +150.4
+     - 0
+     - +10.2 (FF)
+     - 11 edges
+     - 0
+     - 3,482
 
 The records of these runs are in this folder, one file a run.
