@@ -1137,8 +1137,10 @@ Power grid and bumps
 
 The grid is that of `Power grid`_. The M7 straps come in VDD and VSS pairs,
 0.544 um wide, 0.096 um apart and 5.824 um from pair to pair, and the power
-grid script computes their offset from the slice width so that a pair sits over
-the middle of each slice (3.34 um for the compact slice). M8 (pitch 5.4 um)
+grid script computes their offset from the slice width so that a pair sits near
+the middle of each slice (3.34 um for the compact slice, which puts the pair's
+centre 0.27 um west of the middle, since the grid builder centres the first
+strap on the offset where the script takes its edge). M8 (pitch 5.4 um)
 and M9 (pitch 50/7 = 7.143 um) are as in 1.x, so an M9 strap lies under each
 bump site of either rail.
 
@@ -1148,7 +1150,7 @@ generates the map from the routed top, and a check compares the committed map
 with a fresh one. Of the VDD strap centres within one pitch of a 12.5 um edge
 margin, the generator takes the one that leaves the outermost sites most
 evenly spaced from the two edges. On the compact die that gives 12 columns of
-5 sites on each rail, VDD from x = 20.357 um and VSS from 45.357 um, in rows
+5 sites on each rail, VDD from x = 20.357 um and VSS from 45.358 um, in rows
 50 um apart from y = 25.415 um. The outermost sites lie 20.4 um from the west
 edge and 24.0 um from the east edge. Each rail has 60 sites against 70 in 1.x.
 

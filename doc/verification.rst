@@ -250,3 +250,21 @@ as at 1.25 ns, and the planted revision 2 ``STATUS`` is caught by the top's
 bench. Gate-level simulation passes 24 of 24 items on each level's routed
 netlist, the four-state run covers revision 3 (``make check-four-state-g900``)
 and the scan shift both grade netlists.
+
+Release 3.0
+-----------
+
+The compact derivative changes no RTL and no testbench, and runs at
+1.25 ns. The slice's bench (15 of 15 items) and the top's bench on revision 3
+(16 of 16) pass on the compact levels, every hit is taken 7 cycles after its
+request, and the workload sustains one translation a cycle over 11,038 cycles,
+as in release 1.4.1 (runs compact-slice-s1 and compact-top-s1). Coverage is
+100% of lines at both levels and 100% of branches in the slice and 99.8% in
+the top, and the mutants reach 90% / 85% in the slice and 100% / 85% in the
+top. The planted revision 2 ``STATUS`` is caught by the top's bench, and
+gate-level simulation passes 24 of 24 items on each level's routed netlist.
+The four-state run covers revision 3 (``make check-four-state-compact``) and
+the scan shift both compact netlists. The latest ``scan_en`` arrival at any
+scan or clock gate enable of the routed hierarchy is checked flat at SS by
+``make check-scan-en-compact`` (``scripts/scan_en_arrival.tcl``), which failed
+as it must with ``scan_en`` 9.99 ns late (``make check-scan-en-bad``).

@@ -27,9 +27,7 @@ slice is signed off on slice layout r2 (run compact-slice-s1), with
 extraction. The top is signed off on top layout r1 with those slices in place
 (run compact-top-s1), with +156.7 ps of setup at SS and +9.1 ps of hold at
 FF. The project's own checks of the release (``make signoff-checks-3.0``)
-passed all 25 steps on the same layouts (run compact-closure). The release
-run, which rebuilds both levels from a clean checkout (``make
-signoff-3.0``), has not yet been made.
+passed all 25 steps on the same layouts (run compact-closure).
 
 Unless a run is named, the figures below are those of release 3.0: the
 slice's from run compact-slice-s1, and the top's from run compact-top-s1, or
@@ -496,7 +494,8 @@ straps are placed again for the new outline.
        rail, one under every bump site
 
 The column pitch of 157.248 um is 27 pitches of the M7 straps, so the pair
-over each slice's middle falls at the same place in every column.
+nearest each slice's middle falls at the same place in every column, its
+centre 0.27 um west of the middle.
 
 Spare cells
 -----------
