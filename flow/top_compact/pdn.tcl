@@ -15,8 +15,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offs
 
 # Straps over the die
 # The die script puts the slice columns a whole number of strap pitches apart, and the offset here
-# centres a VDD and VSS pair over the middle of every slice, where the drop analysis feeds a
-# hardened block's current into its pins.
+# puts a VDD and VSS pair near the middle of every slice, where the drop analysis feeds a hardened
+# block's current into its pins. The grid builder centres the first strap on the offset, so the
+# pair's centre lands 0.27 um west of the compact slice's middle.
 set strap_width 0.544
 set strap_spacing 0.096
 set strap_pitch 5.824
