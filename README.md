@@ -15,13 +15,20 @@ registers. Release 1.4 is revision 3 of the function: `ID` reads
 is set while it does (see the interface, Revisions). Release 2.0 is a
 900 MHz grade of revision 3: both levels synthesized and laid out again with
 `core_clk` at 1.111 ns, in the same outline, pins and places (see the
-specification, The 900 MHz grade).
+specification, The 900 MHz grade). Release 3.0 is a compact derivative of
+revision 3 at 800 MHz: both levels laid out again with the slices at 65%
+utilization, in a die of 619.38 x 250.83 um, 18% smaller than 1.x (see the
+specification, The compact derivative).
 
-![Top level of release 1.3 routed: eight slices in two rows around the spine; release 1.4 differs only in the nets of 11 spare cells](doc/images/atu_top_rel13_routed.png)
+![Top level of release 3.0 routed: eight compact slices in two rows around the spine](doc/images/atu_top_compact_routed.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
+The compact column (release 3.0) is from the compact levels' sign-off runs
+compact-slice-s1 and compact-top-s1 and from `make signoff-checks-3.0` on
+their layouts (run compact-closure, in the working build, whose layout files
+equal those of commit b22ec36).
 The 900 MHz column is from the grade's sign-off runs g900-slice-s2 (slice)
 and g900-top-s1 (top) and from `make signoff-checks-2.0` on their layouts
 (run g900-closure); the clean release run of 2.0 (run release-2.0 at commit
@@ -38,31 +45,31 @@ given in brackets. Slack is at the SS
 corner for setup and the FF corner for hold, with 5% derates and the
 specification's uncertainties.
 
-| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | Run |
-|---|---|---|---|---|
-| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | release-1.3, both levels |
-| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | release-1.3 |
-| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | release-1.3 |
-| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | release-1.3, flat timing |
-| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | bench run +test=workload |
-| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | bench run +test=workload |
-| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | release-1.3, clock report |
-| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | release-1.3, clock report |
-| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | release-1.3 |
-| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | release-1.3 |
-| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | release-1.3 |
-| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | slice-outline-52, release-1.3 |
-| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | signoff-clean |
-| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | release-1.3 |
-| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | release-1.3 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | release-1.3 |
-| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | release-1.3 |
-| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | signoff-clean |
-| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | release-1.3 |
-| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | signoff-clean |
-| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | release-1.1 |
-| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | eco2-record |
-| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | eco2-record, `make eco2-masks` |
+| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | 800 MHz compact, release 3.0 | Run |
+|---|---|---|---|---|---|
+| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | met in both modes at SS and FF | release-1.3, both levels |
+| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | +118.8 / +156.7 ps | release-1.3 |
+| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | +12.4 / +9.1 ps | release-1.3 |
+| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | +101.0 / +10.2 ps | release-1.3, flat timing |
+| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | 7 cycles | bench run +test=workload |
+| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | 1.000 per cycle | bench run +test=workload |
+| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | 478.4 ps | release-1.3, clock report |
+| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | 37.6 ps | release-1.3, clock report |
+| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | 6.9 ps (flat), 21.5 ps (top's sign-off) | release-1.3 |
+| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | 2.3% overall (slice 2.3%, top 2.3%) | release-1.3 |
+| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | 9.612 um | release-1.3 |
+| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | 65.0% (68.7% routed; window 64.5% to 66%, ceiling 70%) | slice-outline-52, release-1.3 |
+| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | 619.38 x 250.83 um (2.47 : 1, 155,359 um2); slice 147.636 x 105.3 um | signoff-clean |
+| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | 0.46% / 1.72% worst rail (VSS) | release-1.3 |
+| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | 312.1 mW, pessimistic | release-1.3 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | as specified | release-1.3 |
+| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | none in the compact netlists, GDS, LEF and Liberty | release-1.3 |
+| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | 26,836 at synthesis, 32,589 placed | signoff-clean |
+| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | 11,299 at synthesis (revision 3), 17,660 routed with 220 spares | release-1.3 |
+| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | 225,958 (sign-off count) | signoff-clean |
+| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | | release-1.1 |
+| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | | eco2-record |
+| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | | eco2-record, `make eco2-masks` |
 
 Goals of release 1.3 (the top laid out again for its own power), from run
 release-1.3 and its own checks, against releases 1.1 and 1.2, and the same
@@ -101,6 +108,29 @@ g900-top-s1 and the own checks on their layouts:
 | Channels between slices | at most 12 um | 10.02 um |
 | Outline and macro places | those of 1.x | equal (`check-macro-places-slice-g900`, `check-slice-places-g900`) |
 | Testbench at 1.111 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 cycles, both levels |
+
+Goals of release 3.0 (the compact derivative), from runs compact-slice-s1
+and compact-top-s1 and the own checks on their layouts (run
+compact-closure):
+
+| Goal | Bound | 3.0 |
+|---|---|---|
+| Top's die | at most 161,000 um2, aspect 2.3 to 2.7 | 155,359 um2, 2.47 |
+| Slice utilization | 64.5% to 66% at the floorplan after the scan swap, routed at most 70% | 65.0%, 68.7% routed |
+| Setup at SS, both levels and flat, both modes | at least 0 | slice +118.8 ps, top +156.7 ps, flat +101.0 ps |
+| Hold at FF, both levels and flat, both modes | at least +5 ps | slice +12.4 ps, top +9.1 ps, flat +10.2 ps |
+| Top's own power on the workload | at most 6.00 mW (1.3's bound) | 5.5730 mW |
+| Slice's own cells' power on the workload | at most 3.0644 mW (1.05 x 1.3's 2.9185 mW) | 2.9776 mW |
+| IR drop per rail, slice / top | at most 1.0% / 2.0% | slice 0.43% / 0.46%, top 1.56% / 1.72% (VDD / VSS) |
+| Insertion from the corner pin | at most 595 ps | 478.4 ps |
+| Skew across all slices | at most 100 ps | 37.6 ps |
+| Spread over the top's registers, `core_clk` / `apb_clk` | at most 35 / 50 ps | 24.1 / 17.5 ps |
+| SLVT share of each level's cells | at most 28% | slice 2.3% (756), top 2.3% (408) |
+| Channels between slices | at most 12 um | 9.612 um |
+| Fabric and walk pins | within the spine's height, none beside a slice | all 254, the nearest 1.986 um inside |
+| `scan_en` at every scan and gate enable, flat at SS | within one shift cycle less the setup | 1,795.1 ps at worst against 9,959.0 ps, 64,337 pins |
+| Testbench at 1.25 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 cycles, both levels |
+| Frozen ports and pin order | those of the 1.x slice and the 1.0 top | passed at both levels |
 
 On the bench's APB run, which opens the gates that the workload leaves
 mostly closed more often than any other run (9.5% of their edges against
@@ -262,13 +292,28 @@ Closed:
 
 Open:
 
+- Release 3.0: the compact top's VSS drop is 1.72% of its 2.0%, 0.28 points
+  of margin, and the routed slice reads 68.7% (the sign-off command's count
+  69.2%) under its 70% ceiling. The M7 strap pair lands 0.27 um west of each
+  slice's middle, since the grid builder centres the first strap on the
+  offset that the script computes as its edge; no other grid was laid out.
+  The slice's hold repair of the input captures is the grade's, unchanged,
+  and the 566 buffers that the slice gained over 1.4.1 were not split by
+  cause. The `scan_en` check times against ideal clocks with no
+  uncertainty. With the die script's rounding of the column pitch to whole
+  strap pitches, the die goal holds down to about 62.8% of slice
+  utilization, not the 62.5% fallback floor of the specification; the
+  fallback was not needed.
 - The grade slice's own cells take 3.4147 mW of their 3.4475 mW bound, 1%
   of margin. Skew across all slices is 54.4 ps at 1.111 ns against 36.5 ps
-  in 1.3, within 100 ps; the rise was not traced.
+  in 1.3, within 100 ps; the rise is traced to the grade slice's clock tree,
+  one level deeper than 1.x's (run clock-skew-slices).
 - The grade's flow drops `scan_en`'s setup into the scan and gate enables,
   which sign-off times in neither mode (held low in functional mode, high in
   shift), as in 1.x. A tester must let `scan_en` settle over shift cycles
-  before a capture; no check covers that transition.
+  before a capture. The project's `scan_en` check of release 3.0, run once
+  on the 2.0 layouts while it was written, read 2,044.5 ps at worst against
+  9,948.5 ps; it is not a step of `make signoff-2.0`.
 - The grade's clock report reads the 1.x constraints for the clock's
   arrivals, which do not depend on the period; flat timing and the register
   spread read the grade's.
@@ -519,6 +564,50 @@ All 19 own checks passed. The hand-off (`make handoff-1.4`, notes and
 manifest in `doc/releases/1.4.1`) equals 1.4's in every layout row. Run
 record release-1.4.1 lists each excepted net with its via and pin.
 
+## Release 3.0
+
+Release 3.0 is the compact derivative of revision 3 at 800 MHz: the function,
+clocks, memories, constraints and port order of release 1.4.1 in a smaller
+outline, with every level laid out again (all masks new) in build folders of
+its own (`make compact-slice`, `make compact-top`; settings in
+`flow/slice_compact` and `flow/top_compact`, rules in `tools/compact.mk`).
+Releases 1.0 to 2.0 stay buildable as released (`make signoff-2.0`, `make
+handoff-2.0`, `make signoff-1.4` and the earlier targets). The
+specification's section The compact derivative derives the outline, the
+macro places, the spine height, the crossing and the bump map.
+
+![Slice of release 3.0 routed, 147.636 x 105.3 um at 65%](doc/images/atu_slice_compact_routed.png)
+
+The slice's core is 145.476 x 103.14 um, which holds its cells and macros at
+65.0% after the scan swap. Its macros are placed again by a script that finds
+them by name: the way block against the core's top edge with its four read
+ports on one centre line, the context and stage-1 walk cache in the west
+column, the stage-2 walk cache on the east edge, and an 18.9 um strip along
+the pin edge for the queues. It met timing at global route in its first
+placement, with the same overflow as the 1.x slice. Its one change after
+the first routed layout is the 900 MHz grade's hold repair of the input
+captures, since the context word's inputs read +8.8 ps in the flow (run
+compact-closure). The top puts the slice columns 27 M7 strap pitches apart
+(channels of 9.612 um) under a 40.23 um spine, for a die of 619.38 x
+250.83 um, and its bump map is generated from the routed top
+(`scripts/bump_map.py`, 60 sites per rail), with the VSS drop at 1.72% of
+its 2.0%. The top is revision 3 synthesized again at 1.25 ns on the compact
+slice's timing model and laid out with release 1.3's settings.
+
+The compact levels' sign-off runs in the working build:
+
+| Level | Verdict | Checks | Setup SS / hold FF | Own power |
+|---|---|---|---|---|
+| `atu_slice_compact` | SIGNOFF PASS | 29 passed | +118.8 / +12.4 ps | 2.9776 mW of cells (38.31 mW with the SRAMs) |
+| `atu_top_compact` | SIGNOFF PASS | 31 passed | +156.7 / +9.1 ps | 5.5730 mW |
+
+`make signoff` now signs off 3.0 (`scripts/signoff_compact.mk`: both levels'
+runs and 25 own checks, among them the utilization windows of DR-36, the
+pins within the spine of DR-38, `scan_en`'s arrival, the bump map against
+its generator, 2.0's hand-off rebuilt against its manifest, and the cells of
+each level by class against 1.4.1). `make handoff` gives the 3.0 views in
+`build/handoff-3.0` with the notes in `doc/releases/3.0`.
+
 ## Release 2.0
 
 Release 2.0 is the 900 MHz grade of revision 3: the same function with
@@ -565,10 +654,10 @@ clone of 51ab488 (the same make files and 1.x inputs) remade 1.4.1 in
 its committed manifest in every file but the top's GDS. A second clean run
 of `make signoff` at 36cb49c passed all 31 steps (1 h 33 min).
 
-`make signoff` now signs off 2.0 (`scripts/signoff_g900.mk`: both levels'
+`make signoff-2.0` signs off 2.0 (`scripts/signoff_g900.mk`: both levels'
 runs and 21 own checks, with 1.4.1's hand-off rebuilt against its manifest,
-and the cells of each level by class against 1.3). `make handoff` gives the
-2.0 views in `build/handoff-2.0` with the notes in `doc/releases/2.0`.
+and the cells of each level by class against 1.3). `make handoff-2.0` gives
+the 2.0 views in `build/handoff-2.0` with the notes in `doc/releases/2.0`.
 
 ## Layout of the repository
 
@@ -579,7 +668,7 @@ and the cells of each level by class against 1.3). `make handoff` gives the
 | `tb/`, `tests/` | testbench of the top and of the slice, the project's own checks and their test inputs (`tests/cases/`) |
 | `murphi/` | protocol models of the teardown and of the slice pipeline (`make model`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, macro, pin, grid, scan, clock and routing scripts of each level, of the 1.2 top (`top12/`) and the settings of the 1.3 top (`top13/`) |
+| `flow/` | floorplan, macro, pin, grid, scan, clock and routing scripts of each level, of the 1.2 top (`top12/`), the settings of the 1.3 top (`top13/`), of the 900 MHz grade (`*_g900/`) and of the compact derivative (`*_compact/`, with its own macro, die and grid scripts) |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations with the specification's locked limits, design descriptions |
 | `doc/` | specification, interface, design review, verification, integration notes, macro placement note |
@@ -596,19 +685,21 @@ Python 3, and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`.
 
 - `make` takes both levels to GDS, applies ECO 1 to the 1.0 top, lays out
-  the 1.2 and 1.3 tops, applies ECO 2 to the 1.3 top, and collects the
-  hand-off views of release 1.4 in `build/handoff`, of release 1.3 in
-  `build/handoff-1.3`, of release 1.2 in `build/handoff-1.2`, of release 1.1
-  in `build/handoff-1.1` and of release 1.0 in `build/handoff-1.0` (see the
-  integration notes).
-- `make signoff` signs off release 1.4: it rebuilds the slice, the 1.0 top
-  (the slices' places are checked against it), the 1.3 top (ECO 2's frozen
-  start) and ECO 2, runs the whole sign-off of the slice and the ECO 2 top,
-  then the project's own checks on the 1.4 layout with the 1.3 hand-off
-  against its committed manifest, and ends with a summary in
-  `build/signoff-runs/logs/summary.txt`. `SIGNOFF_FLAGS` passes flags to the
-  whole runs (`--record`, `--release`). `make signoff-1.3` and `make
-  signoff-1.2` remake releases 1.3 and 1.2 with their checks, and `make
+  the 1.2 and 1.3 tops, applies ECO 2 to the 1.3 top, lays out both levels
+  of the 900 MHz grade and of the compact derivative, and collects the
+  hand-off views of release 3.0 in `build/handoff-3.0`, of release 2.0 in
+  `build/handoff-2.0`, of release 1.4.1 in `build/handoff`, of release 1.3
+  in `build/handoff-1.3`, of release 1.2 in `build/handoff-1.2`, of release
+  1.1 in `build/handoff-1.1` and of release 1.0 in `build/handoff-1.0` (see
+  the integration notes).
+- `make signoff` signs off release 3.0: it rebuilds the 1.x slice and the
+  1.0 top (the frozen starts of the compact levels), the compact slice and
+  top, runs the whole sign-off of both compact levels, then the project's
+  own checks on their layouts with 2.0's hand-off against its committed
+  manifest, and ends with a summary in `build/signoff-runs/logs/summary.txt`.
+  `SIGNOFF_FLAGS` passes flags to the whole runs (`--record`, `--release`).
+  `make signoff-2.0`, `make signoff-1.4`, `make signoff-1.3` and `make
+  signoff-1.2` remake those releases with their checks, and `make
   signoff-1.1` release 1.1's three whole runs and its checks.
 - `make model` runs the protocol models (it needs Debian's package rumur).
 
@@ -617,7 +708,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench at both levels through the sign-off command's bench,
-coverage and mutant checks, the ECOs' patched testbenches on their patched RTL, the slice flow through placement with the
+coverage and mutant checks, the ECOs' patched testbenches on their patched RTL, the compact slice's flow through placement with the
 floorplan and scan check, the equivalence check of the placed slice against
 its RTL, the early sign-off of both levels and the quick project checks, in
 three lanes side by side, and ends with a line `N passed, N failed`.
