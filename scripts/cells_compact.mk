@@ -21,5 +21,7 @@ endef
 cells-by-class-slice-compact:
 	$(call cells_by_class_compact,$(CELLS_COMPACT_SLICE_BEFORE),$(CELLS_COMPACT_SLICE_AFTER),cells_slice)
 
+# The 1.4.1 top is ECO 2's layout, which the sign-off of 3.0 builds for this comparison alone.
 cells-by-class-top-compact:
+	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco2-final
 	$(call cells_by_class_compact,$(CELLS_COMPACT_TOP_BEFORE),$(CELLS_COMPACT_TOP_AFTER),cells_top)
