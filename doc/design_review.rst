@@ -439,10 +439,11 @@ the row says otherwise.
        in ``signoff/pending`` with its best figure and cause, the README
        says that the level is not signed off, and the hand-off and release
        go on from the best routed database.
-     - to be covered by run release-3.0, which has not run yet: the
-       die-area goals of ``signoff/atu_slice_compact.toml`` and
-       ``signoff/atu_top_compact.toml`` (the top at most 161,000 um2) and
-       the rule for ``signoff/pending``
+     - run release-3.0: the die-area goals of
+       ``signoff/atu_slice_compact.toml`` (15,546 um2) and
+       ``signoff/atu_top_compact.toml`` (155,359 um2, at most 161,000 um2)
+       passed with both levels signed off at 65.0%, so no goal went to
+       ``signoff/pending`` and the fallback was not needed
    * - DR-36
      - The utilization check holds the routed slice to 50% to 56% and CI's
        placed check to 48% to 60%. The compact slice starts at 65% and
@@ -455,11 +456,12 @@ the row says otherwise.
        most 70% routed, a ceiling derived from the growth of the 1.x and
        2.0 slices. The 1.x and 2.0 slices keep 50% to 56% routed and 48% to
        60% after placement.
-     - to be covered by run release-3.0, which has not run yet:
-       ``make check-utilization-slice-compact`` on the floorplan DEF and
-       ``check-utilization-routed-compact`` on the routed DEF, with
-       ``check-utilization-routed`` and ``check-utilization-slice-g900``
-       passing their own windows
+     - run release-3.0: ``make check-utilization-slice-compact`` (65.0% on
+       the floorplan DEF) and ``check-utilization-routed-compact`` (68.7%
+       routed) passed, ``check-utilization-compact-bad`` failed as it must
+       in the working build on a core enlarged by one row, and ``make signoff-2.0`` passed
+       ``check-utilization-slice-g900`` (55.1%, 50% to 56%) and
+       ``check-floorplan-slice-g900`` with their own windows
    * - DR-37
      - The crossing was measured to the die's width (622 um against
        689 um), while the specification's 660 ps is for 570 um to the far
@@ -472,9 +474,8 @@ the row says otherwise.
        and 600 ps. The slice keeps its budgets of 800 ps in and 900 ps out,
        and the 60 ps on each side is margin.
      - the crossing's derivation (specification, section The compact
-       derivative), and to be covered by run release-3.0, which has not run
-       yet: ``make check-flat-timing-compact`` across the boundary of the
-       compact layout
+       derivative), and run release-3.0: ``make check-flat-timing-compact``
+       read +212.1 ps of setup and +13.7 ps of hold across the boundary
    * - DR-38
      - A spine set from routing alone drops edge pins beside a slice. The
        730 wires fit 30 um at about 67% of the M4 and M6 tracks, but the
@@ -484,6 +485,8 @@ the row says otherwise.
      - serious
      - The spine's height is the larger of the routing height and the pin
        column. It stays 40 um, as in 1.x, and the pin step stays 0.24 um.
-     - to be covered by run release-3.0, which has not run yet:
-       ``make check-port-pins-compact`` on the compact top (every fabric and
-       walk pin within the spine's height, none beside a slice)
+     - run release-3.0: ``make check-port-pins-compact`` passed on the
+       compact top (all 254 fabric and walk pins within the spine's height,
+       none beside a slice, the nearest 1.986 um inside), and
+       ``check-port-pins-bad`` failed as it must in the working build with
+       one pin moved beside ``u_slice3``
