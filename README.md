@@ -27,8 +27,8 @@ specification, The compact derivative).
 Figures are from the runs named in the last column (records in `runs/`).
 The compact column (release 3.0) is from the compact levels' sign-off runs
 compact-slice-s1 and compact-top-s1 and from `make signoff-checks-3.0` on
-their layouts (run compact-closure, in the working build, whose layout files
-equal those of commit b22ec36).
+their layouts (run compact-closure); the clean release run of 3.0 (run
+release-3.0 at commit b22ec36) gave the same layouts and figures.
 The 900 MHz column is from the grade's sign-off runs g900-slice-s2 (slice)
 and g900-top-s1 (top) and from `make signoff-checks-2.0` on their layouts
 (run g900-closure); the clean release run of 2.0 (run release-2.0 at commit
@@ -178,6 +178,18 @@ The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 
 Closed:
 
+- Release 3.0, the compact derivative, is commit 42b54fa. A clean `make
+  signoff SIGNOFF_FLAGS=--release` of b22ec36, in 1 h 22 min, gave SIGNOFF
+  PASS for the compact slice (30 checks; setup +118.8 ps, hold +12.4 ps, own
+  cells 2.9776 mW) and the compact top (32 checks; setup +156.7 ps, hold
+  +9.1 ps, own power 5.5730 mW, die 155,359 um2), every goal met, and 24 of
+  its 25 own checks passed, check-handoff-2.0 among them (run release-3.0).
+  The 25th, the top's cells by class against 1.4.1, stopped for want of ECO
+  2's DEF, which 42b54fa makes first; it then passed in the same clone. The
+  clone's routed DEFs equal the working build's. `make signoff-2.0` at the
+  release bars remade 2.0 with all 31 steps passed. `make handoff` gives the
+  3.0 views, whose manifest is committed in `doc/releases/3.0`. No row of
+  either compact level is in `signoff/pending`.
 - Release 2.0, the 900 MHz grade, is commit 8522507 with the fix of one
   make rule in 36cb49c. A clean `make signoff SIGNOFF_FLAGS=--release` of
   8522507, in 1 h 33 min, gave SIGNOFF PASS at 1.111 ns for the grade slice
