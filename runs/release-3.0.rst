@@ -62,3 +62,17 @@ them its utilization (55.1%, 50% to 56%) and floorplan checks with the
 windows now passed by their caller, and check-handoff-1.4 (21 files equal to
 1.4.1's manifest but the top's GDS). Release 2.0 is remade at the release
 bars.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 01f73cf, started with an empty environment
+(``env -i``, with only ``PATH`` kept), passed all 8 steps in 973 s beside
+the second release run. A first attempt at b22ec36 stopped in four steps
+at the platform copy, since ``FLOW_HOME`` came only from the machine's
+environment; e6e2235 gives it the flow's default install. The compact slice's
+placement step read::
+
+    PASS utilization 67.1% (64.5% to 70% after placement)
+    CI step ci-slice passed in 43 s
+    8 passed, 0 failed

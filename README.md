@@ -300,7 +300,7 @@ Closed:
   integration notes). `make handoff-1.2` gave the committed 1.2 manifest
   in every row but the top's GDS after each change of the shared scripts
   (run top13-layout).
-- CI runs in 1,068 s on a fresh clone of 585ac1a, the ECO's testbench included (run ci-lanes); `.ci/run` on a fresh clone of 2a9b417 with an empty environment passed all 8 steps in 1,053 s, ECO 2's bench (220 s) in the lane of the slice flow (run ci-lanes); on a fresh clone of 96bfa67 (release 2.0's make files) it passed all 8 in 1,118 s beside a release run.
+- CI runs in 1,068 s on a fresh clone of 585ac1a, the ECO's testbench included (run ci-lanes); `.ci/run` on a fresh clone of 2a9b417 with an empty environment passed all 8 steps in 1,053 s, ECO 2's bench (220 s) in the lane of the slice flow (run ci-lanes); on a fresh clone of 96bfa67 (release 2.0's make files) it passed all 8 in 1,118 s beside a release run; on a fresh clone of 01f73cf (release 3.0's make files, the compact slice placed with its floorplan check at 67.1%, within 64.5% to 70%) it passed all 8 in 973 s with an empty environment (`env -i`, only `PATH` kept) beside a release run (run release-3.0).
 
 Open:
 
