@@ -31,6 +31,17 @@ which is ECO 2's layout on the 1.3 top, and ``make signoff`` of 3.0 builds
 neither. Commit 42b54fa makes ECO 2's top first in that step. Run in the
 same clone at 42b54fa, the step built the 1.3 top and ECO 2 and passed.
 
+A second clean ``make signoff SIGNOFF_FLAGS=--release``, on a fresh clone of
+42b54fa, passed all 34 steps in 1 h 14 min (4,461 s), both compact levels
+SIGNOFF PASS with the same figures, and its routed DEFs equal the first
+run's::
+
+   passed  signoff-run-compact-slice  SIGNOFF PASS atu_slice_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   passed  signoff-run-compact-top    SIGNOFF PASS atu_top_compact: 32 passed; not applicable: antenna, rebuilt
+   passed  check-handoff-2.0          PASS hand-off: 20 files, all equal to .../doc/releases/2.0/manifest.tsv but atu_to...
+   passed  cells-by-class-top-compact ...
+   34 passed, 0 failed
+
 .. list-table::
    :header-rows: 1
 

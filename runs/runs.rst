@@ -408,5 +408,14 @@ exist only from global and detailed routing on.
      - 11 edges
      - 0
      - 3,482
+   * - release-3.0
+     - slice, top
+     - clean rebuild of b22ec36 at the release bars: both compact levels SIGNOFF PASS, 24 own checks passed, the top's cells by class stopped for want of ECO 2's DEF (fixed in 42b54fa); second clean run of 42b54fa: 34 of 34 passed (4,906 s and 4,461 s); make signoff-2.0: 31 of 31 (5,047 s); CI 8 of 8 in 973 s
+     - +156.7 top, +118.8 slice (sign-off)
+     - 0
+     - +9.1 top, +12.4 slice
+     - 0
+     - 0
+     - 3,482 top, 5,358 slice
 
 The records of these runs are in this folder, one file a run.

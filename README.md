@@ -185,8 +185,11 @@ Closed:
   +9.1 ps, own power 5.5730 mW, die 155,359 um2), every goal met, and 24 of
   its 25 own checks passed, check-handoff-2.0 among them (run release-3.0).
   The 25th, the top's cells by class against 1.4.1, stopped for want of ECO
-  2's DEF, which 42b54fa makes first; it then passed in the same clone. The
-  clone's routed DEFs equal the working build's. `make signoff-2.0` at the
+  2's DEF, which 42b54fa makes first; it then passed in the same clone. A
+  second clean run of the whole of `make signoff SIGNOFF_FLAGS=--release`
+  at 42b54fa gave 34 steps passed and none failed (1 h 14 min), both
+  compact levels signed off. The clones' routed DEFs equal the working
+  build's. `make signoff-2.0` at the
   release bars remade 2.0 with all 31 steps passed. `make handoff` gives the
   3.0 views, whose manifest is committed in `doc/releases/3.0`. No row of
   either compact level is in `signoff/pending`.
