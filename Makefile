@@ -25,7 +25,7 @@ include scripts/handoff_g900.mk
 include scripts/handoff_compact.mk
 include scripts/cells_g900.mk
 include scripts/cells_compact.mk
-include scripts/clock_skew.mk
+include tools/clock_skew.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff-runs
