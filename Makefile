@@ -21,6 +21,7 @@ include tools/analysis.mk
 include scripts/signoff.mk
 include scripts/signoff_g900.mk
 include scripts/signoff_compact.mk
+include scripts/checks_31.mk
 include scripts/handoff_g900.mk
 include scripts/handoff_compact.mk
 include scripts/cells_g900.mk
