@@ -22,3 +22,14 @@ handoff-3.0: compact-slice compact-top compact-top-views compact-top-spares
 # The committed manifest is the copy of a clean build's
 handoff-manifests-3.0: handoff-3.0
 	cp $(HANDOFF_3_0)/MANIFEST.tsv $(REPO_DIR)/doc/releases/3.0/manifest.tsv
+
+# Release 3.0, rebuilt from the committed files, against its committed manifest. Comment lines are
+# not compared, since the header names the commit of the build. Only the top's GDS may differ, since
+# the GDS merge writes its dates (the slice's GDS is written without them). The rules of handoff-3.0
+# make both compact layouts from the checkout, so nothing needs to be made first.
+.PHONY: check-handoff-3.0
+
+check-handoff-3.0:
+	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-3.0
+	python3 $(REPO_DIR)/scripts/compare_manifests.py $(REPO_DIR)/doc/releases/3.0/manifest.tsv \
+	  $(HANDOFF_3_0)/MANIFEST.tsv --except atu_top/atu_top.gds
