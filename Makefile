@@ -13,6 +13,7 @@ include tools/top13.mk
 include tools/eco2.mk
 include tools/g900.mk
 include tools/compact.mk
+include tools/r31.mk
 include tools/register_skew.mk
 include tools/versions.mk
 include scripts/checks.mk
