@@ -27,6 +27,7 @@ include scripts/handoff_g900.mk
 include scripts/handoff_compact.mk
 include scripts/cells_g900.mk
 include scripts/cells_compact.mk
+include scripts/flat_alone.mk
 include tools/clock_skew.mk
 
 SIGNOFF ?= signoff

@@ -461,6 +461,44 @@ foreach group {inside boundary top} {
 append line " untimed=[llength $untimed]"
 puts $line
 
+# Hold slack of every end inside the slices
+# Written only with FLAT_HOLD_ENDS=1, for the comparison with the slice timed
+# alone. Unloaded outputs (an adder's spare carry, unread SRAM bits) end
+# paths too but check nothing, so only inputs are listed. The session's
+# failures go in as well, and the closing count tells a finished list from
+# a cut one.
+if {[info exists ::env(FLAT_HOLD_ENDS)] && $::env(FLAT_HOLD_ENDS) eq "1"} {
+  set ends_file $prefix.hold_ends
+  set channel [open $ends_file w]
+  puts $channel "session\t$corner\t$mode"
+  puts $channel "parasitics\ttop\t$::env(FLAT_TOP_SPEF)"
+  puts $channel "parasitics\tslice\t$slice_spef"
+  foreach slice $slices {
+    puts $channel "slice\t$slice"
+  }
+  foreach failure $failures {
+    puts $channel "failure\t$failure"
+  }
+  set written 0
+  foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    set parts [split $name /]
+    if {[llength $parts] < 2 || [lindex $parts 0] ni $slices || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      puts $channel [format "end\t%s\t%s\t%.3f" [lindex $parts 0] [join [lrange $parts 1 end] /] $slack]
+    } else {
+      puts $channel "untimed\t[lindex $parts 0]\t[join [lrange $parts 1 end] /]"
+    }
+    incr written
+  }
+  puts $channel "ends\t$written"
+  close $channel
+  puts "hold ends: $written in the slices ($ends_file)"
+}
+
 if {[llength $failures]} {
   fail [join $failures {; }]
 }
