@@ -19,7 +19,7 @@ class Fault(Exception):
     pass
 
 
-# Sign-off's report of the slice alone
+# Hold ends of the slice alone, in the format of sign-off's report
 def read_alone(path):
     if not os.path.isfile(path):
         raise Fault(f"no alone report {path}")
@@ -74,6 +74,45 @@ def alone_parasitics(path):
             if found:
                 return found.group(1) or "none (no parasitics)"
     raise Fault(f"{script}: no SPEF named")
+
+
+# The frame of an alone report from a session of the flat timer
+# It names its session and parasitics and closes with the count of its slack
+# lines, so a cut or foreign list fails here.
+def alone_session(path, corner, mode):
+    if not os.path.isfile(path):
+        raise Fault(f"no alone report {path} (the alone session stopped before writing it)")
+    named = {}
+    slacks = 0
+    closing = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            if closing is not None:
+                raise Fault(f"{path}:{number}: line after the closing count")
+            if kind == "session" and len(fields) == 3:
+                named[kind] = (fields[1], fields[2])
+            elif kind in ("netlist", "parasitics", "constraints") and len(fields) == 2:
+                named[kind] = fields[1]
+            elif kind == "slack":
+                slacks += 1
+            elif kind == "worst":
+                continue
+            elif kind == "ends" and len(fields) == 2 and fields[1].isdigit():
+                closing = int(fields[1])
+            else:
+                raise Fault(f"{path}:{number}: line not understood: {line.strip()}")
+    if closing is None:
+        raise Fault(f"{path}: no closing count, the list is cut")
+    if closing != slacks:
+        raise Fault(f"{path}: {slacks} slack lines, the closing count says {closing}")
+    for kind in ("session", "netlist", "parasitics", "constraints"):
+        if kind not in named:
+            raise Fault(f"{path}: no {kind} line")
+    if named["session"] != (corner, mode):
+        raise Fault(f"{path}: session {named['session']}, expected {corner} {mode}")
+    return named
 
 
 # The flat session's list of slice ends
@@ -152,6 +191,8 @@ def histogram(values, low=-10, high=10):
 
 
 def compare(mode, flat_path, alone_path, args, out):
+    if args.alone_from == "session":
+        named = alone_session(alone_path, args.corner, mode)
     alone, outputs, duplicates = read_alone(alone_path)
     flat = read_flat(flat_path, args.corner, mode, args.slices)
     failures = []
@@ -159,8 +200,14 @@ def compare(mode, flat_path, alone_path, args, out):
     say = lines.append
 
     say(f"== {args.corner} {mode}")
-    say(f"alone: {alone_path}")
-    say(f"  parasitics {alone_parasitics(alone_path)}")
+    if args.alone_from == "session":
+        say(f"alone, in the flat timer: {alone_path}")
+        say(f"  netlist {named['netlist']}")
+        say(f"  constraints {named['constraints']}")
+        say(f"  parasitics {named['parasitics']}")
+    else:
+        say(f"alone: {alone_path}")
+        say(f"  parasitics {alone_parasitics(alone_path)}")
     say(f"  {len(alone)} hold ends inside the slice, {outputs} output ports left out"
         + (f", {duplicates} ends listed twice (the lower kept)" if duplicates else ""))
     say(f"flat: {flat_path}")
@@ -266,6 +313,8 @@ def main():
     parser.add_argument("--slices", type=int, default=8)
     parser.add_argument("--low", type=float, default=30.0, help="alone slack under which an end counts (ps)")
     parser.add_argument("--worst", type=int, default=200, help="alone ends that must all have flat partners")
+    parser.add_argument("--alone-from", choices=("signoff", "session"), default="signoff",
+                        help="sign-off's own report, or a session of the flat timer (scripts/slice_alone_hold.tcl)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
