@@ -28,6 +28,7 @@ include scripts/handoff_compact.mk
 include scripts/cells_g900.mk
 include scripts/cells_compact.mk
 include scripts/flat_alone.mk
+include tools/flat_alone.mk
 include tools/clock_skew.mk
 
 SIGNOFF ?= signoff
