@@ -23,8 +23,10 @@ include scripts/signoff.mk
 include scripts/signoff_g900.mk
 include scripts/signoff_compact.mk
 include scripts/checks_31.mk
+include scripts/signoff_31.mk
 include scripts/handoff_g900.mk
 include scripts/handoff_compact.mk
+include scripts/handoff_31.mk
 include scripts/cells_g900.mk
 include scripts/cells_compact.mk
 include scripts/flat_alone.mk
@@ -38,13 +40,14 @@ SIGNOFF_OUT := build/signoff-runs
 
 # Both levels to GDS (the slice first, since the top reads its views), the
 # ECO on the top's layout, the 1.2 and 1.3 tops, ECO 2 on the 1.3 top, the
-# 900 MHz grade's two levels, the compact derivative's two levels, then the
-# hand-off views of the seven releases
-all: handoff handoff-2.0 handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
+# 900 MHz grade's two levels, the compact derivative's two levels in releases
+# 3.0 and 3.1, then the hand-off views of the eight releases
+all: handoff handoff-3.0 handoff-2.0 handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 place: slice-place top-place
 
 # Hand-off views
-# make handoff gives release 3.0, the compact derivative, in build/handoff-3.0
+# make handoff gives release 3.1 in build/handoff-3.1 (scripts/handoff_31.mk),
+# make handoff-3.0 release 3.0, the compact derivative, in build/handoff-3.0
 # (scripts/handoff_compact.mk), and make handoff-2.0 release 2.0, the 900 MHz
 # grade, in build/handoff-2.0 (scripts/handoff_g900.mk). make handoff-1.4 gives release 1.4.1, whose top is ECO 2's layout on the 1.3 top,
 # with the list of its spare cells and the masks that ECO 2 changes (the views
@@ -80,7 +83,7 @@ endef
 
 .PHONY: handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-manifests handoff-manifests-1.4 handoff-manifests-1.3
 
-handoff: handoff-3.0
+handoff: handoff-3.1
 
 handoff-1.4: slice eco2 eco2-views eco2-spares eco2-masks
 	$(call copy_handoff,$(HANDOFF),$(ECO2_VIEWS),$(ECO2_RESULTS),1.4.1,$(ECO2_REPORTS)/spare_cells.txt $(ECO2_REPORTS)/masks.txt)
@@ -99,7 +102,7 @@ handoff-1.0: slice top top-views
 
 # The committed manifests are copies of those of a clean build, each in its release's folder. Those of
 # 1.4 and earlier stay as they were released: check-handoff-1.3 compares a rebuilt 1.3 with its own.
-handoff-manifests: handoff-manifests-3.0
+handoff-manifests: handoff-manifests-3.1
 
 handoff-manifests-1.4: handoff-1.4
 	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.4.1/manifest.tsv
@@ -183,12 +186,12 @@ ci-bench-eco2: eco2-source
 ci-bench-slice:
 	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-bench -j $(CI_BENCH_JOBS_SLICE)
 
-ci-slice: compact-slice-place compact-slice-check-floorplan
+ci-slice: r31-slice-place r31-slice-check-floorplan
 
 ci-equivalence: slice-equivalence
 
-ci-early: compact-slice-check-floorplan top-synth
-	$(SIGNOFF) run signoff/atu_slice_compact.toml --early build/slice_compact/atu_slice_placed.def --out $(SIGNOFF_OUT)/slice-early
+ci-early: r31-slice-check-floorplan top-synth
+	$(SIGNOFF) run signoff/atu_slice_31.toml --early build/slice_31/atu_slice_placed.def --out $(SIGNOFF_OUT)/slice-early
 	$(SIGNOFF) run signoff/atu_top.toml --early build/top/synth/atu_top.v --out $(SIGNOFF_OUT)/top-early
 
 ci-checks: check-four-state check-slvt check-utilization

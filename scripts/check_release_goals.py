@@ -6,6 +6,9 @@ hold-buffers DEF --max N
 ir-rails REPORT --max NET=PCT ...
     The static drop on each named supply net, as the sign-off run's report.json gives it in its
     ir check's items (drop/NET), at most PCT percent.
+cell-classes TSV --max LAYOUT:CLASS[+CLASS...]=N ...
+    Cells of the named classes together in one layout of a cells-by-class table
+    (scripts/cells_by_class.py --tsv), at most N.
 flat-floors DIR --min CORNER_MODE.FIGURE=PS ...
     Figures of the flat timing check's summary lines (DIR/CORNER_MODE.log, 'flat CORNER MODE
     name=value ...'), each at least PS; the log must also hold the check's PASS line.
@@ -113,6 +116,35 @@ def flat_floors(args):
     return lines
 
 
+def cell_classes(args):
+    counts = {}
+    try:
+        with open(args.table, encoding="utf-8") as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            if header[:4] != ["section", "row", "layout", "cells"]:
+                raise Failure(f"{args.table} is not a cells-by-class table")
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "class":
+                    counts[(fields[2], fields[1])] = int(fields[3])
+    except (OSError, ValueError, IndexError) as error:
+        raise Failure(f"cannot read {args.table}: {error}")
+    lines = []
+    for text in args.max:
+        name, limit = bound(text, "bound")
+        layout, sep, classes = name.partition(":")
+        if not sep:
+            raise Failure(f"bound {text!r} is not LAYOUT:CLASS=N")
+        total = 0
+        for each in classes.split("+"):
+            if (layout, each) not in counts:
+                raise Failure(f"no class {each!r} of layout {layout!r} in {args.table}")
+            total += counts[(layout, each)]
+        verdict = "PASS" if total <= limit else "FAIL"
+        lines.append(f"{verdict} cells {layout} {classes}: {total} (at most {limit:g})")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -122,13 +154,17 @@ def main():
     command = commands.add_parser("ir-rails")
     command.add_argument("report")
     command.add_argument("--max", action="append", required=True)
+    command = commands.add_parser("cell-classes")
+    command.add_argument("table")
+    command.add_argument("--max", action="append", required=True)
     command = commands.add_parser("flat-floors")
     command.add_argument("directory")
     command.add_argument("--min", action="append", required=True)
     args = parser.parse_args()
 
     try:
-        lines = {"hold-buffers": hold_buffers, "ir-rails": ir_rails, "flat-floors": flat_floors}[args.command](args)
+        lines = {"hold-buffers": hold_buffers, "ir-rails": ir_rails, "cell-classes": cell_classes,
+                 "flat-floors": flat_floors}[args.command](args)
     except Failure as failure:
         print(f"FAIL {args.command}: {failure}")
         return 1

@@ -37,7 +37,7 @@ check-handoff-1.4:
 	  $(REPO_DIR)/$(HANDOFF)/MANIFEST.tsv --except atu_top/atu_top.gds
 
 # Release 2.0, rebuilt from the committed files, against its committed manifest. Comment lines are
-# not compared, so the committed header may name the release clone's folder. Only the top's GDS may
+# not compared, since the header names the commit of the build. Only the top's GDS may
 # differ, since the GDS merge writes its dates (the slice's GDS is written without them). The rules of
 # handoff-2.0 make both layouts of the grade from the checkout, so nothing needs to be made first.
 .PHONY: check-handoff-2.0

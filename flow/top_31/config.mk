@@ -18,3 +18,6 @@ export PRE_FINAL_REPORT_TCL = $(TOP_31_FLOW_DIR)/final_report.tcl
 export HOLD_INPUT_UNCERTAINTY =
 export HOLD_EXTRACTION_ALLOWANCE = 3
 export ROUTED_SETUP_MARGIN = 80
+
+# SLVT cells go back to LVT where the worst path through them keeps the routed setup margin.
+export VT_RECOVERY_FLOOR = 80
