@@ -157,7 +157,8 @@ r31-slice-clock-power:
 
 # Top
 # Release 3.0's netlist of revision 3 laid out by the rules of tools/top12.mk in a make of their
-# own, with the 3.1 slice's views and the settings of flow/top_31.
+# own, with the 3.1 slice's views and the settings of flow/top_31. The layout starts again whenever
+# the slice's views are written again.
 R31_TOP_BUILD := $(REPO_DIR)/build/top_31
 R31_TOP_RESULTS := $(R31_TOP_BUILD)/flow/results/asap7/atu_top/r31
 R31_TOP_REPORTS := $(R31_TOP_BUILD)/reports
@@ -168,7 +169,7 @@ $(call update_stamp,$(R31_TOP_STAMPS)/views,$(TOP_VIEWS_SCRIPT) $(COMPACT_TOP_SD
 
 R31_TOP_ARGS = TOP12_NAME=top_31 TOP12_VARIANT=r31 TOP12_CONFIG=$(REPO_DIR)/flow/top_31/config.mk \
   TOP12_NETLIST=$(COMPACT_TOP_SYNTH)/atu_top.v TOP12_SDC=$(COMPACT_TOP_SDC) TOP12_SLICE_VIEWS=$(R31_SLICE_VIEWS) \
-  TOP12_VIEWS_STAMP=$(R31_TOP_STAMPS)/views TOP12_EXTRA_INPUTS=$(TOP13_GATES) \
+  TOP12_VIEWS_STAMP=$(R31_TOP_STAMPS)/views TOP12_EXTRA_INPUTS="$(TOP13_GATES) $(R31_SLICE_VIEW_FILES)" \
   TOP12_EXTRA_HOOKS="$(TOOLS_DIR)/top13_trim.tcl $(TOOLS_DIR)/top31_trim.tcl $(R31_EXTRACTION) \
     $(wildcard $(REPO_DIR)/flow/top_compact/*.tcl $(REPO_DIR)/flow/top_compact/*.mk)" \
   TOP12_FLOW_ARGS=CLOCK_TRIM_PRE_TCL=$(TOOLS_DIR)/top31_trim.tcl
