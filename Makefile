@@ -32,6 +32,7 @@ include scripts/cells_compact.mk
 include scripts/flat_alone.mk
 include tools/flat_alone.mk
 include tools/clock_skew.mk
+include tools/correlation.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff-runs
