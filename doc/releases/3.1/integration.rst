@@ -1,0 +1,807 @@
+Marseillaise-ATU integration notes
+==================================
+
+``atu_top`` is delivered as one hard macro of 619.38 x 250.83 um, and the
+controller places it twice, once for each x16 port. Both copies are the same
+block with the same views. Each needs its own clocks, resets, scan ports and
+bump sites. Inside, eight hardened slices (``atu_slice``) of 147.636 x
+105.3 um sit in two rows of four, and the top's logic runs in a 40.23 um
+spine between the rows, at the height of the west and east ports. What the
+block does at its ports and registers is given in *Marseillaise-ATU
+interface*. This note gives what the parent needs to place, connect, time,
+power and test it.
+
+Release 3.1 is the compact derivative of release 3.0, laid out again. It keeps
+3.0's function, its synthesized netlists of both levels, its constraints,
+outline, macro and slice places and bump sites. It is revision 3 of the design
+(``ID`` reads 0x4154_5503, see *Marseillaise-ATU interface*, section
+Revisions), and it runs ``core_clk`` at 800 MHz. What changes is the way hold
+is closed. Release 3.0 repaired hold with 20 ps of extra uncertainty at the
+input captures, because the router's own extraction read about 8% more
+capacitance than sign-off's. In release 3.1 both levels extract their routed
+layouts as sign-off does and repair hold on the routed layout with no extra
+uncertainty, the slice once to +10 ps and the top in its routed trim to +8 ps.
+The margin that this frees is returned as fewer buffers, LVT cells in place of
+SLVT cells and less power. Inside the slice the clock buffers behind the clock
+gates and the last buffers ahead of the free-running registers are LVT (557 of
+the tree's 585). In the top the M7 supply pair over each slice is now centred
+on it.
+
+The slice is signed off at 1.25 ns on its 3.1 layout (run r31-slice-full),
+with +78.1 ps of setup at SS and +9.0 ps of hold at FF. The top's sign-off run
+on its 3.1 layout with those slices in place (run r31-top-full) ends SIGNOFF
+FAIL, so the top of release 3.1 is not signed off. Its timing passes, with
++80.4 ps of setup at SS and +7.7 ps of hold at FF, and so do all its other
+checks but two. The frozen check finds 121 south pins moved from their 3.0
+places (see `Outline and pins`_), and the goal on die area, set at 155,359
+um2, fails on the die of 155,359.09 um2, which is 3.0's die unchanged. The
+project's own checks ran on both layouts as 28 steps of ``make
+signoff-checks-3.1``, and all passed, the two steps on bad inputs by failing
+as they must (run r31-closure). The drop checks against each level's share,
+the correlation tables against sign-off's timing and the check of 3.0's
+hand-off, which are also steps of that target, were not in that run. The clean
+release run (release-3.1) has not been made, so no figure here comes from it.
+
+Unless a run is named, the figures below are those of release 3.1: the slice's
+from run r31-slice-full, the top's from run r31-top-full, and the rest from
+the 3.1 layouts and the project's own checks on them (run r31-closure). The
+flow and those checks now read the same parasitics as sign-off, since the SPEF
+of each level's final layout equals the one that sign-off extracted from it,
+apart from its date line. Figures of release 3.0 are those of its notes (runs
+compact-slice-s1, compact-top-s1 and compact-closure), which read the router's
+extraction wherever they did not come from sign-off.
+
+Outline and pins
+----------------
+
+The outline and the places of the slices are those of release 3.0. The die is
+619.380 x 250.830 um (155,359 um2), and its core is the whole die. The slices
+stand in four columns 157.248 um apart, with channels of 9.612 um between
+them, the south row (``u_slice0`` to ``u_slice3``) mirrored about X so that
+its pins face north, and the north row (``u_slice4`` to ``u_slice7``) in R0
+from y = 145.53 um. The spine between them runs from y = 105.30 to 145.53 um.
+
+Every signal pin sits on the die edge, and the supply pins are the M9 straps
+(see `Supplies`_). Positions are measured from the southwest corner on the
+routed layout. Along the west and east edges the ports follow the order of
+the table from the north side of the spine down, and along the south edge
+from the corner eastward, each bus lowest bit first. The LEF abstract gives
+the exact place of every bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 10 24
+
+   * - Pins
+     - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - Fabric request
+     - ``req_valid``, ``req_ready``, ``req_tenant``, ``req_tag``,
+       ``req_addr``
+     - west
+     - M4
+     - y 127.932 to 143.532
+   * - Response
+     - ``rsp_valid``, ``rsp_ready``, ``rsp_fault``, ``rsp_tag``,
+       ``rsp_addr``
+     - west
+     - M4
+     - y 113.772 to 127.692
+   * - Walk read request
+     - ``walk_flush``, ``walk_req_valid``, ``walk_req_ready``,
+       ``walk_req_tag``, ``walk_req_addr``
+     - east
+     - M4
+     - y 130.572 to 143.532
+   * - Walk read response
+     - ``walk_rsp_valid``, ``walk_rsp_err``, ``walk_rsp_tag``,
+       ``walk_rsp_data``
+     - east
+     - M4
+     - y 112.812 to 130.332
+   * - Clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``
+     - south
+     - M7
+     - x 0.976 to 2.128
+   * - APB3
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``,
+       ``apb_pslverr``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``
+     - south
+     - M7
+     - x 2.512 to 45.968
+   * - Scan
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - south
+     - M7
+     - x 46.352 to 66.512
+
+The west and east pins are 0.084 x 0.024 um on a 0.24 um pitch, except that
+every ninth east pin from ``walk_req_tag[1]`` down sits 0.048 um above its
+step (14 pins). They are placed from 2 um below the north row downward, so
+all of them lie within the spine, and the lowest (``walk_rsp_data[63]``) is
+7.5 um above the south row. The south pins are 0.032 x 0.070 um on a
+0.384 um pitch, placed eastward from x = 1.0 um and stepped over each M7
+supply strap. They sit under the southwest slice and reach the spine
+over it on M7. In all there are 380 signal pins.
+
+The 254 west and east pins are exactly where release 3.0 has them. The south
+pins keep their order and shape, but because the M7 straps have moved (see
+`Layers and keep-outs`_), 121 of the 126 lie west of their 3.0 places: 110
+by 0.128 um, ten by 1.728 um and ``apb_penable`` by 1.664 um. Only the four
+clock and reset pins and ``apb_psel`` have not moved. A parent that has
+routed to the south pins of release 3.0 must route to them again.
+
+Clocks
+------
+
+``core_clk`` enters at the southwest corner (x = 0.976 um) and drives an
+H-tree along the spine that feeds the eight slices and the top's registers.
+``apb_clk`` enters beside it (x = 1.744 um) and serves only the APB registers
+and the synchronizers at the spine's west end. The two clocks are
+asynchronous. In functional mode the parent supplies ``core_clk`` at 800 MHz
+(1.25 ns) and ``apb_clk`` at 100 MHz, as for every earlier release. In scan
+shift both run at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 19 19 17
+
+   * - ``core_clk`` at SS with 5% derates
+     - Release 3.0
+     - Release 3.1
+     - Limit
+   * - Insertion from the pin to the slice registers (flat)
+     - 478.4 ps
+     - 501.5 ps
+     - 595 ps
+   * - Pin to the slice clock pins, derated (before derate)
+     - 282.5 (269.0) ps
+     - 294.4 (280.4) ps
+     - 330 ps before derate
+   * - Skew across the registers of all slices
+     - 37.6 ps
+     - 44.9 ps
+     - 100 ps
+   * - Spread of arrival at the eight slice clock pins
+     - 4.7 ps
+     - 6.6 ps
+     -
+   * - Mean arrival at the 329 port registers
+     - 475.1 ps
+     - 503.7 ps
+     -
+   * - Port registers from their mean
+     - 6.9 ps
+     - 9.1 ps
+     - 25 ps
+   * - Spread of arrival over the top's registers
+     - 24.1 ps
+     - 22.8 ps
+     - 35 ps
+   * - The same on ``apb_clk``
+     - 17.5 ps
+     - 18.6 ps
+     - 50 ps
+
+The insertion, the skew and both port register rows come from the project's
+clock report, which times the routed top with every slice's routed netlist
+and parasitics. The rows on the slice clock pins come from the flow's routed
+timing report, and the last two rows from the project's register skew script
+on the top alone. In release 3.1 all of them read sign-off's extraction. The
+split of the skew into its part between slices and its part inside one slice
+(``make clock-skew-3.0`` in release 3.0) has not been made for 3.1.
+
+The slices' LVT clock buffers are slower, so the slice's own insertion at SS
+grew from 172.9 to 181.6 ps at sign-off and its skew from 28.5 to 35.2 ps
+(runs compact-slice-s1 and r31-slice-full). Its Liberty views carry that
+insertion in their arcs.
+
+The sign-off run r31-top-full measured the mean arrival at the 329
+``core_clk`` port registers as 473.0 ps at SS, 369.2 ps at TT and 312.5 ps
+at FF, and at the 81 ``apb_clk`` port registers as 171.5 ps at SS. The
+``core_clk`` port registers lay within 10.6 ps of their mean at the worst
+corner (FF), against the command's bar of 5% of the period, 62.5 ps. The
+command's own skew figure for the top is 22.3 ps (34.9 ps in release 3.0),
+within its goal of 50 ps. The flow's routed timing report puts the mean at
+503.7 ps at SS and 336.0 ps at FF, with every port register within 9.1 ps
+and 7.3 ps of it. Both read the same parasitics, and the difference between
+the two has not been traced for these notes.
+
+The top's clock gates sit at the centre of their registers, and each gate's
+tree is padded with delay buffers until its registers' mean arrival is within
+15 ps of the latest gate's, with the buffers of the mostly closed gates behind
+the gate, as in release 3.0. On the 3.1 top the means of the 106 gate groups
+run from 495.9 to 516.8 ps (SS). Where the top's registers see the clock later
+than the slices' registers, paths from the top into the slices lose setup
+margin against a top clocked with the slices, and paths the other way gain it.
+The flat timing check gives the slack of the paths between the levels (see
+`Estimates`_).
+
+Resets
+------
+
+The resets are those of release 3.0. Both are active low and synchronous to
+their own clock, and both clocks must run while either is asserted. Each
+enters a two-flop reset pipeline at the southwest corner, so the timing only
+bounds the path from the pin to that pipeline and checks no hold. What each
+reset clears, when it takes effect and how the ports behave after it are
+given in *Marseillaise-ATU interface*, section Reset and initialisation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Reset
+     - Minimum length
+     - Bound from the pin (functional, shift)
+     - After it rises
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - 1250 ps, 10 ns
+     - ``req_ready`` rises and ``walk_flush`` falls 256 to 300 ``core_clk``
+       cycles later
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - 10 ns, 10 ns
+     - an access may start in any cycle and waits for ``apb_pready``
+
+Port budgets
+------------
+
+Every output leaves a register next to its pin, and every data input goes
+straight into one, so the budgets below are the parent's share of a cycle.
+They are those of releases 1.4.1 and 3.0. A budget counts from the mean clock
+arrival at the block's port registers, not from the clock pin. At SS that mean
+is 473 ps (sign-off) to 504 ps (flow) after the clock pin in release 3.1,
+against 455 ps (sign-off) to 475 ps (flow) in release 3.0 (see `Clocks`_). The
+parent should therefore clock the registers that talk to these ports with
+about the same insertion, or move the budgets by the difference. Both SDCs
+find that mean with a procedure that the sign-off tooling installs
+(``at_mean_arrival``), so a parent flow without it must set the reference
+itself. The block assumes a ``BUFx4_ASAP7_75t_L`` driving each input and 4 fF
+on each output, 40 ps of setup and 8 ps of hold uncertainty, and 5% OCV
+derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Interface
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+     - Scan shift mode
+   * - Fabric request and response (``req_*``, ``rsp_*``)
+     - ``core_clk``
+     - 500 ps
+     - 625 ps
+     - not timed, held by the tester
+   * - Walk read port (``walk_*``)
+     - ``core_clk``
+     - 600 ps
+     - 550 ps
+     - not timed, held by the tester
+   * - APB3 (``apb_p*``)
+     - ``apb_clk``
+     - 4.0 ns
+     - 4.0 ns
+     - not timed, held by the tester
+   * - ``scan_en``
+     - ``core_clk``
+     - 500 ps
+     -
+     - held high
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``core_clk``
+     - not timed
+     - not timed
+     - 4.0 ns in and out
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``apb_clk``
+     - not timed
+     - not timed
+     - 4.0 ns in and out
+
+Every minimum input and output delay is 0. In functional mode the period of
+``core_clk`` is 1250 ps and that of ``apb_clk`` 10 ns. In shift mode both are
+10 ns. Scan data is not timed in functional mode because none moves with
+``scan_en`` low, and in shift mode the functional ports are held steady by
+the tester and no scan path reaches them. The hand-off SDCs hold every
+exception with its reason. Inside the block the slices keep their budgets of
+800 ps in and 900 ps out, as in release 3.0, and nothing of these reaches the
+parent's budgets.
+
+Scan
+----
+
+The block has 20 scan chains, each in one clock domain, with no chain ending
+on the first stage of a synchronizer. In shift mode ``scan_en`` is high, both
+clocks run at 100 MHz, and every clock gate is open. Both levels are placed
+again and stitched on their own placement, so the order of the flops inside
+a chain can differ from release 3.0's. Every chain keeps the length and
+polarity of release 3.0, which the table gives as traced on the routed
+netlists of release 3.1. A chain marked inverted delivers the complement of
+each bit shifted into it. The slice chains are fixed inside the slice's
+layout, but the top's four are stitched by placement, so their lengths and
+polarity must be taken again from the netlist of any later build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 16 16 18
+
+   * - Scan bit
+     - Chain
+     - Clock
+     - Flops
+     - Polarity
+   * - 2k (k = 0 to 7)
+     - first chain of ``u_slice``\ k
+     - ``core_clk``
+     - 3588
+     - same
+   * - 2k + 1
+     - second chain of ``u_slice``\ k
+     - ``core_clk``
+     - 3587
+     - inverted
+   * - 16
+     - top
+     - ``core_clk``
+     - 1898
+     - same
+   * - 17
+     - top
+     - ``core_clk``
+     - 1898
+     - same
+   * - 18
+     - top
+     - ``core_clk``
+     - 1897
+     - inverted
+   * - 19
+     - top
+     - ``apb_clk``
+     - 245
+     - inverted
+
+The longest chain takes 3588 shift cycles, about 36 us at 100 MHz. A shift
+simulation of the routed netlists of both 3.1 levels has pushed 96 bits
+through each of the 20 chains (run r31-closure). The project's scan enable
+check launches ``scan_en`` from the mean-arrival reference of ``core_clk``
+that the shift constraints use (455.6 ps at SS), with propagated clocks and
+the shift mode's 40 ps of uncertainty. It finds ``scan_en`` reaching all
+64,337 scan enable pins (63,338 scan flops and 999 clock gates) within
+1,953.5 ps of that launch, and the tightest pin, a clock gate in
+``u_slice5``, has 7,880.5 ps of slack against its limit of 9,774.7 ps. No
+test patterns are delivered.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, whose pins are the M9 straps.
+The parent feeds them at bump sites on a pitch of about 50 um for each rail,
+with the VSS sites 25 um east of the VDD sites. Each site lands on the M9
+strap under it, and the drop analysis takes its sources there. The sites are
+those of release 3.0, and the map generated from the routed 3.1 top equals
+the one that the sign-off configuration holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Rail
+     - Bump sites (um from the southwest corner)
+     - Sites
+     - Average current a site
+   * - VDD
+     - x = 20.357 + 50.001 i (i = 0 to 11), y = 25.415 + 50 j (j = 0 to 4)
+     - 60
+     - 7.4 mA
+   * - VSS
+     - x = 45.358 + 50.001 i (i = 0 to 11), y = 25.415 + 50 j (j = 0 to 4)
+     - 60
+     - 7.4 mA
+
+The column pitch of 50.001 um is seven pitches of the M9 straps. The
+outermost sites lie 20.4 um from the west edge and 24.0 um from the east
+edge.
+
+Power is given at the typical corner on the testbench's sustained workload.
+The own cells of both levels take less than in release 3.0. The whole die
+takes 310.9 mW (run r31-top-full), which is 444 mA per rail at 0.70 V, or
+7.4 mA a site on average. A parent that supplies 0.63 V at the same power
+should plan for 494 mA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Power at TT on the workload
+     - Release 3.0
+     - Release 3.1
+     - Goal of 3.1
+   * - One slice
+     - 38.31 mW
+     - 38.17 mW
+     -
+   * - Its own cells
+     - 2.9776 mW
+     - 2.8312 mW
+     - 2.9185 mW at most
+   * - of which the clock network
+     - 0.9611 mW
+     - 0.9113 mW
+     -
+   * - of which the registers
+     - 1.3289 mW
+     - 1.3333 mW
+     -
+   * - of which the logic
+     - 0.6876 mW
+     - 0.5867 mW
+     -
+   * - The top's own cells
+     - 5.5730 mW
+     - 5.5665 mW
+     - 5.5730 mW at most
+   * - Whole die
+     - 312.1 mW
+     - 310.9 mW
+     -
+
+The slice's goal is the own power of the 1.x slice. The figures count every
+SRAM about twice (see `Estimates`_), so they are pessimistic.
+
+The specification's static drop of 3% per rail is shared between the levels,
+because their drops add. It gives 1.0% to the slice and 2.0% to the top,
+counted from ideal supplies at the bump sites, so by that split the parent's
+own drop up to the bumps has no share of it. Measured at 0.70 V, the two
+levels of release 3.1 leave the margin below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Rail
+     - Top (run r31-top-full)
+     - Slice (run r31-slice-full)
+     - Sum of the two
+     - Left of 3%
+   * - VDD
+     - 1.68% (11.8 mV)
+     - 0.40% (2.8 mV)
+     - 2.08%
+     - 0.92% (6.4 mV)
+   * - VSS
+     - 1.48% (10.4 mV)
+     - 0.39% (2.7 mV)
+     - 1.87%
+     - 1.13% (7.9 mV)
+
+Both levels are within their shares. The sum adds the worst point of each
+level, which need not lie in the same place, so the margin left is if
+anything larger. The top's worst points lie in ``u_slice7`` on VDD and in
+``u_slice0`` on VSS, as in release 3.0, and the slice's at its walk cache
+macros. With the M7 pair centred, the top's VDD drop rose from 1.56% to
+1.68% and its VSS drop fell from 1.72% to 1.48%. The sums of release 3.0
+were 1.99% on VDD and 2.18% on VSS.
+
+Layers and keep-outs
+--------------------
+
+The slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+the top's supply mesh. Both the M7 straps and the M8 and M9 mesh extend over
+the whole die, so the parent must keep all of its own wires off the block on
+M1 to M9 and connect only at the edge pins and the bump sites. The layers are
+used as in release 3.0, with the same strap widths and pitches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Layer
+     - Slices
+     - Top
+   * - M1, M2
+     - cell rails, signals on M2
+     - cell rails in the spine, signals on M2
+   * - M3 to M6
+     - signals, M5 straps, M6 straps that are the slice's supply pins
+     - signals, the clock tree on M6, M5 and M6 straps in the spine
+   * - M7
+     - none
+     - signals and the clock trunk, the south pins, a VSS and VDD pair of
+       0.544 um straps 0.096 um apart every 5.824 um (centres at 3.612 and
+       4.252 um for the first pair), one pair centred on each slice
+   * - M8
+     - none
+     - supply mesh, 1.66 um straps every 5.4 um for each rail
+   * - M9
+     - none
+     - supply mesh and supply pins, 2.0 um straps every 7.143 um for each
+       rail, one under every bump site
+
+The column pitch of 157.248 um is 27 pitches of the M7 straps, so the pair
+over each slice falls at the same place in every column. Its middle lies
+0.002 um east of the slice's middle, where release 3.0 had it 0.27 um west,
+so every M7 strap has moved 0.272 um east. The M8 and M9 mesh has not moved.
+
+Spare cells
+-----------
+
+The spare cells are those of release 3.0, placed again by the 3.1 layout next
+to the same logic. The top carries 220 of them in ten groups of 22 along the
+spine, for changes in the metal layers alone. Each group has 20 logic gates of
+the ``_ASAP7_75t_L`` cells, a ``DFFHQNx1`` flop and one ``TIELOx1`` that ties
+every input of the group, with the outputs open. The spares are not in the
+scan chains, and the layout flow may neither move nor resize them (they are
+marked dont-touch). Their names are ``spare_<group>_<cell>_<n>``, the tie cell
+``spare_<group>_tie`` and its net ``spare_<group>_low``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Group
+     - Centre x (um)
+     - Centre y (um)
+     - Next to
+   * - 0
+     - 44.1
+     - 114.3
+     - the APB registers (``u_apb_regs``)
+   * - 1
+     - 63.7
+     - 132.5
+     - the teardown sequencer (``u_teardown``)
+   * - 2
+     - 125.6
+     - 127.1
+     - the spine's logic
+   * - 3
+     - 187.3
+     - 121.1
+     - the spine's logic
+   * - 4
+     - 249.1
+     - 125.3
+     - the spine's logic
+   * - 5
+     - 310.8
+     - 124.1
+     - the spine's logic
+   * - 6
+     - 372.6
+     - 124.0
+     - the spine's logic
+   * - 7
+     - 434.5
+     - 127.9
+     - the spine's logic
+   * - 8
+     - 496.4
+     - 125.2
+     - the spine's logic
+   * - 9
+     - 558.2
+     - 125.4
+     - the spine's logic
+
+The centres are the mean places of each group's cells in the routed layout.
+Neighbouring groups stand at most 61.9 um apart along the spine, as in
+release 3.0. The hand-off's ``spare_cells.txt`` (``make r31-top-spares``,
+``build/top_31/reports/spare_cells.txt``) lists every spare with its cell,
+group, place (lower left corner, um) and state. Its last lines check that
+every group has its tie cell and flop and that every free spare's inputs are
+on the group's tie net. All 210 spares are free.
+
+Masks
+-----
+
+Release 3.1 places and routes both levels again, so every mask is new and its
+hand-off has no ``masks.txt``. Nothing of the masks of release 3.0 can be
+reused.
+
+Registers
+---------
+
+The registers are those of release 3.0. Software reaches the block through
+seven 32-bit APB3 registers at offsets 0x000 to 0x018, decoded on the whole
+12-bit address. Their fields, the access timing and the commands are given
+in *Marseillaise-ATU interface*, section Registers. Each copy of the block
+needs its own APB select.
+
+Hand-off views
+--------------
+
+``make handoff`` (or ``make handoff-3.1``) collects the views of release 3.1
+in ``build/handoff-3.1/atu_top`` and ``build/handoff-3.1/atu_slice``, with
+this note, the note on the macro placement per way and ``MANIFEST.tsv``
+beside them. The parent needs only this folder, and the slice's views serve a
+tool that opens the top's hierarchy. Every view is written from the final
+routed layout, and the views and their names are those of release 3.0. The
+corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 26 10 18
+
+   * - View
+     - Files
+     - Corner
+     - Mode
+     - SDC
+   * - GDS
+     - ``atu_top.gds`` with the slices merged in, ``atu_slice.gds``
+     - all
+     - all
+     -
+   * - Netlist
+     - ``atu_top.v`` with the slices as instances, ``atu_slice.v``
+     - all
+     - all
+     -
+   * - Parasitics
+     - ``atu_top.spef`` for the top's own nets, ``atu_slice.spef``
+     - all (the kit has one set of extraction rules)
+     - all
+     -
+   * - SDC
+     - ``atu_top.sdc``, ``atu_top_shift.sdc``, ``atu_slice.sdc``
+     -
+     - functional, shift, functional
+     - as used by layout and sign-off, the slice's without
+       ``set_driving_cell``
+   * - LEF abstract
+     - ``atu_top.lef``, ``atu_slice.lef``
+     -
+     -
+     -
+   * - Spare cells
+     - ``spare_cells.txt``
+     -
+     -
+     -
+   * - Liberty, slow
+     - ``atu_top_slow.lib``, ``atu_slice_slow.lib``
+     - SS
+     - functional
+     - the functional SDC without ``set_driving_cell``
+   * - Liberty, typical
+     - ``atu_top_typ.lib``, ``atu_slice_typ.lib``
+     - TT
+     - functional
+     - the functional SDC without ``set_driving_cell``
+   * - Liberty, fast
+     - ``atu_top_fast.lib``, ``atu_slice_fast.lib``
+     - FF
+     - functional
+     - the functional SDC without ``set_driving_cell``
+
+The SPEF files are now written by the same extraction as sign-off's (OpenRCX
+with the platform's rules), where release 3.0 delivered the router's own.
+Each Liberty view is written in a session of its own with only that corner
+loaded, because with several corners loaded every view takes the slow
+corner's clock to output. The SDC read there has no ``set_driving_cell``,
+which would otherwise be added to every arc. The slice's views keep the
+clock's insertion inside the slice in their arcs.
+
+The three SDC files are those of release 3.0 as they are, so a parent that
+swaps the folder for that of 3.0 renames no file and changes no budget. Every
+other view of both levels is written again from the 3.1 layouts. The slice's
+LEF abstract keeps 3.0's outline and pins, and the top's has the moved south
+pins. A parent moving from 3.0 to 3.1 keeps its outline, bump sites, clocks,
+port budgets, resets, registers, scan chain lengths and its west and east
+pins, but takes the new south pin places and every view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Folder
+     - Revision
+     - Top level
+   * - ``build/handoff-3.1``
+     - 3 (release 3.1)
+     - the netlists of release 3.0 laid out again in the compact outline,
+       with hold closed on sign-off's extraction
+   * - ``build/handoff-3.0``
+     - 3 (release 3.0)
+     - revision 3 synthesized and laid out again at 1.25 ns in the compact
+       outline, on the compact slices
+   * - ``build/handoff-2.0``
+     - 3 (release 2.0)
+     - revision 3 laid out again at 1.111 ns in the outline of 1.x
+   * - ``build/handoff``
+     - 3 (release 1.4.1)
+     - ECO 2 on the routed 1.3 top, in the outline of 1.x
+
+``MANIFEST.tsv`` lists every file of the folder with its size and SHA-256,
+each named relative to the folder. It names the commit it was built from in
+its header, so its own bytes change with the commit, and it does not list
+itself. The GDS merge writes its date into the headers of the top's GDS, so
+two copies of ``atu_top.gds`` differ in those fields. The slice's GDS is
+written again without dates. Two builds of release 3.1 have not been
+compared.
+
+The views leave out what those of release 3.0 leave out.
+
+- The LEF abstract has no antenna figures and no power view. It blocks M1 to
+  M9 over the whole die, and its supply pins are the whole M9 straps only,
+  without the stubs where lower straps meet the die's edge.
+- The Liberty models describe the functional mode alone, with ``scan_en``
+  free as in the layout flow. Shift mode is not modelled, ``scan_en`` has no
+  arcs and ``scan_in`` has hold checks only.
+- Exceptions given with ``-through`` or ``-to`` cannot be expressed in the
+  models. ``scan_out`` therefore keeps its arcs despite its false path, and
+  the resets get plain setup checks in place of their bounds from the pin.
+- The models hold no input drive, no port delays and no power data. Their
+  arcs include the 5% derates, the clock insertion inside the block and the
+  routed parasitics.
+- The typical model is neither repaired by the layout flow nor judged by
+  sign-off, which time only the slow and fast corners.
+
+Estimates
+---------
+
+The kit's SRAM views (``fakeram_256x64`` and ``fakeram7_128x64``) exist only
+at the typical corner, and every corner uses them. Sign-off therefore derates
+their delays by 10% either way instead of 5%, and every slack and Liberty
+arc that passes through an SRAM is an estimate.
+
+Power is computed at the typical corner on the testbench's sustained workload,
+with activity from a simulation without cell delays, so glitches are left out.
+The power check adds the specification's 2.0 mW for every active 256x64 and
+1.2 mW for every active 128x64 to each SRAM's own Liberty power, so the SRAMs
+count about twice (35.34 of the 38.17 mW of each slice in run r31-slice-full).
+The 310.9 mW of the whole die in run r31-top-full (305.3 mW of it in the eight
+slices) and the currents and drops above rest on it and are pessimistic
+estimates. *Marseillaise-ATU specification*, section Power grid, gives the
+figures.
+
+The top's slack in sign-off is timed with the slices by their Liberty views.
+The project's flat timing check times the whole hierarchy from the routed
+netlists and parasitics of both levels, which in release 3.1 are sign-off's
+extraction. The table gives its worst slack in each part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Flat timing, functional mode
+     - Setup at SS, 3.0
+     - Setup at SS, 3.1
+     - Hold at FF, 3.0
+     - Hold at FF, 3.1
+   * - Top to top
+     - +150.7 ps
+     - +80.5 ps
+     - +10.2 ps
+     - +8.2 ps
+   * - Across the boundary
+     - +212.1 ps
+     - +250.0 ps
+     - +13.7 ps
+     - +7.9 ps
+   * - Inside the slices
+     - +101.0 ps
+     - +77.0 ps
+     - +14.1 ps
+     - +10.1 ps
+
+The project's floors for the flat check, +62.5 ps of setup at SS and +5 ps of
+hold at FF in both modes, are all met (run r31-closure). The top's setup
+margin is smaller than in release 3.0 by design, since its routed trim returns
+SLVT cells to LVT wherever +80 ps of setup remains. In release 3.1 the slice's
+worst setup path at sign-off (+78.1 ps in run r31-slice-full) runs from a
+register of the walker back to itself (``u_walker.u_step.issue_phase[1]``),
+and the flat check finds the same path the worst inside the slices. The
+slice's worst hold path (+9.0 ps) starts at its pin ``ctx_data[33]`` and is
+timed against the budget of its constraints, where the flat check times such
+paths across the boundary instead. The distances from the read-data pins of
+the way macros to the compare logic, and the slack of that read, have not been
+measured on the 3.1 slice for these notes.

@@ -1,0 +1,105 @@
+Macro placement per way
+=======================
+
+The slice of release 3.1 holds its nine macros where the compact slice of
+release 3.0 holds them, in the same core of 145.476 x 103.14 um, so the
+arrangement and every place below are those of release 3.0. The translation
+cache keeps one ``fakeram_256x64`` macro per way, and all four are read in the
+same cycle. The read, the four-way tag compare and the way select stay one
+cycle (E3), so the read data of all four macros must reach the compare logic
+in a short, equal distance.
+
+The kit's 256x64 macro (16.72 x 42.0 um) has every pin on its west edge on M4.
+The 64 read-data pins take the lowest 18.2 um of that edge, the write data the
+middle, and address, enables and clock the top. We turn the macros so that all
+four pin edges face a 24 um column in the middle of the core (x 61.818 to
+85.818 um) and all four read-data groups meet at the block's horizontal centre
+line (y 62.0 um), 59% up the core.
+
+The table gives the places in the slice (147.636 x 105.3 um, drawn in R0 with
+its pins on the south edge). Locations are the lower left corner of each macro
+in um. The read-data pins are given from the macro's pin layout at each place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 18 20 28
+
+   * - Way
+     - Position
+     - Orientation
+     - Location
+     - Pin edge
+     - Read-data pins
+   * - 0
+     - northwest
+     - MY
+     - 45.098, 62.100
+     - east, x 61.818
+     - y 62.15 to 80.32, south end
+   * - 1
+     - southwest
+     - R180
+     - 45.098, 19.980
+     - east, x 61.818
+     - y 43.76 to 61.93, north end
+   * - 2
+     - northeast
+     - R0
+     - 85.818, 62.100
+     - west, x 85.818
+     - y 62.15 to 80.32, south end
+   * - 3
+     - southeast
+     - MX
+     - 85.818, 19.980
+     - west, x 85.818
+     - y 43.76 to 61.93, north end
+
+The instances are ``u_lookup.g_way[0].u_way.u_macro`` to
+``u_lookup.g_way[3].u_way.u_macro``. The compare and way select belong in
+the column, within 20 um of every read-data group. The distances from the
+read-data pins to the compare and the slack of the read have not been
+measured on the 3.1 layout for this note.
+
+The other five macros stand at the core's edges with their pins toward the
+walker, also as in release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Orientation
+     - Location
+   * - tenant context, 256x64
+     - ``u_walker.u_tables.u_context.u_macro``
+     - MY
+     - 1.080, 62.100
+   * - stage-1 walk cache way 0, 128x64
+     - ``u_walker.u_tables.u_s1_way0.u_macro``
+     - MY
+     - 1.080, 40.230
+   * - stage-1 walk cache way 1, 128x64
+     - ``u_walker.u_tables.u_s1_way1.u_macro``
+     - MY
+     - 1.080, 18.360
+   * - stage-2 walk cache way 0, 128x64
+     - ``u_walker.u_tables.u_s2_way0.u_macro``
+     - R0
+     - 129.836, 62.370
+   * - stage-2 walk cache way 1, 128x64
+     - ``u_walker.u_tables.u_s2_way1.u_macro``
+     - R0
+     - 129.836, 40.500
+
+The spacing of stacked macros, the halos, the strip for the queues along the
+pin edge and the placer's target density are those of release 3.0. The 3.1
+slice takes its settings from the compact slice's, so
+``flow/slice_compact/macros.tcl`` places the macros, and the project's check
+of macro places finds the outline and all nine macros of the routed 3.1 slice
+equal to those of 3.0 (run r31-closure).
+
+In release 3.1 the slice's worst static drop lies at the walk caches, at
+``u_walker.u_tables.u_s1_way0.u_macro`` on VDD (0.40%) and at
+``u_walker.u_tables.u_s2_way1.u_macro`` on VSS (0.39%), where release 3.0
+had it at a leaf buffer of the clock tree (run r31-slice-full).
