@@ -20,10 +20,10 @@ reason = "the package and the fabric see the 3.0 die unchanged; only the slices,
 # rail, the flat floors, the spread over the top's registers, channels, the pins within the spine,
 # scan_en's arrival) are the project's own checks in make signoff.
 
-# 3.0's die: 155,359 um2
+# 3.0's die: 155,359.0854 um2 (run release-3.0)
 [[goal]]
 figure = "die_area_um2"
-max = 155359
+max = 155359.0854
 
 # Setup at SS at least 5% of the period, since every SRAM path rests on typical-only views
 [[goal]]

@@ -18,7 +18,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offs
 # puts a VDD and VSS pair on the middle of every slice, where the drop analysis feeds a hardened
 # block's current into its pins. The grid builder centres the first strap of a pair on the offset,
 # so the pair's middle lies half a width and half a spacing east of it.
-set strap_width 0.544
+# The straps are 0.416 um wide, not 3.0's 0.544 um: the south pins keep 3.0's places, and wider
+# centred straps would come within 0.02 um of 11 of them, under the 0.072 um that M7 needs beside a
+# wide wire.
+set strap_width 0.416
 set strap_spacing 0.096
 set strap_pitch 5.824
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
