@@ -14,6 +14,22 @@ atu_slice,setup_slack_ns,0.104194
 atu_slice,synth_cells,26836
 atu_slice,timed_endpoints,30450
 atu_slice,wire_length_um,324161
+atu_slice_31,bench_cycles,11038
+atu_slice_31,bench_hit_latency_cycles,7
+atu_slice_31,bench_translations_per_cycle,1
+atu_slice_31,cell_area_um2,5161.07
+atu_slice_31,core_area_um2,15004.4
+atu_slice_31,die_area_um2,15546.1
+atu_slice_31,excepted_endpoints,0
+atu_slice_31,exceptions,2
+atu_slice_31,hold_slack_ns,0.009009
+atu_slice_31,own_power_mw,2.83121
+atu_slice_31,period_ns,1.25
+atu_slice_31,power_mw,38.1683
+atu_slice_31,setup_slack_ns,0.07812
+atu_slice_31,synth_cells,26836
+atu_slice_31,timed_endpoints,30450
+atu_slice_31,wire_length_um,297084
 atu_slice_compact,bench_cycles,11038
 atu_slice_compact,bench_hit_latency_cycles,7
 atu_slice_compact,bench_translations_per_cycle,1
@@ -62,6 +78,23 @@ atu_top,setup_slack_ns,0.16395
 atu_top,synth_cells,11279
 atu_top,timed_endpoints,26742
 atu_top,wire_length_um,513384
+atu_top_31,bench_cycles,11038
+atu_top_31,bench_hit_latency_cycles,7
+atu_top_31,bench_translations_per_cycle,1
+atu_top_31,cell_area_um2,3442.37
+atu_top_31,core_area_um2,23579.8
+atu_top_31,die_area_um2,155359
+atu_top_31,excepted_endpoints,821
+atu_top_31,exceptions,20
+atu_top_31,hold_slack_ns,0.008042
+atu_top_31,max_delays_ns,11.25
+atu_top_31,own_power_mw,5.54405
+atu_top_31,period_ns,1.25
+atu_top_31,power_mw,310.891
+atu_top_31,setup_slack_ns,0.069106
+atu_top_31,synth_cells,11299
+atu_top_31,timed_endpoints,26742
+atu_top_31,wire_length_um,478927
 atu_top_compact,bench_cycles,11038
 atu_top_compact,bench_hit_latency_cycles,7
 atu_top_compact,bench_translations_per_cycle,1

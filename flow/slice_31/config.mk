@@ -7,7 +7,7 @@ include $(SLICE_31_FLOW_DIR)/../slice_compact/config.mk
 # Repair after the tree
 # Setup only, with the constraints' uncertainties. Hold is mended once, on the routed layout, where
 # the delay cells are free: after the tree and after global routing it took 1,028 buffers in a trial
-# layout, and once on the routed layout 36 buffers and 325 delay cells (run slice-31-closure).
+# layout, and once on the routed layout 36 buffers and 325 delay cells (run r31-slice-clock-power).
 export POST_CTS_TCL = $(SLICE_31_FLOW_DIR)/cts_post.tcl
 export HOLD_INPUT_UNCERTAINTY =
 export ROUTED_HOLD_ONLY = 1
