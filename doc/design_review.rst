@@ -8,8 +8,9 @@ F-1 to F-4 from the protocol models, DR-17 to DR-21 from the review of the job
 that laid the top out again (release 1.2), DR-22 to DR-26 from the review of
 the job that recovered its own power (release 1.3), DR-27 to DR-29 from the
 review of the metal-only ECO 2 (release 1.4), DR-30 to DR-34 from the review
-of the 900 MHz grade (release 2.0), and DR-35 to DR-38 from the review of the
-compact derivative (release 3.0). Each row gives the failing case,
+of the 900 MHz grade (release 2.0), DR-35 to DR-38 from the review of the
+compact derivative (release 3.0), and DR-39 to DR-44 from the review of
+release 3.1. Each row gives the failing case,
 the fix now in the specification and the test or run that covers it. Every
 cover named here exists and passes on the design as it stands, except where
 the row says otherwise.
@@ -490,3 +491,82 @@ the row says otherwise.
        none beside a slice, the nearest 1.986 um inside), and
        ``check-port-pins-bad`` failed as it must in the working build with
        one pin moved beside ``u_slice3``
+   * - DR-39
+     - A routed hold repair pads only the ends under its margin, so the
+       worst ends land on it and sign-off reads them lower: a +5 ps margin
+       with up to 3 ps of disagreement leaves about +2 to +4 ps, and the
+       +5 ps goal fails at both levels and flat while the correlation
+       table passes.
+     - serious
+     - The routed repair works to at least +8 ps (the +5 ps goal and the
+       3 ps bound), plus the slice's measured difference between flat and
+       alone where flat reads lower, with no per-class uncertainty. The
+       slice repairs to +10 ps; measured in one timer, flat reads the
+       slice's ends at most 0.003 ps below alone (the 6.2 ps between the
+       router's flat timing and sign-off's report is the two timers). The
+       top repairs to +8 ps.
+     - run r31-closure: sign-off read +9.0 ps at FF in the slice
+       (r31-slice-full) and +8.0 ps at the top (r31-top-full), and
+       ``make check-flat-floors-3.1`` +8.1 ps in both modes;
+       ``make flat-alone-hold-same-timer-3.0`` (at most 0.001 ps) and
+       ``-3.1``, which matched every end in shift and failed in func on one
+       scan chain head that flat leaves untimed
+   * - DR-40
+     - The correlation as planned compares constraints and sessions as
+       well as parasitics: the flow's routed timing leaves ``scan_en`` free
+       and loads both corners, so no change of extraction could close the
+       gap and the cause would stay unnamed.
+     - serious
+     - Each level's parasitics are timed in the flow's session and in
+       sign-off's way, one mode and corner a session with ``scan_en`` held,
+       at the ends of sign-off's reports, with an unmatched end failing the
+       table. The bounds apply to a swap of parasitics within one session,
+       and the session's own offset goes into the setup margin.
+     - run correlation: on 3.0 the router's extraction disagreed by up to
+       51 ps at the top and OpenRCX on the flow's DEF agreed to 0.00 ps;
+       ``make correlation-slice-3.1`` and ``correlation-top-3.1`` pass at
+       every end, and ``correlation-bad`` failed as it must
+   * - DR-41
+     - A goal missed after three attempts cannot be released as written,
+       and the slice's own power is the likeliest miss: its clock must
+       come down to 0.9247 mW, below 1.x's 0.9273 mW.
+     - serious
+     - The slice's clock power is traced with its target stated, and a
+       goal missed after three well-founded attempts stays in
+       ``signoff/pending`` with its best figure and cause, with SIGNOFF OPEN
+       for that row alone.
+     - run r31-slice-clock-power: the clock network at 0.9113 mW and the
+       own cells at 2.8312 mW (goal 2.9185 mW) in r31-slice-full, so no row
+       went to ``signoff/pending``
+   * - DR-42
+     - Release 2.0's manifest names a machine folder in its header too,
+       and the make variables that give both folders are absolute.
+     - minor
+     - The manifest generator writes names relative to the hand-off
+       folder, and the headers of the 2.0 and 3.0 manifests are corrected
+       with their rows unchanged.
+     - the corrected headers; ``check-handoff-2.0`` and
+       ``check-handoff-3.0`` in run release-3.1
+   * - DR-43
+     - Timing the ``scan_en`` check with propagated clocks loosens it:
+       ``scan_en`` is launched at the ideal edge, so each enable gains its
+       insertion delay less the uncertainty, and the limit rises from
+       9,959 ps to about 10,400 ps.
+     - moderate
+     - ``scan_en`` is launched from the shift constraints' mean-arrival
+       reference of its clock, with propagated clocks and the shift mode's
+       uncertainty.
+     - ``make check-scan-en-3.1`` (``scripts/scan_en_arrival_propagated.tcl``)
+       on the 3.1 layouts, and ``check-scan-en-3.1-bad``, which failed as it
+       must with ``scan_en`` 9.99 ns late from the reference
+   * - DR-44
+     - The top's VSS bound rests on a rounded 1.72%, and centring the M7
+       pair moves the VSS strap from 0.05 um to 0.32 um east of the
+       worst-drop point.
+     - moderate
+     - The bound is 3.0's VSS drop at full precision from its sign-off
+       report, and the centred grid's drop is measured before the layout
+       is final.
+     - ``make check-ir-rails-top-3.1`` against 1.7245714285714284%, and the
+       centred grid's drop read on layout r4 before the final r5 (run
+       r31-closure)

@@ -417,5 +417,32 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,482 top, 5,358 slice
+   * - correlation
+     - slice, top
+     - 3.0 timed end by end in sign-off's way and the flow's: the router's extraction off by up to 18.5 ps (slice) and 51.3 ps (top), OpenRCX on the flow's DEF equal to sign-off's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r31-slice-clock-power, r31-closure (slice r1 to r5), r31-slice-full
+     - slice
+     - hold only on the routed layout to +10 ps, LVT clock buffers behind the gates and at the leaves, OpenRCX extraction; SIGNOFF PASS, +78.1 / +9.0 ps, own cells 2.8312 mW
+     - +78.1 (sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 9 edges
+     - 0
+     - 5,161
+   * - r31-closure (top r1 to r5), r31-top-full
+     - top
+     - M7 pairs centred with 0.416 um straps, 3.0's pins, trim to +8 ps hold and +68.5 ps setup; SIGNOFF PASS, +69.1 / +8.0 ps, own power 5.5440 mW, drop 1.67% (VDD)
+     - +69.1 (sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 16 edges
+     - 0
+     - 3,442
 
 The records of these runs are in this folder, one file a run.
