@@ -268,3 +268,33 @@ the scan shift both compact netlists. The latest ``scan_en`` arrival at any
 scan or clock gate enable of the routed hierarchy is checked flat at SS by
 ``make check-scan-en-compact`` (``scripts/scan_en_arrival.tcl``), which failed
 as it must with ``scan_en`` 9.99 ns late (``make check-scan-en-bad``).
+
+Release 3.1
+-----------
+
+Release 3.1 changes no RTL, no testbench and no synthesized netlist, and runs
+at 1.25 ns. The slice's bench (15 of 15 items) and the top's bench (16 of 16)
+pass on the 3.1 levels with every hit 7 cycles after its request and one
+translation a cycle over 11,038 cycles, gate-level simulation passes 24 of 24
+items on each level's routed netlist, and equivalence with 3.0's synthesis
+passes at both levels (runs r31-slice-full and r31-top-full). The scan shift
+passes through every chain of both routed netlists.
+
+``scan_en`` is checked flat at SS by ``make check-scan-en-3.1``
+(``scripts/scan_en_arrival_propagated.tcl``), which launches it from the
+shift constraints' reference pin of each clock, the register nearest the
+clock's mean arrival, with propagated clocks and the shift mode's 40 ps of
+setup uncertainty, and judges every scan and clock gate enable against one
+shift cycle plus its capture latency less the launch latency, the
+uncertainty and its setup. It fails on an enable past that limit, on a
+launch at the ideal edge, on a missing pin table and on a time-out, and
+failed as it must with ``scan_en`` 9.99 ns late from the reference
+(``make check-scan-en-3.1-bad``).
+
+The correlation tables (``scripts/correlation_table.py``, ``make
+correlation-slice-3.1`` and ``correlation-top-3.1``) fail on an end of
+sign-off's reports without a partner in the sessions and on a difference
+past 3 ps (hold) or 5 ps (setup), and failed as they must on a bad pair of
+reports (``make correlation-bad``). The strap centring check failed as it
+must on 3.0's top (``make check-strap-centring-bad``), and the buffer goals on
+3.0's own 6,119 cells (``make check-cells-3.1-bad``).
