@@ -230,6 +230,30 @@ reads setup better than sign-off's way by at most 0.87 ps (top) and never on
 the slice, so the top's routed setup margin takes 1 ps for the session and
 the slice's none.
 
+Release 3.1
+-----------
+
+Both 3.1 levels extract their routed layout with this file, in the routed
+repair and in the final report, so the flow's parasitics are sign-off's. On
+the release layouts (slice r5, top r5, sign-off runs r31-slice-full and
+r31-top-full), ``make correlation-slice-3.1`` and ``correlation-top-3.1``
+passed with the flow's own ``6_final.spef`` (tables
+``runs/correlation/slice-3.1-flow.tsv`` and ``top-3.1-flow.tsv``)::
+
+   PASS func setup: 837 ends, 837 paired, 0 past 5 ps; flow - signoff +0.00 to +0.00 ps; session offset -28.43 to +0.85 ps, mean -2.27 ps
+   PASS func hold: 790 ends, 790 paired, 0 past 3 ps; flow - signoff +0.00 to +0.00 ps; session offset -0.08 to +1.16 ps, mean +0.86 ps
+   PASS correlation flow against signoff: 3057 ends, 0 failures
+   PASS func setup: 464 ends, 464 paired, 0 past 5 ps; flow - signoff +0.00 to +0.00 ps; session offset -9.44 to -0.01 ps, mean -0.86 ps
+   PASS func hold: 427 ends, 427 paired, 0 past 3 ps; flow - signoff +0.00 to +0.00 ps; session offset -4.94 to +0.06 ps, mean -0.29 ps
+   PASS correlation flow against signoff: 1313 ends, 0 failures
+
+The first three lines are the slice's, the last three the top's. Without
+the 20 ps at the input captures the slice's hold offset fell from a mean of
+-8.24 ps to +0.86 ps. The 3.1 top's session never read setup better than
+sign-off's way, and the slice's by at most 0.85 ps, which its +78.1 ps at
+sign-off covers many times. The top's routed setup margin of 68.5 ps keeps
+the 1 ps that the 3.0 top needed.
+
 Bad input and what was not run
 ------------------------------
 
@@ -243,8 +267,7 @@ moves one hold end by 6 ps. The table failed on each:
    FAIL func SS setup context_word[0]$_DFF_P_/D: no partner in sign-off's report
    FAIL func FF hold u_lookup.e2_offset[0]$_DFF_P_/SI: extracted 21.04 ps against signoff 15.04 ps, +6.00 ps past 3 ps
 
-The 3.1 targets were not run, since neither 3.1 layout nor its sign-off run
-existed. The TT corner and the ends outside the table were not compared. The
+The TT corner and the ends outside the table were not compared. The
 session offset was not split further into its parts (two corners, the free
 ``scan_en``, the libraries and the layout tool's timer), and no session of
 the flow's way holds the shift constraints.
