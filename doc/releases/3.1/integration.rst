@@ -25,22 +25,28 @@ The margin that this frees is returned as fewer buffers, LVT cells in place of
 SLVT cells and less power. Inside the slice the clock buffers behind the clock
 gates and the last buffers ahead of the free-running registers are LVT (557 of
 the tree's 585). In the top the M7 supply pair over each slice is now centred
-on it.
+on it, on narrower straps, and every signal pin stays where release 3.0 has
+it.
 
-The slice is signed off at 1.25 ns on its 3.1 layout (run r31-slice-full),
-with +78.1 ps of setup at SS and +9.0 ps of hold at FF. The top's sign-off run
-on its 3.1 layout with those slices in place (run r31-top-full) ends SIGNOFF
-FAIL, so the top of release 3.1 is not signed off. Its timing passes, with
-+80.4 ps of setup at SS and +7.7 ps of hold at FF, and so do all its other
-checks but two. The frozen check finds 121 south pins moved from their 3.0
-places (see `Outline and pins`_), and the goal on die area, set at 155,359
-um2, fails on the die of 155,359.09 um2, which is 3.0's die unchanged. The
-project's own checks ran on both layouts as 28 steps of ``make
+Both levels are signed off at 1.25 ns on their 3.1 layouts. The slice's
+sign-off run (r31-slice-full) gives SIGNOFF PASS with +78.1 ps of setup at SS
+and +9.0 ps of hold at FF. The top's run with those slices in place
+(r31-top-full) gives SIGNOFF PASS with 31 checks passed and three not
+applicable, +69.1 ps of setup at SS and +8.0 ps of hold at FF. Its frozen
+check finds the ports, pins, pin order and outline of release 3.0 unchanged.
+
+The project's own checks ran on both layouts as 28 steps of ``make
 signoff-checks-3.1``, and all passed, the two steps on bad inputs by failing
 as they must (run r31-closure). The drop checks against each level's share,
 the correlation tables against sign-off's timing and the check of 3.0's
-hand-off, which are also steps of that target, were not in that run. The clean
-release run (release-3.1) has not been made, so no figure here comes from it.
+hand-off, which are also steps of that target, were not in that run. The two
+correlation tables were made on their own afterwards. ``make
+correlation-slice-3.1`` passed at all 3,057 ends of the slice and ``make
+correlation-top-3.1`` at all 1,313 ends of the top, and at every end the
+flow's parasitics read the same slack as sign-off's. In functional mode the
+flow's timing session read no end of the top better than sign-off's for
+setup. The clean release run (release-3.1) had not ended when these notes
+were written, and no figure here comes from it.
 
 Unless a run is named, the figures below are those of release 3.1: the slice's
 from run r31-slice-full, the top's from run r31-top-full, and the rest from
@@ -54,12 +60,13 @@ extraction wherever they did not come from sign-off.
 Outline and pins
 ----------------
 
-The outline and the places of the slices are those of release 3.0. The die is
-619.380 x 250.830 um (155,359 um2), and its core is the whole die. The slices
-stand in four columns 157.248 um apart, with channels of 9.612 um between
-them, the south row (``u_slice0`` to ``u_slice3``) mirrored about X so that
-its pins face north, and the north row (``u_slice4`` to ``u_slice7``) in R0
-from y = 145.53 um. The spine between them runs from y = 105.30 to 145.53 um.
+The outline and the places of the slices are those of release 3.0. The die
+is 619.380 x 250.830 um (155,359.0854 um2), and its core is the whole die.
+The slices stand in four columns 157.248 um apart, with channels of 9.612 um
+between them, the south row (``u_slice0`` to ``u_slice3``) mirrored about X
+so that its pins face north, and the north row (``u_slice4`` to
+``u_slice7``) in R0 from y = 145.53 um. The spine between them runs from
+y = 105.30 to 145.53 um.
 
 Every signal pin sits on the die edge, and the supply pins are the M9 straps
 (see `Supplies`_). Positions are measured from the southwest corner on the
@@ -111,28 +118,28 @@ the exact place of every bit.
        ``apb_pslverr``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``
      - south
      - M7
-     - x 2.512 to 45.968
+     - x 2.512 to 46.096
    * - Scan
      - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - south
      - M7
-     - x 46.352 to 66.512
+     - x 46.480 to 66.640
 
 The west and east pins are 0.084 x 0.024 um on a 0.24 um pitch, except that
 every ninth east pin from ``walk_req_tag[1]`` down sits 0.048 um above its
 step (14 pins). They are placed from 2 um below the north row downward, so
 all of them lie within the spine, and the lowest (``walk_rsp_data[63]``) is
 7.5 um above the south row. The south pins are 0.032 x 0.070 um on a
-0.384 um pitch, placed eastward from x = 1.0 um and stepped over each M7
-supply strap. They sit under the southwest slice and reach the spine
-over it on M7. In all there are 380 signal pins.
+0.384 um pitch, placed eastward from x = 1.0 um and stepped over the M7
+supply straps of release 3.0. They sit under the southwest slice and reach
+the spine over it on M7. In all there are 380 signal pins.
 
-The 254 west and east pins are exactly where release 3.0 has them. The south
-pins keep their order and shape, but because the M7 straps have moved (see
-`Layers and keep-outs`_), 121 of the 126 lie west of their 3.0 places: 110
-by 0.128 um, ten by 1.728 um and ``apb_penable`` by 1.664 um. Only the four
-clock and reset pins and ``apb_psel`` have not moved. A parent that has
-routed to the south pins of release 3.0 must route to them again.
+Every signal pin has the place, shape and layer that it has in release 3.0,
+which the frozen check of run r31-top-full confirms, so a parent that has
+routed to the pins of release 3.0 changes nothing. The M7 straps of 3.1 lie
+further east than 3.0's (see `Layers and keep-outs`_). The south pins are
+still placed against the old straps, and every one of them keeps at least
+0.152 um from the new ones.
 
 Clocks
 ------
@@ -155,35 +162,35 @@ shift both run at 100 MHz.
      - Limit
    * - Insertion from the pin to the slice registers (flat)
      - 478.4 ps
-     - 501.5 ps
+     - 507.4 ps
      - 595 ps
    * - Pin to the slice clock pins, derated (before derate)
      - 282.5 (269.0) ps
-     - 294.4 (280.4) ps
+     - 300.3 (286.0) ps
      - 330 ps before derate
    * - Skew across the registers of all slices
      - 37.6 ps
-     - 44.9 ps
+     - 47.1 ps
      - 100 ps
    * - Spread of arrival at the eight slice clock pins
      - 4.7 ps
-     - 6.6 ps
+     - 8.8 ps
      -
    * - Mean arrival at the 329 port registers
      - 475.1 ps
-     - 503.7 ps
+     - 502.3 ps
      -
    * - Port registers from their mean
      - 6.9 ps
-     - 9.1 ps
+     - 12.2 ps
      - 25 ps
    * - Spread of arrival over the top's registers
      - 24.1 ps
-     - 22.8 ps
+     - 23.2 ps
      - 35 ps
    * - The same on ``apb_clk``
      - 17.5 ps
-     - 18.6 ps
+     - 29.3 ps
      - 50 ps
 
 The insertion, the skew and both port register rows come from the project's
@@ -200,23 +207,24 @@ grew from 172.9 to 181.6 ps at sign-off and its skew from 28.5 to 35.2 ps
 insertion in their arcs.
 
 The sign-off run r31-top-full measured the mean arrival at the 329
-``core_clk`` port registers as 473.0 ps at SS, 369.2 ps at TT and 312.5 ps
-at FF, and at the 81 ``apb_clk`` port registers as 171.5 ps at SS. The
-``core_clk`` port registers lay within 10.6 ps of their mean at the worst
+``core_clk`` port registers as 471.1 ps at SS, 368.0 ps at TT and 312.0 ps
+at FF, and at the 81 ``apb_clk`` port registers as 186.5 ps at SS. The
+``core_clk`` port registers lay within 15.1 ps of their mean at the worst
 corner (FF), against the command's bar of 5% of the period, 62.5 ps. The
-command's own skew figure for the top is 22.3 ps (34.9 ps in release 3.0),
+command's own skew figure for the top is 27.6 ps (34.9 ps in release 3.0),
 within its goal of 50 ps. The flow's routed timing report puts the mean at
-503.7 ps at SS and 336.0 ps at FF, with every port register within 9.1 ps
-and 7.3 ps of it. Both read the same parasitics, and the difference between
+502.3 ps at SS and 336.6 ps at FF, with every port register within 12.2 ps
+and 11.1 ps of it. Both read the same parasitics, and the difference between
 the two has not been traced for these notes.
 
 The top's clock gates sit at the centre of their registers, and each gate's
-tree is padded with delay buffers until its registers' mean arrival is within
-15 ps of the latest gate's, with the buffers of the mostly closed gates behind
-the gate, as in release 3.0. On the 3.1 top the means of the 106 gate groups
-run from 495.9 to 516.8 ps (SS). Where the top's registers see the clock later
-than the slices' registers, paths from the top into the slices lose setup
-margin against a top clocked with the slices, and paths the other way gain it.
+tree is padded with delay buffers of about 12 ps toward a window 15 ps wide
+below the latest gate's mean arrival, with the buffers of the mostly closed
+gates behind the gate, as in release 3.0. On the 3.1 top the means of the 106
+gate groups run from 494.6 to 515.4 ps (SS). Where the top's registers see
+the clock later than the slices' registers, paths from the top into the
+slices lose setup margin against a top clocked with the slices, and paths
+the other way gain it.
 The flat timing check gives the slack of the paths between the levels (see
 `Estimates`_).
 
@@ -255,7 +263,7 @@ Every output leaves a register next to its pin, and every data input goes
 straight into one, so the budgets below are the parent's share of a cycle.
 They are those of releases 1.4.1 and 3.0. A budget counts from the mean clock
 arrival at the block's port registers, not from the clock pin. At SS that mean
-is 473 ps (sign-off) to 504 ps (flow) after the clock pin in release 3.1,
+is 471 ps (sign-off) to 502 ps (flow) after the clock pin in release 3.1,
 against 455 ps (sign-off) to 475 ps (flow) in release 3.0 (see `Clocks`_). The
 parent should therefore clock the registers that talk to these ports with
 about the same insertion, or move the budgets by the difference. Both SDCs
@@ -372,11 +380,12 @@ The longest chain takes 3588 shift cycles, about 36 us at 100 MHz. A shift
 simulation of the routed netlists of both 3.1 levels has pushed 96 bits
 through each of the 20 chains (run r31-closure). The project's scan enable
 check launches ``scan_en`` from the mean-arrival reference of ``core_clk``
-that the shift constraints use (455.6 ps at SS), with propagated clocks and
+that the shift constraints use (460.5 ps at SS), with propagated clocks and
 the shift mode's 40 ps of uncertainty. It finds ``scan_en`` reaching all
 64,337 scan enable pins (63,338 scan flops and 999 clock gates) within
-1,953.5 ps of that launch, and the tightest pin, a clock gate in
-``u_slice5``, has 7,880.5 ps of slack against its limit of 9,774.7 ps. No
+1,414.4 ps of that launch. The tightest pin is the enable of a clock gate in
+``u_slice5`` (``u_walker.u_pending.u_candidate_gate``), reached after
+1,355.1 ps, with 8,419.8 ps of slack against its limit of 9,774.9 ps. No
 test patterns are delivered.
 
 Supplies
@@ -446,15 +455,29 @@ should plan for 494 mA.
      -
    * - The top's own cells
      - 5.5730 mW
-     - 5.5665 mW
+     - 5.5440 mW
      - 5.5730 mW at most
+   * - of which the clock network
+     - 1.8916 mW
+     - 1.9602 mW
+     -
+   * - of which the registers
+     - 1.6737 mW
+     - 1.6716 mW
+     -
+   * - of which the logic
+     - 2.0077 mW
+     - 1.9122 mW
+     -
    * - Whole die
      - 312.1 mW
      - 310.9 mW
      -
 
-The slice's goal is the own power of the 1.x slice. The figures count every
-SRAM about twice (see `Estimates`_), so they are pessimistic.
+The slice's goal is the own power of the 1.x slice, and the top's is that of
+release 3.0. At the top the clock network takes 0.0686 mW more than in
+release 3.0, and the logic 0.0955 mW less. The figures count every SRAM
+about twice (see `Estimates`_), so they are pessimistic.
 
 The specification's static drop of 3% per rail is shared between the levels,
 because their drops add. It gives 1.0% to the slice and 2.0% to the top,
@@ -472,23 +495,25 @@ levels of release 3.1 leave the margin below.
      - Sum of the two
      - Left of 3%
    * - VDD
-     - 1.68% (11.8 mV)
-     - 0.40% (2.8 mV)
-     - 2.08%
-     - 0.92% (6.4 mV)
+     - 1.666% (11.7 mV)
+     - 0.398% (2.8 mV)
+     - 2.064%
+     - 0.936% (6.5 mV)
    * - VSS
-     - 1.48% (10.4 mV)
-     - 0.39% (2.7 mV)
-     - 1.87%
-     - 1.13% (7.9 mV)
+     - 1.560% (10.9 mV)
+     - 0.386% (2.7 mV)
+     - 1.946%
+     - 1.054% (7.4 mV)
 
 Both levels are within their shares. The sum adds the worst point of each
 level, which need not lie in the same place, so the margin left is if
 anything larger. The top's worst points lie in ``u_slice7`` on VDD and in
 ``u_slice0`` on VSS, as in release 3.0, and the slice's at its walk cache
-macros. With the M7 pair centred, the top's VDD drop rose from 1.56% to
-1.68% and its VSS drop fell from 1.72% to 1.48%. The sums of release 3.0
-were 1.99% on VDD and 2.18% on VSS.
+macros. With the M7 pair centred and its straps narrowed (see `Layers and
+keep-outs`_), the top's VDD drop rose from 1.561% to 1.666% and its VSS drop
+fell from 1.725% to 1.560%. Release 3.1 bounds the top's VSS drop by 3.0's
+figure, and the sign-off run reads it 0.165 points below. The sums of release
+3.0 were 1.99% on VDD and 2.18% on VSS.
 
 Layers and keep-outs
 --------------------
@@ -497,7 +522,8 @@ The slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
 the top's supply mesh. Both the M7 straps and the M8 and M9 mesh extend over
 the whole die, so the parent must keep all of its own wires off the block on
 M1 to M9 and connect only at the edge pins and the bump sites. The layers are
-used as in release 3.0, with the same strap widths and pitches.
+used as in release 3.0, with the same strap widths and pitches except on M7,
+whose straps are narrower and have moved.
 
 .. list-table::
    :header-rows: 1
@@ -515,8 +541,8 @@ used as in release 3.0, with the same strap widths and pitches.
    * - M7
      - none
      - signals and the clock trunk, the south pins, a VSS and VDD pair of
-       0.544 um straps 0.096 um apart every 5.824 um (centres at 3.612 and
-       4.252 um for the first pair), one pair centred on each slice
+       0.416 um straps 0.096 um apart every 5.824 um (centres at 3.672 and
+       4.184 um for the first pair), one pair centred on each slice
    * - M8
      - none
      - supply mesh, 1.66 um straps every 5.4 um for each rail
@@ -527,8 +553,13 @@ used as in release 3.0, with the same strap widths and pitches.
 
 The column pitch of 157.248 um is 27 pitches of the M7 straps, so the pair
 over each slice falls at the same place in every column. Its middle lies
-0.002 um east of the slice's middle, where release 3.0 had it 0.27 um west,
-so every M7 strap has moved 0.272 um east. The M8 and M9 mesh has not moved.
+0.002 um west of the slice's middle, where release 3.0 had it 0.27 um west
+with straps of 0.544 um (centres at 3.34 and 3.98 um). The VSS straps have
+moved 0.332 um east and the VDD straps 0.204 um east. The straps were
+narrowed because the south pins keep their 3.0 places. Centred straps of
+0.544 um would stand 0.02 um from 11 of those pins, under the 0.072 um that
+M7 needs beside a wide wire, while straps of 0.416 um leave at least
+0.152 um. The M8 and M9 mesh has not moved.
 
 Spare cells
 -----------
@@ -551,53 +582,54 @@ marked dont-touch). Their names are ``spare_<group>_<cell>_<n>``, the tie cell
      - Centre y (um)
      - Next to
    * - 0
-     - 44.1
-     - 114.3
+     - 43.8
+     - 114.6
      - the APB registers (``u_apb_regs``)
    * - 1
-     - 63.7
-     - 132.5
+     - 65.1
+     - 132.7
      - the teardown sequencer (``u_teardown``)
    * - 2
-     - 125.6
-     - 127.1
+     - 126.6
+     - 125.7
      - the spine's logic
    * - 3
-     - 187.3
-     - 121.1
+     - 188.4
+     - 122.0
      - the spine's logic
    * - 4
-     - 249.1
-     - 125.3
+     - 250.0
+     - 125.6
      - the spine's logic
    * - 5
-     - 310.8
-     - 124.1
+     - 311.5
+     - 124.3
      - the spine's logic
    * - 6
-     - 372.6
+     - 373.2
      - 124.0
      - the spine's logic
    * - 7
-     - 434.5
+     - 434.9
      - 127.9
      - the spine's logic
    * - 8
-     - 496.4
+     - 496.6
      - 125.2
      - the spine's logic
    * - 9
      - 558.2
-     - 125.4
+     - 127.4
      - the spine's logic
 
-The centres are the mean places of each group's cells in the routed layout.
-Neighbouring groups stand at most 61.9 um apart along the spine, as in
-release 3.0. The hand-off's ``spare_cells.txt`` (``make r31-top-spares``,
-``build/top_31/reports/spare_cells.txt``) lists every spare with its cell,
-group, place (lower left corner, um) and state. Its last lines check that
-every group has its tie cell and flop and that every free spare's inputs are
-on the group's tie net. All 210 spares are free.
+The centres are the means of the lower left corners of each group's cells in
+the routed layout. Neighbouring groups stand at most 61.8 um apart along the
+spine (61.9 um in release 3.0). The hand-off's ``spare_cells.txt``
+(``make r31-top-spares``, ``build/top_31/reports/spare_cells.txt``) lists
+every spare with its cell, group, place (lower left corner, um) and state.
+Its last lines check that every group has its tie cell and flop and that
+every free spare's inputs are on the group's tie net. All 210 spares are
+free.
 
 Masks
 -----
@@ -692,11 +724,12 @@ clock's insertion inside the slice in their arcs.
 
 The three SDC files are those of release 3.0 as they are, so a parent that
 swaps the folder for that of 3.0 renames no file and changes no budget. Every
-other view of both levels is written again from the 3.1 layouts. The slice's
-LEF abstract keeps 3.0's outline and pins, and the top's has the moved south
-pins. A parent moving from 3.0 to 3.1 keeps its outline, bump sites, clocks,
-port budgets, resets, registers, scan chain lengths and its west and east
-pins, but takes the new south pin places and every view.
+other view of both levels is written again from the 3.1 layouts. The LEF
+abstracts that come out are byte for byte those of ``build/handoff-3.0``,
+since neither level's outline, signal pins or supply pins have moved. A
+parent moving from 3.0 to 3.1 keeps its outline, pins, bump sites, clocks,
+port budgets, resets, registers and scan chain lengths, and takes the other
+views again.
 
 .. list-table::
    :header-rows: 1
@@ -779,14 +812,14 @@ extraction. The table gives its worst slack in each part.
      - Hold at FF, 3.1
    * - Top to top
      - +150.7 ps
-     - +80.5 ps
+     - +69.2 ps
      - +10.2 ps
      - +8.2 ps
    * - Across the boundary
      - +212.1 ps
-     - +250.0 ps
+     - +253.7 ps
      - +13.7 ps
-     - +7.9 ps
+     - +8.1 ps
    * - Inside the slices
      - +101.0 ps
      - +77.0 ps
@@ -795,13 +828,23 @@ extraction. The table gives its worst slack in each part.
 
 The project's floors for the flat check, +62.5 ps of setup at SS and +5 ps of
 hold at FF in both modes, are all met (run r31-closure). The top's setup
-margin is smaller than in release 3.0 by design, since its routed trim returns
-SLVT cells to LVT wherever +80 ps of setup remains. In release 3.1 the slice's
-worst setup path at sign-off (+78.1 ps in run r31-slice-full) runs from a
-register of the walker back to itself (``u_walker.u_step.issue_phase[1]``),
-and the flat check finds the same path the worst inside the slices. The
-slice's worst hold path (+9.0 ps) starts at its pin ``ctx_data[33]`` and is
-timed against the budget of its constraints, where the flat check times such
-paths across the boundary instead. The distances from the read-data pins of
-the way macros to the compare logic, and the slack of that read, have not been
-measured on the 3.1 slice for these notes.
+margin is smaller than in release 3.0 by design. The flow keeps +68.5 ps of
+routed setup, and its trim returns SLVT cells to LVT wherever the worst path
+through them keeps that margin. The margin is the floor of +62.5 ps, plus the
+5 ps by which the flow's parasitics may move an end's slack against
+sign-off's, plus 0.87 ps, the most by which the flow's timing session read an
+end of the 3.0 top better than sign-off's (run correlation), rounded up.
+Sign-off reads the top's worst setup path (+69.1 ps) in the response merge,
+from a queue's read pointer to the response port register, and its worst
+hold path (+8.0 ps) from ``rsp_addr[7]`` of ``u_slice6`` into that slice's
+response queue.
+
+In release 3.1 the slice's worst setup path at sign-off (+78.1 ps in run
+r31-slice-full) runs from a register of the walker back to itself
+(``u_walker.u_step.issue_phase[1]``), and the flat check finds the same path
+the worst inside the slices. The slice's worst hold path (+9.0 ps) starts at
+its pin ``ctx_data[33]`` and is timed against the budget of its constraints,
+where the flat check times such paths across the boundary instead. The
+distances from the read-data pins of the way macros to the compare logic, and
+the slack of that read, have not been measured on the 3.1 slice for these
+notes.

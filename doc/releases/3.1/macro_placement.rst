@@ -14,11 +14,12 @@ The 64 read-data pins take the lowest 18.2 um of that edge, the write data the
 middle, and address, enables and clock the top. We turn the macros so that all
 four pin edges face a 24 um column in the middle of the core (x 61.818 to
 85.818 um) and all four read-data groups meet at the block's horizontal centre
-line (y 62.0 um), 59% up the core.
+line (y 62.05 um), 59% up the core.
 
 The table gives the places in the slice (147.636 x 105.3 um, drawn in R0 with
 its pins on the south edge). Locations are the lower left corner of each macro
-in um. The read-data pins are given from the macro's pin layout at each place.
+in um, as the routed layout holds them. The read-data pins are given from the
+macro's pin layout at each place.
 
 .. list-table::
    :header-rows: 1
@@ -33,27 +34,27 @@ in um. The read-data pins are given from the macro's pin layout at each place.
    * - 0
      - northwest
      - MY
-     - 45.098, 62.100
+     - 45.098, 62.112
      - east, x 61.818
-     - y 62.15 to 80.32, south end
+     - y 62.16 to 80.33, south end
    * - 1
      - southwest
      - R180
-     - 45.098, 19.980
+     - 45.098, 19.992
      - east, x 61.818
-     - y 43.76 to 61.93, north end
+     - y 43.78 to 61.94, north end
    * - 2
      - northeast
      - R0
-     - 85.818, 62.100
+     - 85.818, 62.112
      - west, x 85.818
-     - y 62.15 to 80.32, south end
+     - y 62.16 to 80.33, south end
    * - 3
      - southeast
      - MX
-     - 85.818, 19.980
+     - 85.818, 19.992
      - west, x 85.818
-     - y 43.76 to 61.93, north end
+     - y 43.78 to 61.94, north end
 
 The instances are ``u_lookup.g_way[0].u_way.u_macro`` to
 ``u_lookup.g_way[3].u_way.u_macro``. The compare and way select belong in
@@ -74,30 +75,34 @@ walker, also as in release 3.0.
    * - tenant context, 256x64
      - ``u_walker.u_tables.u_context.u_macro``
      - MY
-     - 1.080, 62.100
+     - 1.080, 62.112
    * - stage-1 walk cache way 0, 128x64
      - ``u_walker.u_tables.u_s1_way0.u_macro``
      - MY
-     - 1.080, 40.230
+     - 1.080, 40.272
    * - stage-1 walk cache way 1, 128x64
      - ``u_walker.u_tables.u_s1_way1.u_macro``
      - MY
-     - 1.080, 18.360
+     - 1.080, 18.384
    * - stage-2 walk cache way 0, 128x64
      - ``u_walker.u_tables.u_s2_way0.u_macro``
      - R0
-     - 129.836, 62.370
+     - 129.836, 62.400
    * - stage-2 walk cache way 1, 128x64
      - ``u_walker.u_tables.u_s2_way1.u_macro``
      - R0
-     - 129.836, 40.500
+     - 129.836, 40.512
 
 The spacing of stacked macros, the halos, the strip for the queues along the
 pin edge and the placer's target density are those of release 3.0. The 3.1
 slice takes its settings from the compact slice's, so
 ``flow/slice_compact/macros.tcl`` places the macros, and the project's check
 of macro places finds the outline and all nine macros of the routed 3.1 slice
-equal to those of 3.0 (run r31-closure).
+equal to those of 3.0 (run r31-closure). The script asks for each macro on a
+row (62.100 um for the north pair of ways, for example), and the layout tool
+sets it 12 to 42 nm higher. The note of release 3.0 gives the places asked
+for, so its locations lie that much lower than those above, on the same
+layout.
 
 In release 3.1 the slice's worst static drop lies at the walk caches, at
 ``u_walker.u_tables.u_s1_way0.u_macro`` on VDD (0.40%) and at
