@@ -214,7 +214,15 @@ r5 in the working build. The goals of 3.1 against 3.0:
 
 The slice's clock insertion rose with its LVT buffers, so the top's trim
 pads its gated groups to later slice registers, and the top's clock network
-draws 0.069 mW more than 3.0's. The hold repair's cells at the top fell from
-632 to 495, and its logic by 0.096 mW. Not done: the flat timing is the
-router's, and the correlation of the flat hierarchy with sign-off was not
-run; the top's setup margin rests on the 3.0 top's session offset.
+draws 0.069 mW more than 3.0's. The trim's log of 3.0 read the slices'
+registers at 466.3 ps and removed 7 pads; that of r5 reads them at 493.2 ps
+and adds 34 delay buffers::
+
+   [INFO FLW-0720] routed: latest group 515.4 ps, latest floor 515.4 ps, slices' registers 493.2 ps, target 500.4 ps
+   [INFO FLW-0721] clock trim round: 34 delay buffers, 75 nets routed again
+
+The hold repair's cells at the top fell from 632 to 495, and its logic by
+0.096 mW. Not done: the flat timing is the router's, and the flat hierarchy
+was not correlated with sign-off. The top's setup margin takes its 1 ps of
+session offset from the 3.0 top; the 3.1 top's session never read setup
+better than sign-off's way (run correlation).
