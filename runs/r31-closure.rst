@@ -226,3 +226,65 @@ The hold repair's cells at the top fell from 632 to 495, and its logic by
 was not correlated with sign-off. The top's setup margin takes its 1 ps of
 session offset from the 3.0 top; the 3.1 top's session never read setup
 better than sign-off's way (run correlation).
+
+Cells by class and power
+------------------------
+
+``make cells-by-class-slice-3.1`` and ``cells-by-class-top-3.1`` compare the
+routed layouts with those of 3.0 and 1.4.1 (standard cells, physical cells
+apart). Own power is sign-off's on the workload (runs release-1.3 for the
+slice and release-1.4.1 for the top of 1.4.1, compact-slice-full and
+compact-top-full for 3.0, r31-slice-full and r31-top-full for 3.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice 1.4.1
+     - Slice 3.0
+     - Slice 3.1
+     - Top 1.4.1
+     - Top 3.0
+     - Top 3.1
+   * - Buffers
+     - 3,895
+     - 4,461
+     - 1,872
+     - 5,556
+     - 5,486
+     - 5,247
+   * - Delay cells
+     - 0
+     - 0
+     - 367
+     - 791
+     - 633
+     - 505
+   * - Inverters
+     - 5,656
+     - 5,664
+     - 5,705
+     - 1,339
+     - 1,275
+     - 1,277
+   * - Combinational
+     - 15,161
+     - 15,165
+     - 15,182
+     - 4,443
+     - 4,193
+     - 4,204
+   * - SLVT share of logic cells
+     - 2.3%
+     - 2.3%
+     - 0.4%
+     - 14.2%
+     - 2.3%
+     - 0.5%
+   * - Own power (clock, registers, logic), mW
+     - 2.9185 (0.9273, 1.3263, 0.6649)
+     - 2.9776 (0.9611, 1.3289, 0.6876)
+     - 2.8312 (0.9113, 1.3333, 0.5867)
+     - 5.9443 (2.0634, 1.6679, 2.2130)
+     - 5.5730 (1.8916, 1.6737, 2.0077)
+     - 5.5440 (1.9602, 1.6716, 1.9122)
