@@ -2,11 +2,12 @@
 # Included after signoff_compact.mk and checks_31.mk, whose rules and paths it reuses.
 
 # Steps
-# 3.0's layouts are the frozen starts of 3.1, and its synthesized netlists are 3.1's. The top's run
+# 3.0's layouts are the frozen starts of 3.1, and its synthesized netlists are 3.1's. The 1.x slice's
+# copy of the platform gives the LEFs that the pictures and the cells by class read. The top's run
 # reads the report of the slice's run, so it comes after it. 3.0's hand-off is rebuilt and compared
 # with its manifest here.
-SIGNOFF_FLOW_3_1 := compact-slice eco2-source compact-top r31-slice signoff-run-r31-slice r31-top r31-top-views \
-  r31-top-spares signoff-run-r31-top
+SIGNOFF_FLOW_3_1 := slice-platform compact-slice eco2-source compact-top r31-slice signoff-run-r31-slice r31-top \
+  r31-top-views r31-top-spares signoff-run-r31-top
 SIGNOFF_CHECKS_3_1 := check-four-state-3.1 check-scan-slice-3.1 check-scan-top-3.1 check-slvt-slice-3.1 \
   check-slvt-top-3.1 check-slvt-design-3.1 check-channels-3.1 check-utilization-slice-3.1 \
   check-utilization-routed-3.1 check-floorplan-slice-3.1 check-no-256x128-slice-3.1 check-no-256x128-top-3.1 \
