@@ -18,14 +18,19 @@ is set while it does (see the interface, Revisions). Release 2.0 is a
 specification, The 900 MHz grade). Release 3.0 is a compact derivative of
 revision 3 at 800 MHz: both levels laid out again with the slices at 65%
 utilization, in a die of 619.38 x 250.83 um, 18% smaller than 1.x (see the
-specification, The compact derivative).
+specification, The compact derivative). Release 3.1 lays out 3.0's netlists
+again in 3.0's outline, pins, macro places and bump sites, with hold closed
+on parasitics that agree with sign-off's and the margin that frees returned
+as cells and power.
 
-![Top level of release 3.0 routed: eight compact slices in two rows around the spine](doc/images/atu_top_compact_routed.png)
+![Top level of release 3.1 routed: eight compact slices in two rows around the spine](doc/images/atu_top_31_routed.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
-The compact column (release 3.0) is from the compact levels' sign-off runs
+The release 3.1 column is from the 3.1 levels' sign-off runs r31-slice-full
+and r31-top-full (the layouts of commit fe15277) and from the project's own
+checks on those layouts (run r31-closure). The compact column (release 3.0) is from the compact levels' sign-off runs
 compact-slice-s1 and compact-top-s1 and from `make signoff-checks-3.0` on
 their layouts (run compact-closure); the clean release run of 3.0 (run
 release-3.0 at commit b22ec36) gave the same layouts and figures.
@@ -45,31 +50,31 @@ given in brackets. Slack is at the SS
 corner for setup and the FF corner for hold, with 5% derates and the
 specification's uncertainties.
 
-| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | 800 MHz compact, release 3.0 | Run |
-|---|---|---|---|---|---|
-| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | met in both modes at SS and FF | release-1.3, both levels |
-| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | +118.8 / +156.7 ps | release-1.3 |
-| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | +12.4 / +9.1 ps | release-1.3 |
-| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | +101.0 / +10.2 ps | release-1.3, flat timing |
-| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | 7 cycles | bench run +test=workload |
-| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | 1.000 per cycle | bench run +test=workload |
-| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | 478.4 ps | release-1.3, clock report |
-| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | 37.6 ps | release-1.3, clock report |
-| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | 6.9 ps (flat), 21.5 ps (top's sign-off) | release-1.3 |
-| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | 2.3% overall (slice 2.3%, top 2.3%) | release-1.3 |
-| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | 9.612 um | release-1.3 |
-| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | 65.0% (68.7% routed; window 64.5% to 66%, ceiling 70%) | slice-outline-52, release-1.3 |
-| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | 619.38 x 250.83 um (2.47 : 1, 155,359 um2); slice 147.636 x 105.3 um | signoff-clean |
-| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | 0.46% / 1.72% worst rail (VSS) | release-1.3 |
-| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | 312.1 mW, pessimistic | release-1.3 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | as specified | release-1.3 |
-| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | none in the compact netlists, GDS, LEF and Liberty | release-1.3 |
-| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | 26,836 at synthesis, 32,589 placed | signoff-clean |
-| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | 11,299 at synthesis (revision 3), 17,660 routed with 220 spares | release-1.3 |
-| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | 225,958 (sign-off count) | signoff-clean |
-| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | | release-1.1 |
-| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | | eco2-record |
-| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | | eco2-record, `make eco2-masks` |
+| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | 800 MHz compact, release 3.0 | 800 MHz compact, release 3.1 | Run |
+|---|---|---|---|---|---|---|
+| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | release-1.3, both levels |
+| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | +118.8 / +156.7 ps | +78.1 / +69.1 ps | release-1.3 |
+| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | +12.4 / +9.1 ps | +9.0 / +8.0 ps | release-1.3 |
+| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | +101.0 / +10.2 ps | +69.2 / +8.1 ps | release-1.3, flat timing |
+| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | 7 cycles | 7 cycles | bench run +test=workload |
+| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | 1.000 per cycle | 1.000 per cycle | bench run +test=workload |
+| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | 478.4 ps | 507.4 ps | release-1.3, clock report |
+| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | 37.6 ps | 47.1 ps | release-1.3, clock report |
+| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | 6.9 ps (flat), 21.5 ps (top's sign-off) | 12.2 ps (flat), 15.1 ps (top's sign-off) | release-1.3 |
+| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | 2.3% overall (slice 2.3%, top 2.3%) | 0.4% overall (slice 0.4%, top 0.5%) | release-1.3 |
+| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | 9.612 um | 9.612 um | release-1.3 |
+| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | 65.0% (68.7% routed; window 64.5% to 66%, ceiling 70%) | 65.0% (67.4% routed) | slice-outline-52, release-1.3 |
+| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | 619.38 x 250.83 um (2.47 : 1, 155,359 um2); slice 147.636 x 105.3 um | 3.0's | signoff-clean |
+| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | 0.46% / 1.72% worst rail (VSS) | 0.40% (VDD) / 1.67% (VDD) worst rail | release-1.3 |
+| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | 312.1 mW, pessimistic | 310.9 mW, pessimistic | release-1.3 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | as specified | as specified | release-1.3 |
+| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | none in the compact netlists, GDS, LEF and Liberty | none in the 3.1 netlists, GDS, LEF and Liberty | release-1.3 |
+| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | 26,836 at synthesis, 32,589 placed | 26,836 at synthesis (3.0's netlist), 30,425 placed | signoff-clean |
+| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | 11,299 at synthesis (revision 3), 17,660 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,306 routed with 220 spares | release-1.3 |
+| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | 225,958 (sign-off count) | 225,958 (sign-off count) | signoff-clean |
+| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | | | release-1.1 |
+| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | | | eco2-record |
+| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | | | eco2-record, `make eco2-masks` |
 
 Goals of release 1.3 (the top laid out again for its own power), from run
 release-1.3 and its own checks, against releases 1.1 and 1.2, and the same
@@ -132,6 +137,31 @@ compact-closure):
 | Testbench at 1.25 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 cycles, both levels |
 | Frozen ports and pin order | those of the 1.x slice and the 1.0 top | passed at both levels |
 
+Goals of release 3.1, from runs r31-slice-full and r31-top-full and the own
+checks on their layouts (run r31-closure):
+
+| Goal | Bound | 3.0 | 3.1 |
+|---|---|---|---|
+| Slice's own cells on the workload | at most 2.9185 mW (1.x, run release-1.3) | 2.9776 mW | 2.8312 mW |
+| Slice's clock network (run r31-slice-clock-power) | 0.9247 mW for the goal above | 0.9611 mW | 0.9113 mW |
+| Slice buffers | at most 4,090 (1.05 x 1.4.1's 3,895) | 4,461 | 1,872 (and 367 delay cells) |
+| Top's own power on the workload | at most 3.0's 5.5730 mW | 5.5730 mW | 5.5440 mW |
+| Top's buffers and delay cells | fewer than 3.0's 6,119 | 6,119 | 5,752 |
+| Setup at SS, slice / top / flat | at least +62.5 ps | +118.8 / +156.7 / +101.0 ps | +78.1 / +69.1 / +69.2 ps |
+| Hold at FF, both modes, slice / top / flat | at least +5 ps | +12.4 / +9.1 / +10.2 ps | +9.0 / +8.0 / +8.1 ps |
+| Correlation tables, flow against sign-off | within 3 ps hold, 5 ps setup, none unmatched | past the bounds at 93 setup and 6 hold ends of the slice, 237 and 59 of the top (run correlation) | 0.00 ps at all 3,057 ends of the slice and 1,313 of the top |
+| Die, utilization | 3.0's 155,359 um2; slice 65.0%, at most 70% routed | 155,359 um2, 65.0% / 68.7% | 155,359 um2, 65.0% / 67.4% |
+| Drop per rail, slice / top | 1.0% / 2.0%, top VSS at most 3.0's 1.7245714285714284% | 0.43% / 0.46%, 1.5607% / 1.7246% | 0.40% / 0.39%, 1.6663% / 1.5596% |
+| Insertion, skew across slices | at most 595 / 100 ps | 478.4 / 37.6 ps | 507.4 / 47.1 ps |
+| Spread over the top's registers, `core_clk` / `apb_clk` | at most 35 / 50 ps | 24.1 / 17.5 ps | 23.2 / 29.3 ps |
+| SLVT share, slice / top | at most 28% | 2.3% / 2.3% | 0.4% / 0.5% |
+| Channels; 256x128 | at most 12 um; none | 9.612 um; none | 9.612 um; none |
+| Fabric and walk pins | within the spine | all 254 | all 254, the nearest 1.986 um inside |
+| M7 pair over each slice's middle | centred | 0.27 um west | within 0.002 um |
+| `scan_en` at every enable, from the mean-arrival reference, propagated clocks | within one shift cycle less setup | not checked so | 1,355.1 ps, slack 8,419.8 ps at worst, 64,337 pins |
+| Frozen ports, pins, pin order, outline; macro places; bump sites | 3.0's | | passed at both levels; equal; equal |
+| Testbench at 1.25 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 | 1.000, 7, both levels |
+
 On the bench's APB run, which opens the gates that the workload leaves
 mostly closed more often than any other run (9.5% of their edges against
 6.7%), the 1.2 layout draws 4.7220 mW of the top's own power and 1.3's layout
@@ -178,6 +208,32 @@ The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 
 Closed:
 
+- Release 3.1 is commit fe15277. A clean `make signoff
+  SIGNOFF_FLAGS=--release` of it, in 1 h 15 min (4,530 s), gave 41 steps
+  passed and none failed: both 3.1 levels SIGNOFF PASS with their record
+  checks (slice 30 checks, top 32), all 31 own checks, the correlation
+  tables and 3.0's hand-off against its manifest among them, and the clone's
+  routed DEFs equal the working build's (run release-3.1). The first clean
+  run, of bfdefa8, stopped at both tops' pictures for want of the 1.x
+  platform copy, which fe15277 sets up first. `make handoff` gives the 3.1
+  views, whose manifest is committed in `doc/releases/3.1`.
+- Release 3.1's goals are met in the working build (runs r31-slice-full,
+  r31-top-full and r31-closure): the slice's own cells 2.8312 mW (at most
+  2.9185) with its clock network at 0.9113 mW, 1,872 slice buffers (at most
+  4,090), the top's own power 5.5440 mW (at most 5.5730) and 5,752 buffers
+  and delay cells (fewer than 6,119), setup +78.1 / +69.1 / +69.2 ps and hold
+  +9.0 / +8.0 / +8.1 ps at the slice, the top and flat. The gap between the
+  flow's extraction and sign-off's is traced to the router's extraction
+  engine, and the 3.1 levels extract as sign-off does, so the input captures'
+  20 ps of extra hold uncertainty and the slice's 566 extra buffers are gone
+  (runs correlation, r31-slice-clock-power). No row of either 3.1 level is in
+  `signoff/pending`.
+- Release 3.0 is remade: `make signoff-3.0 SIGNOFF_FLAGS=--release` of
+  9e44538 passed all 34 steps in 1 h 23 min, both compact levels SIGNOFF
+  PASS, and `make check-handoff-3.0` in the same clone rebuilt 3.0's hand-off
+  equal to its committed manifest but the top's GDS (merge dates). The
+  headers of the 2.0 and 3.0 manifests now name no machine folder, their rows
+  unchanged (run release-3.1).
 - Release 3.0, the compact derivative, is commit 42b54fa. A clean `make
   signoff SIGNOFF_FLAGS=--release` of b22ec36, in 1 h 22 min, gave SIGNOFF
   PASS for the compact slice (30 checks; setup +118.8 ps, hold +12.4 ps, own
@@ -303,19 +359,34 @@ Closed:
   integration notes). `make handoff-1.2` gave the committed 1.2 manifest
   in every row but the top's GDS after each change of the shared scripts
   (run top13-layout).
-- CI runs in 1,068 s on a fresh clone of 585ac1a, the ECO's testbench included (run ci-lanes); `.ci/run` on a fresh clone of 2a9b417 with an empty environment passed all 8 steps in 1,053 s, ECO 2's bench (220 s) in the lane of the slice flow (run ci-lanes); on a fresh clone of 96bfa67 (release 2.0's make files) it passed all 8 in 1,118 s beside a release run; on a fresh clone of 01f73cf (release 3.0's make files, the compact slice placed with its floorplan check at 67.1%, within 64.5% to 70%) it passed all 8 in 973 s with an empty environment (`env -i`, only `PATH` kept) beside a release run (run release-3.0).
+- CI runs in 1,068 s on a fresh clone of 585ac1a, the ECO's testbench included (run ci-lanes); `.ci/run` on a fresh clone of 2a9b417 with an empty environment passed all 8 steps in 1,053 s, ECO 2's bench (220 s) in the lane of the slice flow (run ci-lanes); on a fresh clone of 96bfa67 (release 2.0's make files) it passed all 8 in 1,118 s beside a release run; on a fresh clone of 01f73cf (release 3.0's make files, the compact slice placed with its floorplan check at 67.1%, within 64.5% to 70%) it passed all 8 in 973 s with an empty environment (`env -i`, only `PATH` kept) beside a release run (run release-3.0); on a fresh clone of 69affdb (release 3.1's make files, the 3.1 slice placed at 67.1%) all 8 passed in 1,019 s with an empty environment beside two release runs (run release-3.1).
 
 Open:
 
+- Release 3.1: the top's own power is 5.5440 mW against 3.0's 5.5730 mW,
+  0.5% of margin. Its clock network draws 0.069 mW more than 3.0's, since
+  the slice's LVT clock buffers arrive later and the trim pads the top's
+  gated groups to them. The centred M7 straps are 0.416 um wide rather than
+  0.544 um so that 3.0's south pins keep their places, and the top's VDD
+  drop rose from 1.56% to 1.67% (VSS fell from 1.72% to 1.56%). The flat
+  timing is the router's, whose timer reads some cell arcs faster than sign-off's
+  openroad (up to 5.8 ps on an AO32x1 arc at FF), and the same-timer flat
+  against alone comparison of 3.1 (`make flat-alone-hold-same-timer-3.1`)
+  fails in the functional mode on one scan chain head, which flat leaves
+  untimed there and the slice alone times from its input budget. The top's
+  setup margin keeps the 1 ps that the 3.0 top's session offset needed; on
+  3.1 the flow's session never read setup better than sign-off's way at the
+  top (run correlation).
 - Release 3.0: the compact top's VSS drop is 1.72% of its 2.0%, 0.28 points
   of margin, and the routed slice reads 68.7% (the sign-off command's count
   69.2%) under its 70% ceiling. The M7 strap pair lands 0.27 um west of each
   slice's middle, since the grid builder centres the first strap on the
-  offset that the script computes as its edge; no other grid was laid out.
-  The slice's hold repair of the input captures is the grade's, unchanged,
-  and the 566 buffers that the slice gained over 1.4.1 were not split by
-  cause. The `scan_en` check times against ideal clocks with no
-  uncertainty. With the die script's rounding of the column pitch to whole
+  offset that the script computes as its edge (release 3.1 centres it).
+  The slice's hold repair of the input captures is the grade's, unchanged;
+  of the 566 buffers that the slice gained over 1.4.1, 522 are that repair's
+  and 51 the clock tree's extra level (run r31-slice-clock-power). The
+  `scan_en` check times against ideal clocks with no uncertainty (release
+  3.1's check launches from the mean-arrival reference). With the die script's rounding of the column pitch to whole
   strap pitches, the die goal holds down to about 62.8% of slice
   utilization, not the 62.5% fallback floor of the specification; the
   fallback was not needed.
@@ -337,10 +408,12 @@ Open:
   6.0475 mW, 0.8% over release 1.1's 6.0005 mW, and its row stands in
   `signoff/pending`. Release 1.3 recovers that power in a layout of its own
   (below); 1.2 is kept buildable unchanged.
-- Sign-off times the long double-width clock runs to the port taps about
-  10 ps later at FF than the flow's extraction (run top13-layout), so hold
-  on the input ports is repaired with 12 ps more uncertainty than the
-  constraints give; the cause in the two extractions is not traced further.
+- Releases 1.3 to 3.0 time their routed repairs on the router's own
+  extraction, which reads about 8% more capacitance than sign-off's OpenRCX
+  and times the long clock runs to the port taps about 10 ps earlier at FF
+  (runs top13-layout, correlation), so hold on their input ports is repaired
+  with 12 ps more uncertainty than the constraints give. Release 3.1
+  extracts as sign-off does and needs none.
 - VSS keeps 0.3 points of margin at the top (1.69% of 2.0%). More needs bump
   sites nearer the slices' middles.
 - In release 1.0 and 1.1 the top's own registers spread by 77.8 ps on
@@ -579,6 +652,49 @@ All 19 own checks passed. The hand-off (`make handoff-1.4`, notes and
 manifest in `doc/releases/1.4.1`) equals 1.4's in every layout row. Run
 record release-1.4.1 lists each excepted net with its via and pin.
 
+## Release 3.1
+
+Release 3.1 keeps release 3.0's function, synthesized netlists, constraints,
+outline, macro places, pins and bump sites, and lays both levels out again in
+build folders of their own (`make r31-slice`, `make r31-top`; settings in
+`flow/slice_31` and `flow/top_31`, rules in `tools/r31.mk`). Releases 1.0 to
+3.0 stay buildable as released (`make signoff-3.0`, `make handoff-3.0`, `make
+signoff-2.0` and the earlier targets).
+
+![Slice of release 3.1 routed](doc/images/atu_slice_31_routed.png)
+
+Both levels now extract their routed layout as sign-off does. The router's
+own extraction engine reads about 8% more capacitance than OpenRCX from the
+same rules, which moved slack at sign-off's ends by up to 51 ps at the top;
+OpenRCX on the flow's own DEF reproduces sign-off's SPEF
+(`flow/common/extract_routed.tcl`, run correlation). The flow's parasitics
+and sign-off's then agree to 0.00 ps at every end of sign-off's reports, and
+the flow's session reads setup at most 0.87 ps better than sign-off's way.
+
+The slice mends setup only after the clock tree and hold once, on the routed
+layout, to +10 ps with the delay cells free, and the 20 ps of extra hold
+uncertainty at its 634 input captures is gone. Its clock buffers behind the
+clock gates and ahead of the free-running registers are LVT. That took the
+slice from 4,461 buffers to 1,872 and 367 delay cells, and its own cells from
+2.9776 to 2.8312 mW, its clock network to 0.9113 mW (runs
+r31-slice-clock-power, r31-closure). The top centres its M7 strap pairs on
+the slices' middles with 0.416 um straps, so that 3.0's south pins keep
+their places, trims hold to +8 ps with no per-class uncertainty, and keeps
++68.5 ps of setup, the floor of +62.5 ps with the 5 ps bound and the session
+offset.
+
+| Level | Verdict | Checks | Setup SS / hold FF | Own power |
+|---|---|---|---|---|
+| `atu_slice_31` | SIGNOFF PASS | 29 passed | +78.1 / +9.0 ps | 2.8312 mW of cells (38.17 mW with the SRAMs) |
+| `atu_top_31` | SIGNOFF PASS | 31 passed | +69.1 / +8.0 ps | 5.5440 mW |
+
+`make signoff` now signs off 3.1 (`scripts/signoff_31.mk`: 3.0's layouts as
+frozen starts, both 3.1 levels' runs and 31 own checks, among them the strap
+centring, the correlation tables of both levels, `scan_en` from the
+mean-arrival reference with propagated clocks, the buffer goals, and 3.0's
+hand-off rebuilt against its manifest). `make handoff` gives the 3.1 views
+in `build/handoff-3.1` with the notes in `doc/releases/3.1`.
+
 ## Release 3.0
 
 Release 3.0 is the compact derivative of revision 3 at 800 MHz: the function,
@@ -616,11 +732,11 @@ The compact levels' sign-off runs in the working build:
 | `atu_slice_compact` | SIGNOFF PASS | 29 passed | +118.8 / +12.4 ps | 2.9776 mW of cells (38.31 mW with the SRAMs) |
 | `atu_top_compact` | SIGNOFF PASS | 31 passed | +156.7 / +9.1 ps | 5.5730 mW |
 
-`make signoff` now signs off 3.0 (`scripts/signoff_compact.mk`: both levels'
+`make signoff-3.0` signs off 3.0 (`scripts/signoff_compact.mk`: both levels'
 runs and 25 own checks, among them the utilization windows of DR-36, the
 pins within the spine of DR-38, `scan_en`'s arrival, the bump map against
 its generator, 2.0's hand-off rebuilt against its manifest, and the cells of
-each level by class against 1.4.1). `make handoff` gives the 3.0 views in
+each level by class against 1.4.1). `make handoff-3.0` gives the 3.0 views in
 `build/handoff-3.0` with the notes in `doc/releases/3.0`.
 
 ## Release 2.0
@@ -683,7 +799,7 @@ the 2.0 views in `build/handoff-2.0` with the notes in `doc/releases/2.0`.
 | `tb/`, `tests/` | testbench of the top and of the slice, the project's own checks and their test inputs (`tests/cases/`) |
 | `murphi/` | protocol models of the teardown and of the slice pipeline (`make model`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, macro, pin, grid, scan, clock and routing scripts of each level, of the 1.2 top (`top12/`), the settings of the 1.3 top (`top13/`), of the 900 MHz grade (`*_g900/`) and of the compact derivative (`*_compact/`, with its own macro, die and grid scripts) |
+| `flow/` | floorplan, macro, pin, grid, scan, clock and routing scripts of each level, of the 1.2 top (`top12/`), the settings of the 1.3 top (`top13/`), of the 900 MHz grade (`*_g900/`), of the compact derivative (`*_compact/`, with its own macro, die and grid scripts) and of release 3.1 (`*_31/`, and `common/extract_routed.tcl`) |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations with the specification's locked limits, design descriptions |
 | `doc/` | specification, interface, design review, verification, integration notes, macro placement note |
@@ -701,19 +817,20 @@ Python 3, and the synthesis, layout, simulation and equivalence tools named in
 
 - `make` takes both levels to GDS, applies ECO 1 to the 1.0 top, lays out
   the 1.2 and 1.3 tops, applies ECO 2 to the 1.3 top, lays out both levels
-  of the 900 MHz grade and of the compact derivative, and collects the
-  hand-off views of release 3.0 in `build/handoff-3.0`, of release 2.0 in
+  of the 900 MHz grade, of the compact derivative and of release 3.1, and
+  collects the hand-off views of release 3.1 in `build/handoff-3.1`, of
+  release 3.0 in `build/handoff-3.0`, of release 2.0 in
   `build/handoff-2.0`, of release 1.4.1 in `build/handoff`, of release 1.3
   in `build/handoff-1.3`, of release 1.2 in `build/handoff-1.2`, of release
   1.1 in `build/handoff-1.1` and of release 1.0 in `build/handoff-1.0` (see
   the integration notes).
-- `make signoff` signs off release 3.0: it rebuilds the 1.x slice and the
-  1.0 top (the frozen starts of the compact levels), the compact slice and
-  top, runs the whole sign-off of both compact levels, then the project's
-  own checks on their layouts with 2.0's hand-off against its committed
-  manifest, and ends with a summary in `build/signoff-runs/logs/summary.txt`.
-  `SIGNOFF_FLAGS` passes flags to the whole runs (`--record`, `--release`).
-  `make signoff-2.0`, `make signoff-1.4`, `make signoff-1.3` and `make
+- `make signoff` signs off release 3.1: it rebuilds 3.0's slice and top
+  (the frozen starts and netlists of the 3.1 levels), lays out the 3.1 slice
+  and top, runs the whole sign-off of both, then the project's own checks on
+  their layouts with 3.0's hand-off against its committed manifest, and ends
+  with a summary in `build/signoff-runs/logs/summary.txt`. `SIGNOFF_FLAGS`
+  passes flags to the whole runs (`--record`, `--release`). `make
+  signoff-3.0`, `make signoff-2.0`, `make signoff-1.4`, `make signoff-1.3` and `make
   signoff-1.2` remake those releases with their checks, and `make
   signoff-1.1` release 1.1's three whole runs and its checks.
 - `make model` runs the protocol models (it needs Debian's package rumur).
@@ -723,7 +840,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench at both levels through the sign-off command's bench,
-coverage and mutant checks, the ECOs' patched testbenches on their patched RTL, the compact slice's flow through placement with the
+coverage and mutant checks, the ECOs' patched testbenches on their patched RTL, the 3.1 slice's flow through placement with the
 floorplan and scan check, the equivalence check of the placed slice against
 its RTL, the early sign-off of both levels and the quick project checks, in
 three lanes side by side, and ends with a line `N passed, N failed`.
