@@ -444,5 +444,14 @@ exist only from global and detailed routing on.
      - 16 edges
      - 0
      - 3,442
+   * - release-3.1
+     - slice, top
+     - clean rebuild of fe15277 at the release bars: both 3.1 levels SIGNOFF PASS, 41 of 41 steps (4,530 s); first run of bfdefa8 stopped at the tops' pictures (1.x platform copy); make signoff-3.0: 34 of 34 (4,977 s), check-handoff-3.0 passed; CI 8 of 8 in 1,019 s
+     - +69.1 top, +78.1 slice (sign-off)
+     - 0
+     - +8.0 top, +9.0 slice
+     - 0
+     - 0
+     - 3,442 top, 5,161 slice
 
 The records of these runs are in this folder, one file a run.
