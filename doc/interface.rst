@@ -207,6 +207,13 @@ Scan bits 2k+1 and 2k are the two chains of slice k (k = 0 to 7), bits 18 to
 Transfers
 ---------
 
+Cycles are counted at rising edges of the named clock. Edge 0 is the first
+edge that samples the event, such as the first edge at which a reset input is
+high again, and a change n cycles after the event is first seen at edge n.
+An access starts, or is set up, at the edge that samples its setup phase. Its
+length counts the cycles with ``apb_psel`` high, so an access with one wait
+state takes three cycles and ends two edges after it is set up.
+
 Valid and ready
 ~~~~~~~~~~~~~~~
 
@@ -246,12 +253,11 @@ walk started after it.
 
 A walk response whose entry has no read in flight is a stray. It is dropped,
 and ``STRAY_COUNT`` counts it. This covers a tag whose entry field is at or
-above ``WALK_ENTRIES``, a second response to one read when the entry has not
-yet issued its next read, and a response sent in initialisation against the
-rule above. A response sent while the core is in reset is ignored and not
-counted. The fabric must not send a second response for a read after its
-entry has issued the next read, because the ATU would take it as that read's
-entry.
+above ``WALK_ENTRIES``, a second response to a read that comes one cycle
+after the first, and a response sent in initialisation against the rule
+above. A response sent while the core is in reset is ignored and not counted.
+A second response at any later edge is forbidden, because the ATU may take it
+as the answer to the entry's next read.
 
 Translation
 -----------
@@ -408,8 +414,8 @@ When a slice has no free pending slot for a request that waits on a walk and
 its miss queue is full, it stops taking requests, and ``req_ready`` falls
 once the top's buffers for that slice are full. Every slice then waits. The
 case that reaches this is a burst to one page with a cold cache, because all
-64 lines of a page go to one slice. About 46 of its requests are taken and
-the port is held until the walk ends.
+64 lines of a page go to one slice. If that slice is otherwise idle, exactly
+46 of its requests are taken, and the port is then held until the walk ends.
 
 Registers
 ---------
@@ -549,10 +555,10 @@ synchronized Gray code as ``STRAY_COUNT`` (0x80 is 255), so it follows the
 same access timing: a ``STATUS`` read that starts at least 8 ``apb_clk``
 cycles after the 255th stray response shows 1, and a core reset returns it
 to 0. After an APB reset alone it shows the core's count again within 3
-``apb_clk`` cycles, as ``STRAY_COUNT`` does; an access in the first cycle
-after that reset reads 0 (see `APB reset`_). Software that polls ``STATUS``
-can thus see a saturated count without reading ``STRAY_COUNT``. In revisions
-1 and 2, ``STATUS[4]`` reads 0.
+``apb_clk`` cycles, as ``STRAY_COUNT`` does, and a read set up before then
+reads 0 (see `APB reset`_). Software that polls ``STATUS`` can thus see a
+saturated count without reading ``STRAY_COUNT``. In revisions 1 and 2,
+``STATUS[4]`` reads 0.
 
 Access timing
 ~~~~~~~~~~~~~
@@ -561,8 +567,9 @@ Every access has exactly one wait state: ``apb_pready`` is low in the first
 cycle of the access phase and high in the second, so an access takes three
 ``apb_clk`` cycles from its setup phase. A command write that the APB side
 accepts waits further, with ``apb_pready`` low, until the core acknowledges
-it. ``apb_prdata`` and ``apb_pslverr`` are valid while ``apb_pready`` is high
-and 0 otherwise. Accesses may follow each other without idle cycles.
+it, and so does an access set up at edge 0 or 1 after an APB reset (see `APB
+reset`_). ``apb_prdata`` and ``apb_pslverr`` are valid while ``apb_pready`` is
+high and 0 otherwise. Accesses may follow each other without idle cycles.
 
 ``STATUS[0]`` is the synchronized core ready. It is 0 through core reset and
 initialisation. ``STATUS[3]`` is 1 from the start of an accepted command until
@@ -599,8 +606,8 @@ and from then the tenant counts as enabled if the enable bit was 1. A context
 write with enable 0 to a disabled tenant is accepted and leaves the tenant
 disabled. The context is written through each slice's input queue behind the
 requests already queued, so the write waits while the response port is held.
-With no requests queued and ``rsp_ready`` high it ends within 16 ``apb_clk``
-cycles.
+With no requests queued and ``rsp_ready`` high it takes at most 16
+``apb_clk`` cycles.
 
 A teardown of tenant T is acknowledged as soon as the core has cleared
 ``STATUS[2]`` and set ``STATUS[1]``, so a ``STATUS`` read after the write
@@ -648,10 +655,11 @@ registers keep their values.
 
 When ``core_rst_n`` rises, every slice zeroes its nine memories (256 cycles).
 ``req_ready`` rises and ``walk_flush`` falls between 256 and 300 ``core_clk``
-cycles after ``core_rst_n`` rises, and ``STATUS[0]`` becomes 1 a few
-``apb_clk`` cycles later. Until then the request port takes nothing and
-commands are refused. A request taken in the first cycle of ``req_ready`` is
-handled normally, and gets fault 4 until its tenant is enabled.
+cycles after ``core_rst_n`` rises, and ``STATUS[0]`` reads 1 within 3
+``apb_clk`` cycles after ``req_ready`` rises. Until then the request port
+takes nothing and commands are refused. A request taken in the first cycle of
+``req_ready`` is handled normally, and gets fault 4 until its tenant is
+enabled.
 
 On the APB side, a command write waiting when the core reset starts ends with
 ``apb_pslverr`` = 1, or without error if its acknowledge arrived first.
@@ -663,7 +671,10 @@ APB reset
 An APB reset returns ``CTX_S1_ROOT`` and ``CTX_S2_ROOT`` to 0 and holds
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` low. An access in progress
 is abandoned, and a new one may start in any cycle after ``apb_rst_n`` rises.
-It simply waits with ``apb_pready`` low until the APB side is out of reset.
+Counted from the first ``apb_clk`` edge that samples ``apb_rst_n`` high, an
+access set up at edge 0 takes two extra wait states, one set up at edge 1
+takes one, and later ones take none. A command set up at edge 0, 1 or 2 is
+refused with ``apb_pslverr`` = 1, because core ready is not yet seen.
 
 A command that the core had accepted before the APB reset completes in every
 slice (a teardown runs to its end and shows in ``STATUS``), but it is not
@@ -722,15 +733,16 @@ where requests, responses and commands meet on one address or resource.
        walk, which sees the tables as they are then. Requests in between get
        either outcome.
    * - A request of a tenant under teardown
-     - Fault 4 if it reaches its slice after the teardown, otherwise its
-       translation or fault 4. Once ``STATUS`` has shown done = 1, every
-       request of the tenant gets fault 4 until a new context write enables
-       it.
+     - A request taken after the ``TEARDOWN`` write ends gets fault 4, and an
+       earlier one its translation or fault 4. Once ``STATUS`` has shown
+       done = 1, every request of the tenant gets fault 4 until a new context
+       write enables it.
    * - Teardown completion against responses still queued
      - Done rises only after every response sent before it in the slices has
        been taken at the port. With ``rsp_ready`` held low the teardown does
-       not complete. No response with a translation of the tenant leaves the
-       port after done is seen.
+       not complete while a response sent before it waits at the port. No
+       response with a translation of the tenant leaves the port after done
+       is seen.
    * - A status read right after a teardown write
      - busy = 1 and done = 0, never the done of the previous teardown.
    * - A context write racing a walk of the same tenant

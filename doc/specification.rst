@@ -749,12 +749,12 @@ the pipeline run at full rate while one miss waits.
 Pending buffer and a cold page
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pending buffer has 32 slots per slice, two per entry at the default size.
+The pending buffer has 32 slots per slice.
 A burst to the 64 lines of one cold 4 KB page is the case that fills it,
 because all lines of a page go to one slice. The first miss starts the walk
 and the next 31 park on it, then 4 wait in the miss queue. The slice stops
 popping, its 8-entry input queue fills, the top's 2-entry buffer fills behind
-it, and ``req_ready`` falls with about 46 lines taken. From then the port is
+it, and ``req_ready`` falls with 46 lines taken. From then the port is
 held for every slice until the walk ends. A walk with empty caches makes 24
 dependent reads, so the stall that remains is about 24 read round trips less
 46 cycles. Holding the whole page would need 64 slots per slice, and we keep
