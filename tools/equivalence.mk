@@ -11,6 +11,7 @@ EQ_INPUTS := $(EQ_WORK)/inputs
 
 EQ_SLICE_DB ?= $(SLICE_RESULTS)/3_place.odb
 EQ_SLICE_SOURCES ?= $(SLICE_SOURCES)
+EQ_SLICE_SYNTH ?= $(SLICE_SYNTH)
 EQ_SLICE_NETLIST ?= $(EQ_INPUTS)/atu_slice_placed_noscan.v
 EQ_SLICE_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(wildcard $(SLICE_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
@@ -39,14 +40,14 @@ slice-equivalence: $(EQ_SLICE_NETLIST) $(EQ_INPUTS)/liberty.txt $(TOOLS_DIR)/eqc
 # The scan outputs come off the checked copy, as off the reference: the RTL
 # ties them to 0 and the chains drive them after stitching. scan_in stays on
 # both sides, so the proof also shows that it does nothing while scan_en is 0.
-$(EQ_INPUTS)/atu_slice_placed_noscan.v: slice-place $(REPO_DIR)/flow/common/write_netlist.tcl
+$(EQ_INPUTS)/atu_slice_placed_noscan.v: $(EQ_SLICE_DB) $(REPO_DIR)/flow/common/write_netlist.tcl
 	mkdir -p $(EQ_INPUTS)
 	NETLIST_SOURCE_DB=$(EQ_SLICE_DB) NETLIST_TARGET=$(EQ_WORK)/atu_slice_placed.v \
 	  NETLIST_PORTLESS_TARGET=$@ NETLIST_REMOVE_PORTS='scan_out*' \
 	  $(LAYPNR) -exit $(REPO_DIR)/flow/common/write_netlist.tcl > $(EQ_WORK)/netlist.log 2>&1 \
 	  || { tail -20 $(EQ_WORK)/netlist.log; exit 1; }
 	rm -rf $(EQ_INPUTS)/stages
-	cp -r $(SLICE_SYNTH)/stages $(EQ_INPUTS)/stages
+	cp -r $(EQ_SLICE_SYNTH)/stages $(EQ_INPUTS)/stages
 
 # Libraries
 # The platform copy holds links, so the files are copied, and unpacked.

@@ -36,8 +36,10 @@ R31_SLICE_INPUTS_views = $(COMPACT_SLICE_INPUTS_views)
 $(foreach stage,floorplan place cts route gds views, \
   $(call update_stamp,$(R31_SLICE_STAMPS)/$(stage),$(R31_SLICE_INPUTS_$(stage))))
 
-# 3.0's synthesized netlist
-$(R31_SLICE_RESULTS)/1_2_yosys.v: $(COMPACT_SLICE_SYNTH)/atu_slice.v
+# 3.0's synthesized netlist, unless a later release names its own
+R31_SLICE_NETLIST ?= $(COMPACT_SLICE_SYNTH)/atu_slice.v
+
+$(R31_SLICE_RESULTS)/1_2_yosys.v: $(R31_SLICE_NETLIST)
 	mkdir -p $(R31_SLICE_RESULTS)
 	cp $< $@
 	cp $(COMPACT_SLICE_SDC) $(R31_SLICE_RESULTS)/1_2_yosys.sdc
@@ -167,7 +169,7 @@ R31_TOP_STAMPS := $(R31_TOP_BUILD)/stamps
 
 $(call update_stamp,$(R31_TOP_STAMPS)/views,$(TOP_VIEWS_SCRIPT) $(COMPACT_TOP_SDC))
 
-R31_TOP_ARGS = TOP12_NAME=top_31 TOP12_VARIANT=r31 TOP12_CONFIG=$(REPO_DIR)/flow/top_31/config.mk \
+R31_TOP_ARGS = TOP12_NAME=$(notdir $(R31_TOP_BUILD)) TOP12_VARIANT=r31 TOP12_CONFIG=$(REPO_DIR)/flow/top_31/config.mk \
   TOP12_NETLIST=$(COMPACT_TOP_SYNTH)/atu_top.v TOP12_SDC=$(COMPACT_TOP_SDC) TOP12_SLICE_VIEWS=$(R31_SLICE_VIEWS) \
   TOP12_VIEWS_STAMP=$(R31_TOP_STAMPS)/views TOP12_EXTRA_INPUTS="$(TOP13_GATES) $(R31_SLICE_VIEW_FILES)" \
   TOP12_EXTRA_HOOKS="$(TOOLS_DIR)/top13_trim.tcl $(TOOLS_DIR)/top31_trim.tcl $(R31_EXTRACTION) \
