@@ -24,6 +24,9 @@ mkdir -p $(SIGNOFF_LOGS); \
 passed=0; failed=0; broken=" "; summary=; \
 for step in $(1); do \
   case $$step in \
+    signoff-run-r32-slice|r32-top) needs=r32-slice ;; \
+    *slice-3.2) needs=r32-slice ;; \
+    signoff-run-r32-top|r32-top-*|*-3.2) needs=r32-top ;; \
     signoff-run-r31-slice|r31-top) needs=r31-slice ;; \
     *slice-3.1) needs=r31-slice ;; \
     signoff-run-r31-top|r31-top-*|*-3.1) needs=r31-top ;; \
@@ -52,7 +55,7 @@ for step in $(1); do \
     status=$${PIPESTATUS[0]}; \
   fi; \
   case $$step in \
-    slice|top|eco1|top12|top13|eco2|g900-slice|g900-top|compact-slice|compact-top|r31-slice|r31-top) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
+    slice|top|eco1|top12|top13|eco2|g900-slice|g900-top|compact-slice|compact-top|r31-slice|r31-top|r32-slice|r32-top) line=$$(grep -E '^not run|\*\*\*' $$log | tail -n 1) ;; \
     *) line=$$(grep -E '^(PASS|FAIL|SIGNOFF|not run|check_floorplan:)' $$log | tail -n 1) ;; \
   esac; \
   if [ $$status -eq 0 ]; then \
@@ -68,15 +71,16 @@ echo "$$passed passed, $$failed failed$(if $(findstring n,$(firstword -$(MAKEFLA
 [ $$failed -eq 0 ]
 endef
 
-# make signoff signs off the current release, 3.1 (its steps and checks are in scripts/signoff_31.mk).
-# make signoff-3.0 remakes release 3.0, the compact derivative (scripts/signoff_compact.mk), and
+# make signoff signs off the current release, 3.2 (scripts/signoff_32.mk, which runs the steps and
+# checks of scripts/signoff_31.mk on the 3.2 layouts). make signoff-3.1 remakes release 3.1,
+# make signoff-3.0 release 3.0, the compact derivative (scripts/signoff_compact.mk), and
 # make signoff-2.0 release 2.0, the 900 MHz grade
 # (scripts/signoff_g900.mk), make signoff-1.4 release 1.4.1 (its steps are listed at the end,
 # with its checks), make signoff-1.3 and signoff-1.2 releases 1.3 and 1.2, and make signoff-1.1 release 1.1: the
 # slice, the 1.0 top and the ECO top, each by a whole run, with the own checks on the 1.0 and ECO
 # layouts.
 signoff:
-	+@$(call signoff_steps,$(SIGNOFF_FLOW_3_1) $(SIGNOFF_CHECKS_3_1))
+	+@$(call signoff_steps,$(SIGNOFF_FLOW_3_2) $(SIGNOFF_CHECKS_3_2))
 
 signoff-1.4:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_4) $(SIGNOFF_CHECKS_1_4))
@@ -88,7 +92,7 @@ signoff-1.1:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO1))
 
 signoff-checks:
-	+@$(call signoff_steps,$(SIGNOFF_CHECKS_3_1))
+	+@$(call signoff_steps,$(SIGNOFF_CHECKS_3_2))
 
 signoff-checks-1.4:
 	+@$(call signoff_steps,$(SIGNOFF_CHECKS_1_4))

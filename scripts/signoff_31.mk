@@ -24,11 +24,17 @@ signoff-3.1:
 signoff-checks-3.1:
 	+@$(call signoff_steps,$(SIGNOFF_CHECKS_3_1))
 
+# A later release runs these rules with its own configurations and run folders.
+R31_SLICE_TOML ?= signoff/atu_slice_31.toml
+R31_TOP_TOML ?= signoff/atu_top_31.toml
+R31_SLICE_RUN ?= r31-slice-full
+R31_TOP_RUN ?= r31-top-full
+
 signoff-run-r31-slice:
-	$(SIGNOFF) run signoff/atu_slice_31.toml --out $(SIGNOFF_OUT)/r31-slice-full -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(R31_SLICE_TOML) --out $(SIGNOFF_OUT)/$(R31_SLICE_RUN) -j 8 $(SIGNOFF_FLAGS)
 
 signoff-run-r31-top:
-	$(SIGNOFF) run signoff/atu_top_31.toml --out $(SIGNOFF_OUT)/r31-top-full -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(R31_TOP_TOML) --out $(SIGNOFF_OUT)/$(R31_TOP_RUN) -j 8 $(SIGNOFF_FLAGS)
 
 # Goals of release 3.1
 # Setup at SS: 5% of the 1.25 ns period, since every SRAM path rests on typical-only views
@@ -140,11 +146,11 @@ check-strap-centring-bad:
 
 # Drop on each rail, from each level's own sign-off report
 check-ir-rails-slice-3.1:
-	python3 $(REPO_DIR)/scripts/check_release_goals.py ir-rails $(SIGNOFF_OUT)/r31-slice-full/report.json \
+	python3 $(REPO_DIR)/scripts/check_release_goals.py ir-rails $(SIGNOFF_OUT)/$(R31_SLICE_RUN)/report.json \
 	  $(GOAL_RAIL_DROPS_SLICE_3_1)
 
 check-ir-rails-top-3.1:
-	python3 $(REPO_DIR)/scripts/check_release_goals.py ir-rails $(SIGNOFF_OUT)/r31-top-full/report.json \
+	python3 $(REPO_DIR)/scripts/check_release_goals.py ir-rails $(SIGNOFF_OUT)/$(R31_TOP_RUN)/report.json \
 	  $(GOAL_RAIL_DROPS_TOP_3_1)
 
 # Standard cells by class against releases 3.0 and 1.4.1, and the buffer goals

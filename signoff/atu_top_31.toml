@@ -4,6 +4,14 @@ include = ["signoff/atu_top.limits.toml", "signoff/atu_top_31_common.toml", "sig
 design = "designs/atu_top_31.json"
 patience = 3
 
+# The 3.1 slice's views and its run report
+[[macro]]
+name = "atu_slice"
+lef = "build/slice_31/views/atu_slice.lef"
+gds = "build/slice_31/views/atu_slice.gds"
+lib = { slow = "build/slice_31/views/atu_slice_slow.lib", typical = "build/slice_31/views/atu_slice_typ.lib", fast = "build/slice_31/views/atu_slice_fast.lib" }
+report = "build/signoff-runs/r31-slice-full/report.json"
+
 # The netlist for equivalence is release 3.0's synthesis of revision 3.
 [files]
 synth = "build/top_compact/synth/atu_top.v"

@@ -1,6 +1,6 @@
-# Parts of the top level's sign-off for release 3.1: the two modes of 1.x at 1.25 ns, the 3.1 slice's
-# views and run report, and the parts of release 3.0 that do not depend on the slice's layout (scan,
-# crossings), carried over unchanged
+# Parts of the top level's sign-off for releases 3.1 and 3.2: the two modes of 1.x at 1.25 ns and the
+# parts of release 3.0 that do not depend on the slice's layout (scan, crossings), carried over
+# unchanged. Each release's file names its own slice views and run report.
 
 [[mode]]
 name = "func"
@@ -9,13 +9,6 @@ sdc = ["constraints/atu_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/atu_top_shift.sdc"]
-
-[[macro]]
-name = "atu_slice"
-lef = "build/slice_31/views/atu_slice.lef"
-gds = "build/slice_31/views/atu_slice.gds"
-lib = { slow = "build/slice_31/views/atu_slice_slow.lib", typical = "build/slice_31/views/atu_slice_typ.lib", fast = "build/slice_31/views/atu_slice_fast.lib" }
-report = "build/signoff-runs/r31-slice-full/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

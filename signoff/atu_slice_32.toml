@@ -1,0 +1,113 @@
+# Slice partition of release 3.2: the slice of revision 3 with its teardown mended, synthesized again and
+# laid out with the settings of release 3.1 in the compact slice's outline, macro places and pins, with
+# the specification's limits.
+include = "signoff/atu_slice.limits.toml"
+design = "designs/atu_slice_32.json"
+
+[files]
+synth = "build/slice_32/synth/atu_slice.v"
+def = "build/slice_32/flow/results/asap7/atu_slice/base/6_final.def"
+gds = "build/slice_32/flow/results/asap7/atu_slice/base/6_final.gds"
+
+# Release 3.2 keeps the ports, pin shapes, pin order and outline of 3.0 and 3.1, so the top's die, spine
+# and bump sites stay as they are.
+[frozen]
+start = "build/slice_compact/flow/results/asap7/atu_slice/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 3.2 slice takes the place of the 3.0 and 3.1 slices in the same top outline; only the logic of the teardown mend, the clock tree, repairs and routing change"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atu_slice_shift.sdc"]
+
+# Slice boundary budgets of 1.x, kept: the compact crossing is shorter (specification, section The
+# compact derivative), and the difference is margin
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched on the placed database"
+
+# The slice's own bench, beside the top's bench at u_slice0
+[[extra_bench]]
+top = "atu_slice_tb"
+files = ["build/r32/source/model/macros/fakeram_256x64.sv", "build/r32/source/model/macros/fakeram7_128x64.sv", "build/r32/source/model/atu_ref_model.sv", "build/r32/source/tb/atu_tb_pkg.sv", "build/r32/source/tb/ICGx1_ASAP7_75t_L.sv", "build/r32/source/tb/atu_fabric_model.sv", "build/r32/source/tb/atu_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hit", "+test=fill_race", "+test=stray", "+test=mix", "+test=teardown_race"]
+
+# Table entries carry more than the walker reads
+[[allow]]
+what = "unread_input"
+names = [
+  "walk_rsp_data[1]", "walk_rsp_data[2]", "walk_rsp_data[3]", "walk_rsp_data[4]", "walk_rsp_data[5]",
+  "walk_rsp_data[6]", "walk_rsp_data[7]", "walk_rsp_data[8]", "walk_rsp_data[9]", "walk_rsp_data[10]",
+  "walk_rsp_data[11]", "walk_rsp_data[44]", "walk_rsp_data[45]", "walk_rsp_data[46]", "walk_rsp_data[47]",
+  "walk_rsp_data[48]", "walk_rsp_data[49]", "walk_rsp_data[50]", "walk_rsp_data[51]", "walk_rsp_data[52]",
+  "walk_rsp_data[53]", "walk_rsp_data[54]", "walk_rsp_data[55]", "walk_rsp_data[56]", "walk_rsp_data[57]",
+  "walk_rsp_data[58]", "walk_rsp_data[59]", "walk_rsp_data[60]", "walk_rsp_data[61]", "walk_rsp_data[62]",
+  "walk_rsp_data[63]"
+]
+reason = "a table entry's valid bit and page number (bits 0 and 43:12) are all the walk uses; the other bits are ignored by the specification, and the port keeps the full 64-bit entry of the walk read interface"
+
+# Goals of the 3.2 slice, those of 3.1
+
+# The chosen outline: 147.636 x 105.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 15547
+
+# Setup at SS at least 5% of the period, since every SRAM path rests on typical-only views
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0625
+
+# The routed hold repair works to +10 ps on parasitics that agree with sign-off's within 3 ps, and
+# the top's flat timing reads the slice's hold up to 2 ps lower than alone.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+# The slice's own cells (clock network, registers, logic) on the workload, as the top's own-power
+# goal counts them: at most release 1.3's 2.9185 mW (0.9273 + 1.3263 + 0.6649). The macros' fixed
+# allowance and the SRAMs' own power are left out.
+[[goal]]
+figure = "own_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 2.9185
+
+[[goal]]
+figure = "bench_translations_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 7

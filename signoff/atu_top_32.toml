@@ -1,0 +1,74 @@
+# Top of release 3.2: release 3.0's netlist of revision 3 (ID reads 0x4154_5503) laid out again at
+# 1.25 ns on the 3.2 slices, in 3.0's die of 619.38 x 250.83 um, with the top's limits and the settings
+# of release 3.1
+include = ["signoff/atu_top.limits.toml", "signoff/atu_top_31_common.toml", "signoff/atu_top_compact_bumps.toml"]
+design = "designs/atu_top_32.json"
+patience = 3
+
+# The 3.2 slice's views and its run report
+[[macro]]
+name = "atu_slice"
+lef = "build/slice_32/views/atu_slice.lef"
+gds = "build/slice_32/views/atu_slice.gds"
+lib = { slow = "build/slice_32/views/atu_slice_slow.lib", typical = "build/slice_32/views/atu_slice_typ.lib", fast = "build/slice_32/views/atu_slice_fast.lib" }
+report = "build/signoff-runs/r32-slice-full/report.json"
+
+# The netlist for equivalence is release 3.0's synthesis of revision 3.
+[files]
+synth = "build/top_compact/synth/atu_top.v"
+def = "build/top_32/flow/results/asap7/atu_top/r31/6_final.def"
+gds = "build/top_32/flow/results/asap7/atu_top/r31/6_final.gds"
+
+# Release 3.2 keeps the ports, pin shapes, pin order, outline and bump sites of 3.0 and 3.1.
+[frozen]
+start = "build/top_compact/flow/results/asap7/atu_top/compact/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the package and the fabric see the 3.0 die unchanged; only the slices, the grid's M7 straps, the trees, repairs and routing change"
+
+# The goals that the command judges. The others (hold repair margin, SLVT share, the drop on each
+# rail, the flat floors, the spread over the top's registers, channels, the pins within the spine,
+# scan_en's arrival) are the project's own checks in make signoff.
+
+# 3.0's die: 155,359.0854 um2 (run release-3.0)
+[[goal]]
+figure = "die_area_um2"
+max = 155359.0854
+
+# Setup at SS at least 5% of the period, since every SRAM path rests on typical-only views
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0625
+
+# The routed hold repair works to +8 ps on parasitics that agree with sign-off's within 3 ps, and the
+# layout must keep +5 ps at FF in both modes.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+# The largest spread over the top's registers of any clock: apb_clk may spread by 50 ps, core_clk by
+# 35 ps, which the project's skew script checks.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.050
+
+# The top's own power on the workload (clock network, registers, logic): at most release 3.0's
+# 5.5730 mW
+[[goal]]
+figure = "own_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 5.5730
+
+[[goal]]
+figure = "bench_translations_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 7
+
+# The drawn mutants seldom touch revision 3's one new field, so revision 2's STATUS is planted once
+# by hand, as for release 1.4. The bench's STATUS checks must catch a bit 4 that stays 0.
+[[fault]]
+name = "status_saturated_missing"
+patch = "tests/cases/r32_status_saturated_missing.patch"
+fails = "bench"
