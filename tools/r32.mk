@@ -26,9 +26,11 @@ $(R32_SOURCE)/patched: $(ECO2_SOURCE)/patched $(R32_STAMPS)/source
 	touch $@
 
 # Synthesis with the settings of release 3.0
+# Its stamp holds every input of the slice's netlist, so a new copy of the sources for a testbench
+# change alone does not synthesize the slice again.
 r32-slice-synth: $(R32_SLICE_SYNTH)/atu_slice.v
 
-$(R32_SLICE_SYNTH)/atu_slice.v: $(R32_SOURCE)/patched $(R32_STAMPS)/synth $(COMPACT_SLICE_BUILD)/platform.stamp
+$(R32_SLICE_SYNTH)/atu_slice.v: $(R32_STAMPS)/synth $(COMPACT_SLICE_BUILD)/platform.stamp | $(R32_SOURCE)/patched
 	mkdir -p $(R32_SLICE_SYNTH)
 	printf '%s\n' $(R32_SLICE_SOURCES) > $(R32_SLICE_SYNTH)/sources.f
 	cd $(REPO_DIR) && SCAN_EN_FREE=1 $(GATESYN) --run-record $(R32_SLICE_SYNTH)/run.json $(TOOLS_DIR)/synth.tcl atu_slice \
