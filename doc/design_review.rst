@@ -570,3 +570,46 @@ the row says otherwise.
      - ``make check-ir-rails-top-3.1`` against 1.7245714285714284%, and the
        centred grid's drop read on layout r4 before the final r5 (run
        r31-closure)
+   * - DR-45
+     - A slice that takes a request in every cycle never leaves its output
+       register free, so walker responses wait behind the stream. A
+       teardown whose tenant has requests parked in the pending buffer then
+       never starts its sweep and stays busy while the stream runs, and
+       every later command is refused.
+     - serious
+     - A walker response that has waited eight cycles holds the input
+       queue's pop for one cycle, so it takes the output register two
+       cycles later. Responses behind a one-slice stream then leave one
+       every ten cycles, and the sweep's own forced slot ends the teardown.
+     - ``+test=teardown_stream`` and ``+test=teardown_stream_own`` in the
+       3.2 benches, which fail on the RTL of release 3.1
+       (``check-teardown-tests-3.1-bad``) and pass on 3.2's
+   * - DR-46
+     - A teardown command waits in the input queue behind its tenant's
+       requests, which cannot pop while the tenant's walks fill the miss
+       queue, and the walker learns of the teardown only at E3. A tenant
+       that holds every walker entry then keeps the slice for its whole
+       walks, about 24 read round trips, where one is specified.
+     - moderate
+     - The walker takes a teardown notice as the command enters the input
+       queue and kills every entry and miss-queue slot of the tenant from
+       then on, and a command pops without a response credit or miss-queue
+       slot. The sweep still waits for the command at E3.
+     - ``+test=teardown_walker_held`` (30 requests) and
+       ``+test=teardown_walker_held_28`` in the 3.2 benches, which fail on
+       the RTL of release 3.1 and pass on 3.2's, with
+       ``+test=teardown_walker_held_24`` as the control that passes on both
+   * - DR-47
+     - The hand-off SDCs source the sign-off installation's Tcl file by its
+       path and set every port budget through its procedure, and the top's
+       files branch on an environment variable. A parent flow without that
+       installation stops before any budget or exception is read.
+     - moderate
+     - The hand-off SDCs of release 3.2 are written with each budget's
+       reference resolved in sign-off's sessions of the final layout, and
+       with the mode's own setting in place of the branch. The project's
+       own SDCs keep the procedure.
+     - ``make check-handoff-sdc-3.2``, which reads every hand-off SDC in a
+       plain timing session without the installation, and
+       ``check-handoff-sdc-3.2-bad``, which fails on the SDCs as copied
+       before 3.2

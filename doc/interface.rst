@@ -406,9 +406,11 @@ With ``rsp_ready`` high and hits spread over the slices, the ATU takes one
 request per cycle indefinitely (800 M translations/s), and ``req_ready`` stays
 high. Misses leave the hit path, so hits behind a miss keep their latency.
 
-Responses to misses leave their slice only in cycles in which the slice has no
-hit response to send. A stream of hits to one slice in every cycle therefore
-delays that slice's miss responses until the stream pauses.
+Responses to misses leave their slice in cycles in which the slice has no hit
+response to send. Under a stream of requests to one slice in every cycle, the
+slice makes such a cycle for each miss response that has waited eight cycles,
+so its miss responses leave one every ten cycles and the slice takes nine
+requests in ten cycles while any wait.
 
 When a slice has no free pending slot for a request that waits on a walk and
 its miss queue is full, it stops taking requests, and ``req_ready`` falls
@@ -470,7 +472,12 @@ Revisions
 
 Software tells the revisions apart by ``ID``. The ports, the other registers
 and fields, the timing of every access and every other behaviour in this
-document are the same in all three.
+document are the same in all three. This document gives the slices of release
+3.2. Those of releases 1.0 to 3.1 hold a slice's miss responses behind a
+stream of requests to that slice in every cycle until the stream pauses, and
+can hold a slice for the whole walks of a tenant under teardown whose
+requests also fill its miss queue (*Marseillaise-ATU design review*, DR-45
+and DR-46).
 
 .. list-table::
    :header-rows: 1
@@ -625,8 +632,10 @@ shows busy = 1 and done = 0. The teardown then runs in every slice:
 
 ``STATUS`` then changes from busy = 1, done = 0 to busy = 0, done = 1 in one
 step, and T is disabled. Done stays 1 until the next teardown is accepted.
-Other tenants keep flowing throughout. A teardown of a disabled tenant runs in
-the same way. Its length depends on the tenant's outstanding reads, on the
+Other tenants keep flowing throughout. Where T holds every walker entry of a
+slice, the walks of other tenants in that slice start within one read latency
+and 100 ``core_clk`` cycles of the write's end. A teardown of a disabled
+tenant runs in the same way. Its length depends on the tenant's outstanding reads, on the
 load, which leaves the sweep fewer idle cycles, and on the response port,
 since completion waits for earlier responses to be taken.
 

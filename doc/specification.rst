@@ -227,18 +227,21 @@ request in eight cycles. The slice's own testbench covers one request per
 cycle into a single slice: it sends 600 hits back to back and checks each at
 four cycles at the slice's ports, from E1 to E5.
 
-The input queue pops into E2 only when the slice has more response credits
-than requests in E2 and E3, has more free miss-queue slots than requests in E2
-and E3, and no fill, sweep slot or initialisation owns the way macros that
-cycle. A request that enters E2 therefore always finds room for its response
-and, if it misses, a miss-queue slot, and nothing ever stalls after E2.
+The input queue pops a request into E2 only when the slice has more response
+credits than requests in E2 and E3, has more free miss-queue slots than
+requests in E2 and E3, and no fill, sweep slot or initialisation owns the way
+macros that cycle. A request that enters E2 therefore always finds room for
+its response and, if it misses, a miss-queue slot, and nothing ever stalls
+after E2. The pop is also held for one cycle when a walker response has waited
+eight cycles for the output register (see `Miss path`_).
 
 A command (context write or teardown) travels the same way, behind every
-request already in the input queue, and acts when it reaches E3. A request of
-a tenant whose teardown has reached E3 is answered with fault 4 at E3 and
-takes no walker entry. The front keeps its own copy of the teardown state for
-this check, set by the command at E3 and cleared when the slice sends its
-marker.
+request already in the input queue, and acts when it reaches E3. It takes
+neither a response credit nor a miss-queue slot, so it pops without them. A
+request of a tenant whose teardown has reached E3 is answered with fault 4 at
+E3 and takes no walker entry. The front keeps its own copy of the teardown
+state for this check, set by the command at E3 and cleared when the slice
+sends its marker.
 
 Miss path
 ---------
@@ -261,10 +264,14 @@ is answered with fault 4 instead.
 The E3 response (hit or fault 4) always takes the slice output register at E4.
 Pending-buffer responses, one per cycle, and fault-4 answers from the miss
 queue take it in cycles with no E3 response, and use a response credit like
-any other response. So a slice that receives a request in every cycle, all
-hits, holds its miss responses until the stream pauses. We accept this,
-because with hits spread over eight slices each slice is idle seven cycles in
-eight.
+any other response. A slice that receives a request in every cycle would
+never have such a cycle, so a walker response that has waited eight cycles
+holds the input queue's pop for one cycle. E3 is then empty two cycles later,
+and the response takes E4. Under a request in every cycle to one slice, its
+walker responses therefore leave one every ten cycles, and the slice takes
+nine requests in ten cycles while they wait. With hits spread over eight
+slices each slice is idle seven cycles in eight, and no response waits that
+long.
 
 Walker
 ------
@@ -422,16 +429,18 @@ Only one teardown runs at a time. The top clears done, sets busy and
 acknowledges, then broadcasts the command as for a context write. Each slice
 then runs these steps.
 
-#. The command reaches E3 behind every request dispatched before it. From
-   then on, requests of the tenant at E3 get fault 4 without an entry, and
-   requests of the tenant in the miss queue get fault 4 as they reach its
-   head.
-#. Each walk of the tenant ends when its outstanding read returns, or at once
+#. Two cycles after the command enters the slice's input queue, the walker
+   takes the tenant from it (the teardown notice). From then on every walker
+   entry and miss-queue slot of the tenant is killed, whenever it was taken.
+   Each walk of the tenant ends when its outstanding read returns, or at once
    if none is in flight. It fills nothing, and every request parked on it gets
    fault 4. Done entries of the tenant answer their parked requests normally,
-   then free.
-#. When no walker entry, miss-queue slot or pending slot holds a request of
-   the tenant (``td_clear``), the front sweeps the 256 translation cache sets
+   then free. Requests of the tenant in the miss queue get fault 4 as they
+   reach its head.
+#. The command reaches E3 behind every request dispatched before it. From
+   then on, requests of the tenant at E3 get fault 4 without an entry.
+#. Once the command has reached E3 and no walker entry, miss-queue slot or
+   pending slot holds a request of the tenant (``td_clear``), the front sweeps the 256 translation cache sets
    and starts the walker (``sweep_start``), which sweeps the 128 sets of both
    walk caches and zeroes the tenant's context word (``sweep_done``). Each set
    is read and the ways holding the tenant are written invalid.
@@ -448,7 +457,11 @@ The sweep uses the cycles in which the macros are idle, plus one forced slot
 in every 8 cycles so that it ends under full load. A set is locked from the
 sweep's read until its write, and a fill to a locked set waits. A tenant that
 holds every walker entry of a slice frees them within one read round trip, so
-other tenants are held up for at most that long.
+other tenants are held up for at most that long. This holds also when its
+requests fill the miss queue and wait in the input queue ahead of the
+command, because the notice does not wait for the command to pop. The sweep
+waits for the command at E3, so that every request ahead of it has passed
+stage M and is seen by ``td_clear``.
 
 Command channel
 ---------------
