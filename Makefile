@@ -145,13 +145,14 @@ clean:
 # Continuous integration: bench, slice placement with its checks, equivalence, early sign-off
 # The steps run in three lanes side by side, since the benches' mutant runs
 # take most of the time: the top's bench followed by ECO 1's, the slice's
-# bench, and the 3.2 slice's flow with the quick checks, both equivalence
-# checks and the early runs followed by the benches of ECO 2 and release 3.2.
+# bench followed by release 3.2's, and the 3.2 slice's flow with the quick
+# checks, both equivalence checks and the early runs followed by ECO 2's bench
+# and 3.2's teardown tests.
 # The benches' jobs fill the 15 cores of the build machine, and the
 # flow's 8 threads overlap them only for its first minutes. Each step's log
 # is printed once every lane has ended.
 CI_LOGS := build/ci
-CI_LANES := "ci-bench-top ci-bench-eco1" "ci-bench-slice" "ci-slice ci-checks ci-equivalence ci-early ci-bench-eco2 ci-bench-r32"
+CI_LANES := "ci-bench-top ci-bench-eco1" "ci-bench-slice ci-bench-r32" "ci-slice ci-checks ci-equivalence ci-early ci-bench-eco2 ci-teardown-r32"
 CI_BENCH_JOBS_TOP ?= 9
 CI_BENCH_JOBS_SLICE ?= 6
 
@@ -175,7 +176,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-CI_STEPS := ci-bench-top ci-bench-eco1 ci-bench-slice ci-checks ci-slice ci-equivalence ci-early ci-bench-eco2 ci-bench-r32
+CI_STEPS := ci-bench-top ci-bench-eco1 ci-bench-slice ci-checks ci-slice ci-equivalence ci-early ci-bench-eco2 ci-bench-r32 \
+  ci-teardown-r32
 
 ci-bench: ci-bench-top ci-bench-slice
 
@@ -190,9 +192,12 @@ ci-bench-eco1: eco1-source
 ci-bench-eco2: eco2-source
 	$(SIGNOFF) run signoff/atu_top_eco2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco2-bench
 
-# Release 3.2's testbench on its patched RTL, with the teardown tests
+# Release 3.2's testbench on its patched RTL, and its teardown tests, which sign-off's bench has no
+# room for (scripts/signoff_32.mk)
 ci-bench-r32: r32-source
 	$(SIGNOFF) run signoff/atu_top_32.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r32-bench -j 4
+
+ci-teardown-r32: check-teardown-tests-3.2
 
 ci-bench-slice:
 	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-bench -j $(CI_BENCH_JOBS_SLICE)

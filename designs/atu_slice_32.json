@@ -85,12 +85,7 @@
       "+test=reset_both",
       "+test=apb",
       "+test=fill_race",
-      "+test=cache_maintenance",
-      "+test=teardown_stream",
-      "+test=teardown_stream_own",
-      "+test=teardown_walker_held",
-      "+test=teardown_walker_held_28",
-      "+test=teardown_walker_held_24"
+      "+test=cache_maintenance"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,22 @@ atu_slice_31,setup_slack_ns,0.07812
 atu_slice_31,synth_cells,26836
 atu_slice_31,timed_endpoints,30450
 atu_slice_31,wire_length_um,297084
+atu_slice_32,bench_cycles,11038
+atu_slice_32,bench_hit_latency_cycles,7
+atu_slice_32,bench_translations_per_cycle,1
+atu_slice_32,cell_area_um2,5180.23
+atu_slice_32,core_area_um2,15004.4
+atu_slice_32,die_area_um2,15546.1
+atu_slice_32,excepted_endpoints,0
+atu_slice_32,exceptions,2
+atu_slice_32,hold_slack_ns,0.01013
+atu_slice_32,own_power_mw,2.87304
+atu_slice_32,period_ns,1.25
+atu_slice_32,power_mw,38.2103
+atu_slice_32,setup_slack_ns,0.084156
+atu_slice_32,synth_cells,26876
+atu_slice_32,timed_endpoints,30506
+atu_slice_32,wire_length_um,308437
 atu_slice_compact,bench_cycles,11038
 atu_slice_compact,bench_hit_latency_cycles,7
 atu_slice_compact,bench_translations_per_cycle,1
@@ -95,6 +111,23 @@ atu_top_31,setup_slack_ns,0.069106
 atu_top_31,synth_cells,11299
 atu_top_31,timed_endpoints,26742
 atu_top_31,wire_length_um,478927
+atu_top_32,bench_cycles,11038
+atu_top_32,bench_hit_latency_cycles,7
+atu_top_32,bench_translations_per_cycle,1
+atu_top_32,cell_area_um2,3449.31
+atu_top_32,core_area_um2,23579.8
+atu_top_32,die_area_um2,155359
+atu_top_32,excepted_endpoints,821
+atu_top_32,exceptions,20
+atu_top_32,hold_slack_ns,0.008072
+atu_top_32,max_delays_ns,11.25
+atu_top_32,own_power_mw,5.55507
+atu_top_32,period_ns,1.25
+atu_top_32,power_mw,311.237
+atu_top_32,setup_slack_ns,0.069051
+atu_top_32,synth_cells,11299
+atu_top_32,timed_endpoints,26742
+atu_top_32,wire_length_um,468769
 atu_top_compact,bench_cycles,11038
 atu_top_compact,bench_hit_latency_cycles,7
 atu_top_compact,bench_translations_per_cycle,1

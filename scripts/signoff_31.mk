@@ -51,8 +51,10 @@ GOAL_RAIL_DROPS_SLICE_3_1 := --max VDD=1.0 --max VSS=1.0
 GOAL_RAIL_DROPS_TOP_3_1 := --max VDD=2.0 --max VSS=1.7245714285714284
 # Buffers: the slice's at most 1.05 x release 1.4.1's 3,895, the top's with its delay cells fewer than
 # release 3.0's 6,119
-GOAL_CELLS_SLICE_3_1 := --max "3.1:buffers=4090"
-GOAL_CELLS_TOP_3_1 := --max "3.1:buffers+delay cells=6118"
+# A later release runs these rules under its own name.
+R31_RELEASE ?= 3.1
+GOAL_CELLS_SLICE_3_1 = --max "$(R31_RELEASE):buffers=4090"
+GOAL_CELLS_TOP_3_1 = --max "$(R31_RELEASE):buffers+delay cells=6118"
 
 # Final results of the 3.1 levels
 R31_SLICE_FINAL_DEF ?= $(R31_SLICE_RESULTS)/6_final.def
@@ -159,7 +161,7 @@ CELLS_31_OUT ?= $(CHECKS_BUILD)/cells_31
 define cells_by_class_31
 mkdir -p $(CELLS_31_OUT)
 python3 $(REPO_DIR)/scripts/cells_by_class.py $(addprefix --lef ,$(CELLS_LEFS)) \
-  $(1) 3.1=$(2) --tsv $(CELLS_31_OUT)/$(3).tsv > $(CELLS_31_OUT)/$(3).txt.new \
+  $(1) $(R31_RELEASE)=$(2) --tsv $(CELLS_31_OUT)/$(3).tsv > $(CELLS_31_OUT)/$(3).txt.new \
   || { rm -f $(CELLS_31_OUT)/$(3).txt.new; exit 1; }
 mv $(CELLS_31_OUT)/$(3).txt.new $(CELLS_31_OUT)/$(3).txt
 cat $(CELLS_31_OUT)/$(3).txt
@@ -167,7 +169,9 @@ endef
 
 .PHONY: cells-by-class-slice-3.1 cells-by-class-top-3.1 check-cells-3.1 check-cells-3.1-bad
 
+# The 1.x slice's layout comes first, as ECO 2's top does for the top's table.
 cells-by-class-slice-3.1:
+	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-final
 	$(call cells_by_class_31,3.0=$(COMPACT_SLICE_FINAL_DEF),$(R31_SLICE_FINAL_DEF),cells_slice_vs_3.0)
 	$(call cells_by_class_31,1.4.1=$(SLICE_FINAL_DEF),$(R31_SLICE_FINAL_DEF),cells_slice_vs_1.4.1)
 

@@ -3,18 +3,19 @@
 # configurations, run folders and check folders below, and its layouts. The steps keep 3.1's
 # goals.
 
-R32_AS_31_CHECKS = R31_SLICE_TOML=signoff/atu_slice_32.toml R31_TOP_TOML=signoff/atu_top_32.toml \
+R32_AS_31_CHECKS = R31_RELEASE=3.2 R31_SLICE_TOML=signoff/atu_slice_32.toml R31_TOP_TOML=signoff/atu_top_32.toml \
   R31_SLICE_RUN=r32-slice-full R31_TOP_RUN=r32-top-full CHECKS_BUILD=$(REPO_DIR)/build/checks-3.2 \
   CORRELATION_DIR=$(REPO_DIR)/build/correlation-3.2
 
 SIGNOFF_FLOW_3_2 := slice-platform compact-slice eco2-source r32-source compact-top r32-slice signoff-run-r32-slice \
   r32-top r32-top-views r32-top-spares signoff-run-r32-top handoff-3.2
-R32_CHECKS_AS_31 := $(patsubst %-3.1,%-3.2,$(filter-out check-four-state-3.1,$(filter %-3.1,$(SIGNOFF_CHECKS_3_1))))
-SIGNOFF_CHECKS_3_2 := check-four-state-3.2 $(R32_CHECKS_AS_31) $(filter-out %-3.1,$(SIGNOFF_CHECKS_3_1)) \
-  check-handoff-sdc-3.2 check-handoff-sdc-3.2-bad check-teardown-tests-3.1-bad
+R32_CHECKS_AS_31 := $(patsubst %-3.1,%-3.2,$(filter-out check-four-state-3.1 check-no-256x128-slice-3.1, \
+  $(filter %-3.1,$(SIGNOFF_CHECKS_3_1))))
+SIGNOFF_CHECKS_3_2 := check-four-state-3.2 check-no-256x128-slice-3.2 $(R32_CHECKS_AS_31) $(filter-out %-3.1,$(SIGNOFF_CHECKS_3_1)) \
+  check-handoff-sdc-3.2 check-handoff-sdc-3.2-bad check-teardown-tests-3.2 check-teardown-tests-3.1-bad
 
 .PHONY: signoff-3.2 signoff-checks-3.2 signoff-run-r32-slice signoff-run-r32-top $(R32_CHECKS_AS_31) \
-  check-four-state-3.2 check-teardown-tests-3.1-bad
+  check-four-state-3.2 check-no-256x128-slice-3.2 check-teardown-tests-3.2 check-teardown-tests-3.1-bad
 
 signoff-3.2:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW_3_2) $(SIGNOFF_CHECKS_3_2))
@@ -29,6 +30,10 @@ signoff-run-r32-slice signoff-run-r32-top:
 $(R32_CHECKS_AS_31):
 	+$(R32_MAKE) $(patsubst %-3.2,%-3.1,$@)
 
+# No 256x128 macro in the 3.2 slice's own synthesized netlist either
+check-no-256x128-slice-3.2:
+	+$(R32_MAKE) check-no-256x128-slice-3.1 COMPACT_SLICE_SYNTH=$(R32_SLICE_SYNTH)
+
 # Four-state simulation of both levels on revision 3 with the teardown patch
 R32_CHECKS_BUILD := $(REPO_DIR)/build/checks-3.2
 
@@ -37,32 +42,43 @@ check-four-state-3.2:
 	cat $(ECO1_RTL_PATCH) $(ECO2_RTL_PATCH) $(R32_RTL_PATCH) > $(R32_CHECKS_BUILD)/four_state_patch/rtl_r32.patch
 	+$(CHECK_MAKE) sim-four-state CHECKS_BUILD=$(R32_CHECKS_BUILD) FOUR_STATE_PATCH=$(R32_CHECKS_BUILD)/four_state_patch/rtl_r32.patch
 
-# The teardown tests on the RTL of release 3.1
-# The simulator is the one that sign-off runs the testbench in, with the file list of the 3.1 top's
-# bench, whose testbench copy holds the new tests. Each test of a fault must fail there and the
-# control must pass, so the tests are seen to catch the faults that the 3.2 patch mends.
+# The teardown tests
+# They run in the simulator that sign-off runs the testbench in, with the file list of a top's bench,
+# whose testbench copy holds them. Sign-off's own bench takes twelve runs at most, all taken, so the
+# tests are a check of the project's, and an extra bench of both 3.2 configurations adds them to
+# the coverage and mutant runs. On the RTL of release 3.2 every test must pass. On that of release
+# 3.1 each test of a fault must fail and the control must pass, so the tests are seen to catch the
+# faults that the 3.2 patch mends.
 TEARDOWN_FAULT_TESTS := teardown_stream teardown_stream_own teardown_walker_held teardown_walker_held_28
 TEARDOWN_CONTROL_TESTS := teardown_walker_held_24
-TEARDOWN_WORK := $(R32_CHECKS_BUILD)/teardown_3.1
 TEARDOWN_THREADS ?= 8
-TEARDOWN_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-  print(" ".join(design["bench"]["files"] + design["files"]))' $(REPO_DIR)/designs/atu_top_31.json)
+teardown_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print(" ".join(design["bench"]["files"] + design["files"]))' $(REPO_DIR)/designs/$(1).json)
+
+# Build in folder $(1) from design $(2), run every test, and count in the shell the tests whose
+# verdict differs from $(3) for a fault test and from passed for the control
+define teardown_tests
+rm -rf $(1)
+mkdir -p $(1)
+cd $(REPO_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 \
+  --top-module atu_top_tb -Mdir $(1)/obj -o atu_top_tb -j $(TEARDOWN_THREADS) $(call teardown_files,$(2)) \
+  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+@cd $(REPO_DIR) && wrong=0; \
+for test in $(TEARDOWN_FAULT_TESTS) $(TEARDOWN_CONTROL_TESTS); do \
+  $(1)/obj/atu_top_tb +test=$$test > $(1)/$$test.log 2>&1; \
+  if grep -q '^BENCH PASS$$' $(1)/$$test.log; then verdict=passed; \
+  elif grep -q '^BENCH FAIL' $(1)/$$test.log; then verdict=failed; \
+  else verdict=stopped; fi; \
+  case " $(TEARDOWN_CONTROL_TESTS) " in *" $$test "*) expected=passed ;; *) expected=$(3) ;; esac; \
+  echo "$$test $$verdict on $(2), $$expected expected: $$(grep -m1 '^BENCH' $(1)/$$test.log)"; \
+  [ $$verdict = $$expected ] || wrong=$$((wrong + 1)); \
+done; \
+if [ $$wrong -eq 0 ]; then echo "PASS teardown tests on $(2): every test gave its expected verdict"; \
+else echo "FAIL teardown tests on $(2): $$wrong tests gave another verdict"; exit 1; fi
+endef
+
+check-teardown-tests-3.2: r32-source
+	$(call teardown_tests,$(R32_CHECKS_BUILD)/teardown_3.2,atu_top_32,passed)
 
 check-teardown-tests-3.1-bad: eco2-source
-	rm -rf $(TEARDOWN_WORK)
-	mkdir -p $(TEARDOWN_WORK)
-	cd $(REPO_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 \
-	  --top-module atu_top_tb -Mdir $(TEARDOWN_WORK)/obj -o atu_top_tb -j $(TEARDOWN_THREADS) $(TEARDOWN_FILES) \
-	  > $(TEARDOWN_WORK)/build.log 2>&1 || { tail -20 $(TEARDOWN_WORK)/build.log; exit 1; }
-	@cd $(REPO_DIR) && wrong=0; \
-	for test in $(TEARDOWN_FAULT_TESTS) $(TEARDOWN_CONTROL_TESTS); do \
-	  $(TEARDOWN_WORK)/obj/atu_top_tb +test=$$test > $(TEARDOWN_WORK)/$$test.log 2>&1; \
-	  if grep -q '^BENCH PASS$$' $(TEARDOWN_WORK)/$$test.log; then verdict=passed; \
-	  elif grep -q '^BENCH FAIL' $(TEARDOWN_WORK)/$$test.log; then verdict=failed; \
-	  else verdict=stopped; fi; \
-	  case " $(TEARDOWN_CONTROL_TESTS) " in *" $$test "*) expected=passed ;; *) expected=failed ;; esac; \
-	  echo "$$test $$verdict on the RTL of release 3.1, $$expected expected: $$(grep -m1 '^BENCH' $(TEARDOWN_WORK)/$$test.log)"; \
-	  [ $$verdict = $$expected ] || wrong=$$((wrong + 1)); \
-	done; \
-	if [ $$wrong -eq 0 ]; then echo "PASS teardown tests: every fault test failed and the control passed on the RTL of release 3.1"; \
-	else echo "FAIL teardown tests: $$wrong tests gave another verdict on the RTL of release 3.1"; exit 1; fi
+	$(call teardown_tests,$(R32_CHECKS_BUILD)/teardown_3.1,atu_top_31,failed)
