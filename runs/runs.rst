@@ -453,5 +453,23 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,442 top, 5,161 slice
+   * - r32-teardown, r32-slice-full, r32-closure
+     - slice
+     - slice synthesized again with the teardown mend (26,876 cells), laid out with 3.1's settings; SIGNOFF PASS, +84.2 / +10.1 ps, own cells 2.8730 mW
+     - +84.2 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 26 edges
+     - 0
+     - 5,180
+   * - r32-top-full, r32-closure
+     - top
+     - 3.0's netlist on the 3.2 slices with 3.1's settings; every check but design (17 bench runs of 12), +69.1 / +8.1 ps, own power 5.5551 mW, drop 1.67% (VDD)
+     - +69.1 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 5 edges
+     - 0
+     - 3,449
 
 The records of these runs are in this folder, one file a run.
