@@ -49,7 +49,8 @@ check-four-state-3.2:
 # the coverage and mutant runs. On the RTL of release 3.2 every test must pass. On that of release
 # 3.1 each test of a fault must fail and the control must pass, so the tests are seen to catch the
 # faults that the 3.2 patch mends.
-TEARDOWN_FAULT_TESTS := teardown_stream teardown_stream_own teardown_walker_held teardown_walker_held_28
+TEARDOWN_FAULT_TESTS := teardown_stream teardown_stream_own teardown_walker_held teardown_walker_held_28 \
+  context_write_walker_held
 TEARDOWN_CONTROL_TESTS := teardown_walker_held_24
 TEARDOWN_THREADS ?= 8
 teardown_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \

@@ -31,7 +31,7 @@ reason = "the package and the fabric see the 3.0 die unchanged; only the slices,
 top = "atu_top_tb"
 files = ["build/r32/source/model/macros/fakeram_256x64.sv", "build/r32/source/model/macros/fakeram7_128x64.sv", "build/r32/source/model/atu_ref_model.sv", "build/r32/source/tb/atu_tb_pkg.sv", "build/r32/source/tb/ICGx1_ASAP7_75t_L.sv", "build/r32/source/tb/atu_apb_driver.sv", "build/r32/source/tb/atu_fabric_model.sv", "build/r32/source/tb/atu_request_driver.sv", "build/r32/source/tb/atu_response_monitor.sv", "build/r32/source/tb/atu_top_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=teardown_stream", "+test=teardown_stream_own", "+test=teardown_walker_held", "+test=teardown_walker_held_28", "+test=teardown_walker_held_24"]
+plusargs = ["+test=teardown_stream", "+test=teardown_stream_own", "+test=teardown_walker_held", "+test=teardown_walker_held_28", "+test=teardown_walker_held_24", "+test=context_write_walker_held"]
 
 # The goals that the command judges. The others (hold repair margin, SLVT share, the drop on each
 # rail, the flat floors, the spread over the top's registers, channels, the pins within the spine,
