@@ -581,9 +581,9 @@ the row says otherwise.
        queue's pop for one cycle, so it takes the output register two
        cycles later. Responses behind a one-slice stream then leave one
        every ten cycles, and the sweep's own forced slot ends the teardown.
-     - ``+test=teardown_stream`` and ``+test=teardown_stream_own`` in the
-       3.2 benches, which fail on the RTL of release 3.1
-       (``check-teardown-tests-3.1-bad``) and pass on 3.2's
+     - ``+test=teardown_stream`` and ``+test=teardown_stream_own``, which
+       fail on the RTL of release 3.1 (``check-teardown-tests-3.1-bad``) and
+       pass on 3.2's (``check-teardown-tests-3.2``)
    * - DR-46
      - A teardown command waits in the input queue behind its tenant's
        requests, which cannot pop while the tenant's walks fill the miss
@@ -595,10 +595,12 @@ the row says otherwise.
        queue and kills every entry and miss-queue slot of the tenant from
        then on, and a command pops without a response credit or miss-queue
        slot. The sweep still waits for the command at E3.
-     - ``+test=teardown_walker_held`` (30 requests) and
-       ``+test=teardown_walker_held_28`` in the 3.2 benches, which fail on
-       the RTL of release 3.1 and pass on 3.2's, with
-       ``+test=teardown_walker_held_24`` as the control that passes on both
+     - ``+test=teardown_walker_held`` (30 requests),
+       ``+test=teardown_walker_held_28`` and
+       ``+test=context_write_walker_held`` (a command at the head of the
+       input queue while the miss queue is full), which fail on the RTL of
+       release 3.1 and pass on 3.2's, with ``+test=teardown_walker_held_24``
+       as the control that passes on both
    * - DR-47
      - The hand-off SDCs source the sign-off installation's Tcl file by its
        path and set every port budget through its procedure, and the top's

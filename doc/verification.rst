@@ -298,3 +298,70 @@ past 3 ps (hold) or 5 ps (setup), and failed as they must on a bad pair of
 reports (``make correlation-bad``). The strap centring check failed as it
 must on 3.0's top (``make check-strap-centring-bad``), and the buffer goals on
 3.0's own 6,119 cells (``make check-cells-3.1-bad``).
+
+Release 3.2
+-----------
+
+Release 3.2 changes the slice's RTL by a patch on revision 3
+(``eco/atu_slice_teardown_rtl.patch``) and adds six tests to the top's
+testbench. Each starts from power-up and checks every response with the
+bench's scoreboard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``+test=``
+     - Case and bound
+   * - ``teardown_stream``
+     - 20 requests of one tenant parked on a walk in slice s, then a request
+       of another tenant's cached page to s in every cycle, and a teardown
+       written into that stream. Done within 5,000 cycles of the write and
+       every parked request answered while the stream runs.
+   * - ``teardown_stream_own``
+     - The same with the tenant's own requests as the stream, which get
+       fault 4 at E3.
+   * - ``teardown_walker_held``
+     - 30 misses of one tenant in 30 stage-1 regions of slice s, every read
+       answered 300 cycles after its transfer, the teardown written once 24
+       reads of s are out. Another tenant's first read within 400 cycles of
+       the write.
+   * - ``teardown_walker_held_28``
+     - The same with 28 misses, so the miss queue is full and the input
+       queue empty.
+   * - ``teardown_walker_held_24``
+     - The same with 24 misses, the control, which release 3.1 passes too.
+   * - ``context_write_walker_held``
+     - 28 misses held as above, then a context write of another tenant,
+       which must end within the 16 ``apb_clk`` cycles of an idle context
+       write.
+
+Sign-off's bench holds at most twelve runs, and the twelve earlier tests take
+them all. The six tests therefore run in ``make check-teardown-tests-3.2``,
+in the simulator that sign-off runs the bench in, where all must pass, and
+in ``make check-teardown-tests-3.1-bad`` on the RTL of release 3.1, where the
+five tests of a fault must fail and the control must pass. They also form an
+extra bench of both 3.2 configurations, which sign-off counts for coverage and
+mutants but not at a release. At a release the slice's mutants are judged on
+the twelve runs alone. In run r32-slice-full, before the extra bench held the
+six tests, that caught 26 of 30 mutants and 16 of 20 in control logic, the
+bars of 85% and 70%. One survivor made a command wait for miss-queue room,
+which ``context_write_walker_held`` catches (927 ``apb_clk`` cycles against
+16 on that mutant). Another stops a context write from killing the walks of
+its tenant at one entry, which changes only which of the two outcomes that
+the interface allows a request racing the write gets.
+
+The twelve earlier tests pass on the 3.2 RTL with every hit 7 cycles after its
+request and one translation a cycle over 11,038 cycles (16 of 16 bench items
+of ``atu_top_32``), the four-state simulation passes on it at both levels
+(``make check-four-state-3.2``, 12 runs), and the placed 3.2 slice is
+equivalent to it (``make r32-slice-equivalence``).
+
+The hand-off SDC check (``scripts/check_handoff_sdc.tcl``, ``make
+check-handoff-sdc-3.2``) reads each hand-off SDC in a plain timing session
+that refuses the sign-off installation, and fails on a ``source``, a branch
+on the environment, an unknown command, any warning or error while reading,
+a reference pin that its clock does not reach, and any constraint family
+that differs from the project's SDC. It failed as it must on every SDC of a
+folder holding them as copied before release 3.2 (``make
+check-handoff-sdc-3.2-bad``).
