@@ -43,40 +43,15 @@ check-four-state-3.2:
 	+$(CHECK_MAKE) sim-four-state CHECKS_BUILD=$(R32_CHECKS_BUILD) FOUR_STATE_PATCH=$(R32_CHECKS_BUILD)/four_state_patch/rtl_r32.patch
 
 # The teardown tests
-# They run in the simulator that sign-off runs the testbench in, with the file list of a top's bench,
-# whose testbench copy holds them. Sign-off's own bench takes twelve runs at most, all taken, so the
-# tests are a check of the project's, and an extra bench of both 3.2 configurations adds them to
-# the coverage and mutant runs. On the RTL of release 3.2 every test must pass. On that of release
-# 3.1 each test of a fault must fail and the control must pass, so the tests are seen to catch the
-# faults that the 3.2 patch mends.
+# They run in the simulator (tools/sim.mk), with the file list of a top's bench, whose testbench
+# copy holds them. Sign-off's own bench takes twelve runs at most, all taken, so the tests are a
+# check of the project's, and an extra bench of both 3.2 configurations adds them to the coverage
+# and mutant runs. On the RTL of release 3.2 every test must pass. On that of release 3.1 each
+# test of a fault must fail and the control must pass, so the tests are seen to catch the faults
+# that the 3.2 patch mends.
 TEARDOWN_FAULT_TESTS := teardown_stream teardown_stream_own teardown_walker_held teardown_walker_held_28 \
   context_write_walker_held
 TEARDOWN_CONTROL_TESTS := teardown_walker_held_24
-TEARDOWN_THREADS ?= 8
-teardown_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-  print(" ".join(design["bench"]["files"] + design["files"]))' $(REPO_DIR)/designs/$(1).json)
-
-# Build in folder $(1) from design $(2), run every test, and count in the shell the tests whose
-# verdict differs from $(3) for a fault test and from passed for the control
-define teardown_tests
-rm -rf $(1)
-mkdir -p $(1)
-cd $(REPO_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 \
-  --top-module atu_top_tb -Mdir $(1)/obj -o atu_top_tb -j $(TEARDOWN_THREADS) $(call teardown_files,$(2)) \
-  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
-@cd $(REPO_DIR) && wrong=0; \
-for test in $(TEARDOWN_FAULT_TESTS) $(TEARDOWN_CONTROL_TESTS); do \
-  $(1)/obj/atu_top_tb +test=$$test > $(1)/$$test.log 2>&1; \
-  if grep -q '^BENCH PASS$$' $(1)/$$test.log; then verdict=passed; \
-  elif grep -q '^BENCH FAIL' $(1)/$$test.log; then verdict=failed; \
-  else verdict=stopped; fi; \
-  case " $(TEARDOWN_CONTROL_TESTS) " in *" $$test "*) expected=passed ;; *) expected=$(3) ;; esac; \
-  echo "$$test $$verdict on $(2), $$expected expected: $$(grep -m1 '^BENCH' $(1)/$$test.log)"; \
-  [ $$verdict = $$expected ] || wrong=$$((wrong + 1)); \
-done; \
-if [ $$wrong -eq 0 ]; then echo "PASS teardown tests on $(2): every test gave its expected verdict"; \
-else echo "FAIL teardown tests on $(2): $$wrong tests gave another verdict"; exit 1; fi
-endef
 
 check-teardown-tests-3.2: r32-source
 	$(call teardown_tests,$(R32_CHECKS_BUILD)/teardown_3.2,atu_top_32,passed)
