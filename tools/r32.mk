@@ -55,8 +55,11 @@ $(R32_LAYOUT_TARGETS): $(R32_SLICE_SYNTH)/atu_slice.v
 	+$(R32_MAKE) $(patsubst r32-%,r31-%,$@)
 
 # Equivalence of the placed 3.2 slice with its patched RTL
+# It works in a folder of its own, since the placed netlist there is remade only when older than the
+# placed database, and the 1.x slice's check leaves a newer one in its folder.
 .PHONY: r32-slice-equivalence
 
 r32-slice-equivalence: $(R32_SLICE_SYNTH)/atu_slice.v
 	+$(R32_MAKE) slice-equivalence EQ_SLICE_DB=$(REPO_DIR)/build/slice_32/flow/results/asap7/atu_slice/base/3_place.odb \
-	  EQ_SLICE_SOURCES="$(R32_SLICE_SOURCES)" EQ_SLICE_SYNTH=$(R32_SLICE_SYNTH)
+	  EQ_SLICE_SOURCES="$(R32_SLICE_SOURCES)" EQ_SLICE_SYNTH=$(R32_SLICE_SYNTH) \
+	  EQ_WORK=$(shell readlink -m $(REPO_DIR)/build)/eq/slice_32
