@@ -337,8 +337,8 @@ bench's scoreboard.
        write.
 
 Sign-off's bench holds at most twelve runs, and the twelve earlier tests take
-them all. The six tests therefore run in ``make check-teardown-tests-3.2``,
-in the simulator that sign-off runs the bench in, where all must pass, and
+them all. The six tests therefore run in the simulator, one run a test, in
+``make check-teardown-tests-3.2``, where all must pass, and
 in ``make check-teardown-tests-3.1-bad`` on the RTL of release 3.1, where the
 five tests of a fault must fail and the control must pass. They also form an
 extra bench of both 3.2 configurations, which sign-off counts for coverage and

@@ -471,5 +471,14 @@ exist only from global and detailed routing on.
      - 5 edges
      - 0
      - 3,449
+   * - release-3.2
+     - slice, top
+     - clean rebuild of 73c44cc at the release bars: both 3.2 levels SIGNOFF PASS, 47 of 47 steps (9,439 s, CI beside it); CI of 73c44cc 9 of 10 (3.2 equivalence read the 1.x netlist), of 05fc9b8 10 of 10 in 1,317 s
+     - +69.1 top, +84.2 slice (sign-off)
+     - 0
+     - +8.1 top, +10.1 slice
+     - 0
+     - 0
+     - 3,449 top, 5,180 slice
 
 The records of these runs are in this folder, one file a run.

@@ -41,8 +41,8 @@ with those slices in place (r32-top-full) passed every check but its design
 check (30 passed, three not applicable), with +69.1 ps of setup at SS and
 +8.1 ps of hold at FF. That check allows at most twelve runs of the
 testbench, and the five teardown tests had been added to its twelve. They now
-run as a check of the project's own (``make check-teardown-tests-3.2``, in the
-same simulator), and with the twelve runs the top's design and bench checks
+run as a check of the project's own (``make check-teardown-tests-3.2``), and
+with the twelve runs the top's design and bench checks
 passed (``signoff run signoff/atu_top_32.toml --only lock,design,bench``).
 The frozen checks of both runs find the ports, pins, pin order and outline of
 release 3.0 unchanged.

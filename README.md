@@ -21,13 +21,19 @@ utilization, in a die of 619.38 x 250.83 um, 18% smaller than 1.x (see the
 specification, The compact derivative). Release 3.1 lays out 3.0's netlists
 again in 3.0's outline, pins, macro places and bump sites, with hold closed
 on parasitics that agree with sign-off's and the margin that frees returned
-as cells and power.
+as cells and power. Release 3.2 mends two faults of the slice's teardown,
+synthesizes the slice again and lays both levels out again with 3.1's
+settings, and hands off SDCs that a parent flow reads without the sign-off
+tooling (see Release 3.2 below).
 
-![Top level of release 3.1 routed: eight compact slices in two rows around the spine](doc/images/atu_top_31_routed.png)
+![Top level of release 3.2 routed: eight compact slices in two rows around the spine](doc/images/atu_top_32_routed.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
+The release 3.2 column is from the 3.2 levels' sign-off runs r32-slice-full
+and r32-top-full (the layouts of commit 73c44cc, which its clean release run rebuilt equal) and from the project's own
+checks on those layouts (run r32-closure, `make signoff-checks-3.2`).
 The release 3.1 column is from the 3.1 levels' sign-off runs r31-slice-full
 and r31-top-full (the layouts of commit fe15277) and from the project's own
 checks on those layouts (run r31-closure). The compact column (release 3.0) is from the compact levels' sign-off runs
@@ -50,31 +56,31 @@ given in brackets. Slack is at the SS
 corner for setup and the FF corner for hold, with 5% derates and the
 specification's uncertainties.
 
-| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | 800 MHz compact, release 3.0 | 800 MHz compact, release 3.1 | Run |
-|---|---|---|---|---|---|---|
-| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | release-1.3, both levels |
-| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | +118.8 / +156.7 ps | +78.1 / +69.1 ps | release-1.3 |
-| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | +12.4 / +9.1 ps | +9.0 / +8.0 ps | release-1.3 |
-| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | +101.0 / +10.2 ps | +69.2 / +8.1 ps | release-1.3, flat timing |
-| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | 7 cycles | 7 cycles | bench run +test=workload |
-| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | 1.000 per cycle | 1.000 per cycle | bench run +test=workload |
-| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | 478.4 ps | 507.4 ps | release-1.3, clock report |
-| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | 37.6 ps | 47.1 ps | release-1.3, clock report |
-| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | 6.9 ps (flat), 21.5 ps (top's sign-off) | 12.2 ps (flat), 15.1 ps (top's sign-off) | release-1.3 |
-| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | 2.3% overall (slice 2.3%, top 2.3%) | 0.4% overall (slice 0.4%, top 0.5%) | release-1.3 |
-| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | 9.612 um | 9.612 um | release-1.3 |
-| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | 65.0% (68.7% routed; window 64.5% to 66%, ceiling 70%) | 65.0% (67.4% routed) | slice-outline-52, release-1.3 |
-| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | 619.38 x 250.83 um (2.47 : 1, 155,359 um2); slice 147.636 x 105.3 um | 3.0's | signoff-clean |
-| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | 0.46% / 1.72% worst rail (VSS) | 0.40% (VDD) / 1.67% (VDD) worst rail | release-1.3 |
-| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | 312.1 mW, pessimistic | 310.9 mW, pessimistic | release-1.3 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | as specified | as specified | release-1.3 |
-| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | none in the compact netlists, GDS, LEF and Liberty | none in the 3.1 netlists, GDS, LEF and Liberty | release-1.3 |
-| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | 26,836 at synthesis, 32,589 placed | 26,836 at synthesis (3.0's netlist), 30,425 placed | signoff-clean |
-| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | 11,299 at synthesis (revision 3), 17,660 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,306 routed with 220 spares | release-1.3 |
-| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | 225,958 (sign-off count) | 225,958 (sign-off count) | signoff-clean |
-| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | | | release-1.1 |
-| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | | | eco2-record |
-| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | | | eco2-record, `make eco2-masks` |
+| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | 800 MHz compact, release 3.0 | 800 MHz compact, release 3.1 | 800 MHz compact, release 3.2 | Run |
+|---|---|---|---|---|---|---|---|
+| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | release-1.3, both levels |
+| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | +118.8 / +156.7 ps | +78.1 / +69.1 ps | +84.2 / +69.1 ps | release-1.3 |
+| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | +12.4 / +9.1 ps | +9.0 / +8.0 ps | +10.1 / +8.1 ps | release-1.3 |
+| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | +101.0 / +10.2 ps | +69.2 / +8.1 ps | +69.4 / +8.1 ps | release-1.3, flat timing |
+| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | 7 cycles | 7 cycles | 7 cycles | bench run +test=workload |
+| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | 1.000 per cycle | 1.000 per cycle | 1.000 per cycle | bench run +test=workload |
+| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | 478.4 ps | 507.4 ps | 497.8 ps | release-1.3, clock report |
+| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | 37.6 ps | 47.1 ps | 45.2 ps | release-1.3, clock report |
+| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | 6.9 ps (flat), 21.5 ps (top's sign-off) | 12.2 ps (flat), 15.1 ps (top's sign-off) | 4.6 ps (flat), 12.1 ps (top's sign-off) | release-1.3 |
+| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | 2.3% overall (slice 2.3%, top 2.3%) | 0.4% overall (slice 0.4%, top 0.5%) | 1.1% overall (slice 1.2%, top 0.4%) | release-1.3 |
+| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | 9.612 um | 9.612 um | 9.612 um | release-1.3 |
+| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | 65.0% (68.7% routed; window 64.5% to 66%, ceiling 70%) | 65.0% (67.4% routed) | 65.0% (67.6% routed) | slice-outline-52, release-1.3 |
+| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | 619.38 x 250.83 um (2.47 : 1, 155,359 um2); slice 147.636 x 105.3 um | 3.0's | 3.0's | signoff-clean |
+| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | 0.46% / 1.72% worst rail (VSS) | 0.40% (VDD) / 1.67% (VDD) worst rail | 0.40% (VDD) / 1.67% (VDD) worst rail | release-1.3 |
+| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | 312.1 mW, pessimistic | 310.9 mW, pessimistic | 311.2 mW, pessimistic | release-1.3 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | as specified | as specified | as specified | release-1.3 |
+| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | none in the compact netlists, GDS, LEF and Liberty | none in the 3.1 netlists, GDS, LEF and Liberty | none in the 3.2 netlists, GDS, LEF and Liberty | release-1.3 |
+| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | 26,836 at synthesis, 32,589 placed | 26,836 at synthesis (3.0's netlist), 30,425 placed | 26,876 at synthesis (teardown mend), 30,685 placed | signoff-clean |
+| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | 11,299 at synthesis (revision 3), 17,660 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,306 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,391 routed with 220 spares | release-1.3 |
+| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | 225,958 (sign-off count) | 225,958 (sign-off count) | 226,278 (sign-off count) | signoff-clean |
+| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | | | | release-1.1 |
+| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | | | | eco2-record |
+| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | | | | eco2-record, `make eco2-masks` |
 
 Goals of release 1.3 (the top laid out again for its own power), from run
 release-1.3 and its own checks, against releases 1.1 and 1.2, and the same
@@ -138,29 +144,34 @@ compact-closure):
 | Frozen ports and pin order | those of the 1.x slice and the 1.0 top | passed at both levels |
 
 Goals of release 3.1, from runs r31-slice-full and r31-top-full and the own
-checks on their layouts (run r31-closure):
+checks on their layouts (run r31-closure), and the same goals held by release
+3.2 with those of its own, from runs r32-slice-full, r32-top-full and
+r32-closure:
 
-| Goal | Bound | 3.0 | 3.1 |
-|---|---|---|---|
-| Slice's own cells on the workload | at most 2.9185 mW (1.x, run release-1.3) | 2.9776 mW | 2.8312 mW |
-| Slice's clock network (run r31-slice-clock-power) | 0.9247 mW for the goal above | 0.9611 mW | 0.9113 mW |
-| Slice buffers | at most 4,090 (1.05 x 1.4.1's 3,895) | 4,461 | 1,872 (and 367 delay cells) |
-| Top's own power on the workload | at most 3.0's 5.5730 mW | 5.5730 mW | 5.5440 mW |
-| Top's buffers and delay cells | fewer than 3.0's 6,119 | 6,119 | 5,752 |
-| Setup at SS, slice / top / flat | at least +62.5 ps | +118.8 / +156.7 / +101.0 ps | +78.1 / +69.1 / +69.2 ps |
-| Hold at FF, both modes, slice / top / flat | at least +5 ps | +12.4 / +9.1 / +10.2 ps | +9.0 / +8.0 / +8.1 ps |
-| Correlation tables, flow against sign-off | within 3 ps hold, 5 ps setup, none unmatched | past the bounds at 93 setup and 6 hold ends of the slice, 237 and 59 of the top (run correlation) | 0.00 ps at all 3,057 ends of the slice and 1,313 of the top |
-| Die, utilization | 3.0's 155,359 um2; slice 65.0%, at most 70% routed | 155,359 um2, 65.0% / 68.7% | 155,359 um2, 65.0% / 67.4% |
-| Drop per rail, slice / top | 1.0% / 2.0%, top VSS at most 3.0's 1.7245714285714284% | 0.43% / 0.46%, 1.5607% / 1.7246% | 0.40% / 0.39%, 1.6663% / 1.5596% |
-| Insertion, skew across slices | at most 595 / 100 ps | 478.4 / 37.6 ps | 507.4 / 47.1 ps |
-| Spread over the top's registers, `core_clk` / `apb_clk` | at most 35 / 50 ps | 24.1 / 17.5 ps | 23.2 / 29.3 ps |
-| SLVT share, slice / top | at most 28% | 2.3% / 2.3% | 0.4% / 0.5% |
-| Channels; 256x128 | at most 12 um; none | 9.612 um; none | 9.612 um; none |
-| Fabric and walk pins | within the spine | all 254 | all 254, the nearest 1.986 um inside |
-| M7 pair over each slice's middle | centred | 0.27 um west | within 0.002 um |
-| `scan_en` at every enable, from the mean-arrival reference, propagated clocks | within one shift cycle less setup | not checked so | 1,355.1 ps, slack 8,419.8 ps at worst, 64,337 pins |
-| Frozen ports, pins, pin order, outline; macro places; bump sites | 3.0's | | passed at both levels; equal; equal |
-| Testbench at 1.25 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 | 1.000, 7, both levels |
+| Goal | Bound | 3.0 | 3.1 | 3.2 |
+|---|---|---|---|---|
+| Slice's own cells on the workload | at most 2.9185 mW (1.x, run release-1.3) | 2.9776 mW | 2.8312 mW | 2.8730 mW |
+| Slice's clock network (run r31-slice-clock-power) | 0.9247 mW for the goal above | 0.9611 mW | 0.9113 mW | 0.8912 mW |
+| Slice buffers | at most 4,090 (1.05 x 1.4.1's 3,895) | 4,461 | 1,872 (and 367 delay cells) | 1,906 (and 445 delay cells) |
+| Top's own power on the workload | at most 3.0's 5.5730 mW | 5.5730 mW | 5.5440 mW | 5.5551 mW |
+| Top's buffers and delay cells | fewer than 3.0's 6,119 | 6,119 | 5,752 | 5,822 |
+| Setup at SS, slice / top / flat | at least +62.5 ps | +118.8 / +156.7 / +101.0 ps | +78.1 / +69.1 / +69.2 ps | +84.2 / +69.1 / +69.4 ps |
+| Hold at FF, both modes, slice / top / flat | at least +5 ps | +12.4 / +9.1 / +10.2 ps | +9.0 / +8.0 / +8.1 ps | +10.1 / +8.1 / +8.1 ps |
+| Correlation tables, flow against sign-off | within 3 ps hold, 5 ps setup, none unmatched | past the bounds at 93 setup and 6 hold ends of the slice, 237 and 59 of the top (run correlation) | 0.00 ps at all 3,057 ends of the slice and 1,313 of the top | 0.00 ps at all 3,164 ends of the slice and 1,318 of the top |
+| Die, utilization | 3.0's 155,359 um2; slice 65.0%, at most 70% routed | 155,359 um2, 65.0% / 68.7% | 155,359 um2, 65.0% / 67.4% | 155,359 um2, 65.0% / 67.6% |
+| Drop per rail, slice / top | 1.0% / 2.0%, top VSS at most 3.0's 1.7245714285714284% | 0.43% / 0.46%, 1.5607% / 1.7246% | 0.40% / 0.39%, 1.6663% / 1.5596% | 0.40% / 0.39%, 1.6681% / 1.5614% |
+| Insertion, skew across slices | at most 595 / 100 ps | 478.4 / 37.6 ps | 507.4 / 47.1 ps | 497.8 / 45.2 ps |
+| Spread over the top's registers, `core_clk` / `apb_clk` | at most 35 / 50 ps | 24.1 / 17.5 ps | 23.2 / 29.3 ps | 25.9 / 17.4 ps |
+| SLVT share, slice / top | at most 28% | 2.3% / 2.3% | 0.4% / 0.5% | 1.2% / 0.4% |
+| Channels; 256x128 | at most 12 um; none | 9.612 um; none | 9.612 um; none | 9.612 um; none |
+| Fabric and walk pins | within the spine | all 254 | all 254, the nearest 1.986 um inside | all 254, the nearest 1.986 um inside |
+| M7 pair over each slice's middle | centred | 0.27 um west | within 0.002 um | within 0.01 um |
+| `scan_en` at every enable, from the mean-arrival reference, propagated clocks | within one shift cycle less setup | not checked so | 1,355.1 ps, slack 8,419.8 ps at worst, 64,337 pins | 1,377.0 ps, slack 8,491.9 ps at worst, 64,449 pins |
+| Frozen ports, pins, pin order, outline; macro places; bump sites | 3.0's | | passed at both levels; equal; equal | passed at both levels; equal; equal |
+| Testbench at 1.25 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 | 1.000, 7, both levels | 1.000, 7, both levels |
+| Teardown under a request in every cycle to one slice, another tenant's and its own | done within 5,000 cycles of the write, its 20 parked requests answered while the stream runs | | not done after 5,023 cycles (3.1's RTL) | done after 2,283 and 2,644 cycles, 20 of 20 answered |
+| Another tenant's first walk read where the torn-down tenant holds every walker entry, 30 and 28 of its requests | within one read latency (300 cycles) and 100 cycles of the write | | 7,346 and 7,341 cycles (3.1's RTL) | 188 and 189 cycles |
+| Hand-off SDCs read without the sign-off tooling | every file, every constraint family of the project's SDC | | none of 4 (`check-handoff-sdc-3.2-bad`) | 4 of 4 (`check-handoff-sdc-3.2`) |
 
 On the bench's APB run, which opens the gates that the workload leaves
 mostly closed more often than any other run (9.5% of their edges against
@@ -205,9 +216,31 @@ falls once (see the specification, Hit pipeline).
 ## What is closed and what is open
 
 The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
+Revisions 2 and 3 are patches on it in `eco/`, and release 3.2 mends the
+slice by one more (`eco/atu_slice_teardown_rtl.patch`).
 
 Closed:
 
+- Release 3.2 is commit 73c44cc. A clean `make signoff
+  SIGNOFF_FLAGS=--release` of it, in 2 h 37 min (9,439 s), gave 47 steps passed and none failed: both 3.2 levels
+  SIGNOFF PASS with their record checks (slice 29 checks; setup +84.2 ps,
+  hold +10.1 ps, own cells 2.8730 mW; top 31 checks; setup +69.1 ps, hold
+  +8.1 ps, own power 5.5551 mW, drop 1.67% / 1.56%), all own checks of 3.1
+  on the 3.2 layouts, the four-state simulation on the patched RTL, the six
+  teardown tests on 3.2's RTL (`make check-teardown-tests-3.2`) and the five
+  fault tests failing on 3.1's with the control passing
+  (`check-teardown-tests-3.1-bad`), and the clone's routed DEFs equal the
+  working build's (run release-3.2). Later commits run the teardown tests
+  in the simulator of `tools/sim.mk` and give the 3.2 equivalence check a
+  folder of its own, and change no layout; CI of 05fc9b8 passed 10 of 10 in
+  1,317 s. The working build's first full top run (r32-top-full) had failed
+  its design check only, because the teardown tests stood among the bench's
+  runs and a bench takes twelve at most (run r32-teardown). No row of
+  either 3.2 level is in `signoff/pending`.
+- Hand-off SDCs: release 3.2's SDCs carry each port budget's reference
+  resolved in sign-off's sessions of the final layout and read in a plain
+  timing session without the sign-off tooling (`make check-handoff-sdc-3.2`);
+  the SDCs as copied before fail that check (`check-handoff-sdc-3.2-bad`).
 - Release 3.1 is commit fe15277. A clean `make signoff
   SIGNOFF_FLAGS=--release` of it, in 1 h 15 min (4,530 s), gave 41 steps
   passed and none failed: both 3.1 levels SIGNOFF PASS with their record
@@ -215,8 +248,8 @@ Closed:
   tables and 3.0's hand-off against its manifest among them, and the clone's
   routed DEFs equal the working build's (run release-3.1). The first clean
   run, of bfdefa8, stopped at both tops' pictures for want of the 1.x
-  platform copy, which fe15277 sets up first. `make handoff` gives the 3.1
-  views, whose manifest is committed in `doc/releases/3.1`.
+  platform copy, which fe15277 sets up first. `make handoff-3.1` gives the
+  3.1 views, whose manifest is committed in `doc/releases/3.1`.
 - Release 3.1's goals are met in the working build (runs r31-slice-full,
   r31-top-full and r31-closure): the slice's own cells 2.8312 mW (at most
   2.9185) with its clock network at 0.9113 mW, 1,872 slice buffers (at most
@@ -246,8 +279,8 @@ Closed:
   at 42b54fa gave 34 steps passed and none failed (1 h 14 min), both
   compact levels signed off. The clones' routed DEFs equal the working
   build's. `make signoff-2.0` at the
-  release bars remade 2.0 with all 31 steps passed. `make handoff` gives the
-  3.0 views, whose manifest is committed in `doc/releases/3.0`. No row of
+  release bars remade 2.0 with all 31 steps passed. `make handoff-3.0` gives
+  the 3.0 views, whose manifest is committed in `doc/releases/3.0`. No row of
   either compact level is in `signoff/pending`.
 - Release 2.0, the 900 MHz grade, is commit 8522507 with the fix of one
   make rule in 36cb49c. A clean `make signoff SIGNOFF_FLAGS=--release` of
@@ -363,6 +396,25 @@ Closed:
 
 Open:
 
+- Release 3.2: the teardown tests are not among the sign-off command's bench
+  runs, which a bench holds at most twelve of, all taken by the earlier
+  tests. They run in the project's check in the simulator, and in an
+  extra bench of both 3.2 configurations that counts for coverage and
+  mutants but not at a release. At a release the slice's mutants are held
+  by the twelve runs alone: 26 of 30 caught in run r32-slice-full, the bar.
+  Two survivors touch the mend. A command that waits for miss-queue room
+  like a request (`head_request` stuck at 1) shows only when a command
+  finds the miss queue full, which none of the twelve runs reaches; the test
+  `context_write_walker_held`, in the project's check and the extra bench,
+  catches it (927 against 16 `apb_clk` cycles). A context write that no
+  longer kills its tenant's walks at E3 (`cmd_hit` stuck at 0 for one entry)
+  changes only which of the two outcomes that the interface allows a racing
+  request gets, so no test at the ports can catch it; it stays a survivor. The top's own power is 5.5551 mW against 5.5730,
+  0.3% of margin. The hand-off SDCs name a register clock pin inside the
+  block as the reference of each budget, so they serve a parent that times
+  the block from its netlist; a parent that reads only the Liberty model
+  must set the reference itself, from the mean arrival that each file gives
+  in a comment.
 - Release 3.1: the top's own power is 5.5440 mW against 3.0's 5.5730 mW,
   0.5% of margin. Its clock network draws 0.069 mW more than 3.0's, since
   the slice's LVT clock buffers arrive later and the trim pads the top's
@@ -652,6 +704,43 @@ All 19 own checks passed. The hand-off (`make handoff-1.4`, notes and
 manifest in `doc/releases/1.4.1`) equals 1.4's in every layout row. Run
 record release-1.4.1 lists each excepted net with its via and pin.
 
+## Release 3.2
+
+Release 3.2 is revision 3 with two faults of the slice's teardown mended,
+by a patch on revision 3's RTL (`eco/atu_slice_teardown_rtl.patch`, applied
+to a copy in `build/r32/source`). The slice is synthesized again from it, and
+both levels are laid out again by the rules of release 3.1 in build folders
+of their own (`make r32-slice`, `make r32-top`; rules in `tools/r32.mk`,
+settings in `flow/slice_31` and `flow/top_31`). The top's own netlist is
+3.0's, and the outline, pins, macro places and bump sites are those of 3.0
+and 3.1. Releases 1.0 to 3.1 stay buildable as released (`make
+signoff-3.1`, `make handoff-3.1` and the earlier targets).
+
+![Slice of release 3.2 routed](doc/images/atu_slice_32_routed.png)
+
+A slice that takes a request in every cycle never left its output register
+to the walker, so a teardown whose tenant had requests parked on a walk
+never started its sweep while such a stream ran. A walker response that has
+waited eight cycles now holds the slice's pop for one cycle, and behind such
+a stream the responses leave one every ten cycles. A teardown command also
+waited in the input queue behind its tenant's requests, which could not pop
+while the tenant's walks held the miss queue full. The walker now takes the
+tenant as the command enters the queue and ends its walks from then on, and
+a command pops without the credit and miss-queue room it never uses (see the
+specification, Hit pipeline, Miss path and Teardown, and run r32-teardown).
+
+| Level | Verdict | Checks | Setup SS / hold FF | Own power |
+|---|---|---|---|---|
+| `atu_slice_32` | SIGNOFF PASS at the release bars (release-3.2) | 29 passed | +84.2 / +10.1 ps | 2.8730 mW of cells (38.21 mW with the SRAMs) |
+| `atu_top_32` | SIGNOFF PASS at the release bars (release-3.2) | 31 passed | +69.1 / +8.1 ps | 5.5551 mW |
+
+`make signoff` now signs off 3.2 (`scripts/signoff_32.mk`): the steps and
+checks of 3.1 in a make with 3.2's files, the hand-off, and checks of its
+own: the four-state simulation on the patched RTL, the teardown tests on
+3.2's RTL and on 3.1's, and the hand-off SDCs read without the sign-off
+tooling, with their bad input. `make handoff` gives
+the 3.2 views in `build/handoff-3.2` with the notes in `doc/releases/3.2`.
+
 ## Release 3.1
 
 Release 3.1 keeps release 3.0's function, synthesized netlists, constraints,
@@ -688,12 +777,12 @@ offset.
 | `atu_slice_31` | SIGNOFF PASS | 29 passed | +78.1 / +9.0 ps | 2.8312 mW of cells (38.17 mW with the SRAMs) |
 | `atu_top_31` | SIGNOFF PASS | 31 passed | +69.1 / +8.0 ps | 5.5440 mW |
 
-`make signoff` now signs off 3.1 (`scripts/signoff_31.mk`: 3.0's layouts as
+`make signoff-3.1` signs off 3.1 (`scripts/signoff_31.mk`: 3.0's layouts as
 frozen starts, both 3.1 levels' runs and 31 own checks, among them the strap
 centring, the correlation tables of both levels, `scan_en` from the
 mean-arrival reference with propagated clocks, the buffer goals, and 3.0's
-hand-off rebuilt against its manifest). `make handoff` gives the 3.1 views
-in `build/handoff-3.1` with the notes in `doc/releases/3.1`.
+hand-off rebuilt against its manifest). `make handoff-3.1` gives the 3.1
+views in `build/handoff-3.1` with the notes in `doc/releases/3.1`.
 
 ## Release 3.0
 
@@ -803,7 +892,7 @@ the 2.0 views in `build/handoff-2.0` with the notes in `doc/releases/2.0`.
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations with the specification's locked limits, design descriptions |
 | `doc/` | specification, interface, design review, verification, integration notes, macro placement note |
-| `eco/` | ECO 1 and ECO 2 of the top: RTL and testbench patches, the ECO stage scripts, their path reports, ECO 2's spare list and picture |
+| `eco/` | ECO 1 and ECO 2 of the top: RTL and testbench patches, the ECO stage scripts, their path reports, ECO 2's spare list and picture; release 3.2's patch of the slice |
 | `doc/releases/` | the integration notes and macro placement note as each release shipped them, and each hand-off's manifest |
 | `runs/` | table and records of the runs |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -817,19 +906,22 @@ Python 3, and the synthesis, layout, simulation and equivalence tools named in
 
 - `make` takes both levels to GDS, applies ECO 1 to the 1.0 top, lays out
   the 1.2 and 1.3 tops, applies ECO 2 to the 1.3 top, lays out both levels
-  of the 900 MHz grade, of the compact derivative and of release 3.1, and
-  collects the hand-off views of release 3.1 in `build/handoff-3.1`, of
+  of the 900 MHz grade, of the compact derivative and of releases 3.1 and
+  3.2, and collects the hand-off views of release 3.2 in
+  `build/handoff-3.2`, of release 3.1 in `build/handoff-3.1`, of
   release 3.0 in `build/handoff-3.0`, of release 2.0 in
   `build/handoff-2.0`, of release 1.4.1 in `build/handoff`, of release 1.3
   in `build/handoff-1.3`, of release 1.2 in `build/handoff-1.2`, of release
   1.1 in `build/handoff-1.1` and of release 1.0 in `build/handoff-1.0` (see
   the integration notes).
-- `make signoff` signs off release 3.1: it rebuilds 3.0's slice and top
-  (the frozen starts and netlists of the 3.1 levels), lays out the 3.1 slice
-  and top, runs the whole sign-off of both, then the project's own checks on
-  their layouts with 3.0's hand-off against its committed manifest, and ends
-  with a summary in `build/signoff-runs/logs/summary.txt`. `SIGNOFF_FLAGS`
-  passes flags to the whole runs (`--record`, `--release`). `make
+- `make signoff` signs off release 3.2: it rebuilds 3.0's slice and top
+  (the frozen starts of the 3.2 levels and the top's netlist), synthesizes
+  the patched slice, lays out the 3.2 slice and top, runs the whole sign-off
+  of both, builds the hand-off, then runs the project's own checks on their
+  layouts with 3.0's hand-off against its committed manifest, the teardown
+  tests and the hand-off SDC check, and ends with a summary in
+  `build/signoff-runs/logs/summary.txt`. `SIGNOFF_FLAGS` passes flags to the
+  whole runs (`--record`, `--release`). `make signoff-3.1`, `make
   signoff-3.0`, `make signoff-2.0`, `make signoff-1.4`, `make signoff-1.3` and `make
   signoff-1.2` remake those releases with their checks, and `make
   signoff-1.1` release 1.1's three whole runs and its checks.
@@ -840,7 +932,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench at both levels through the sign-off command's bench,
-coverage and mutant checks, the ECOs' patched testbenches on their patched RTL, the 3.1 slice's flow through placement with the
-floorplan and scan check, the equivalence check of the placed slice against
-its RTL, the early sign-off of both levels and the quick project checks, in
-three lanes side by side, and ends with a line `N passed, N failed`.
+coverage and mutant checks, the ECOs' patched testbenches on their patched
+RTL, release 3.2's bench and its teardown tests on the patched RTL, the 3.2
+slice's flow through placement with the floorplan and scan check, the
+equivalence checks of the placed 1.x and 3.2 slices against their RTL, the
+early sign-off of both levels and the quick project checks, in three lanes
+side by side, and ends with a line `N passed, N failed`.
