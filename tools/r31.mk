@@ -158,9 +158,9 @@ r31-slice-clock-power:
 	grep -A12 '^clock power estimate' $(ESTIMATE_OUT)
 
 # Top
-# Release 3.0's netlist of revision 3 laid out by the rules of tools/top12.mk in a make of their
-# own, with the 3.1 slice's views and the settings of flow/top_31. The layout starts again whenever
-# the slice's views are written again.
+# Release 3.0's netlist of revision 3, unless a later release names its own, laid out by the rules
+# of tools/top12.mk in a make of their own, with the 3.1 slice's views and the settings of
+# flow/top_31. The layout starts again whenever the slice's views are written again.
 R31_TOP_BUILD := $(REPO_DIR)/build/top_31
 R31_TOP_RESULTS := $(R31_TOP_BUILD)/flow/results/asap7/atu_top/r31
 R31_TOP_REPORTS := $(R31_TOP_BUILD)/reports
@@ -169,8 +169,10 @@ R31_TOP_STAMPS := $(R31_TOP_BUILD)/stamps
 
 $(call update_stamp,$(R31_TOP_STAMPS)/views,$(TOP_VIEWS_SCRIPT) $(COMPACT_TOP_SDC))
 
+R31_TOP_NETLIST ?= $(COMPACT_TOP_SYNTH)/atu_top.v
+
 R31_TOP_ARGS = TOP12_NAME=$(notdir $(R31_TOP_BUILD)) TOP12_VARIANT=r31 TOP12_CONFIG=$(REPO_DIR)/flow/top_31/config.mk \
-  TOP12_NETLIST=$(COMPACT_TOP_SYNTH)/atu_top.v TOP12_SDC=$(COMPACT_TOP_SDC) TOP12_SLICE_VIEWS=$(R31_SLICE_VIEWS) \
+  TOP12_NETLIST=$(R31_TOP_NETLIST) TOP12_SDC=$(COMPACT_TOP_SDC) TOP12_SLICE_VIEWS=$(R31_SLICE_VIEWS) \
   TOP12_VIEWS_STAMP=$(R31_TOP_STAMPS)/views TOP12_EXTRA_INPUTS="$(TOP13_GATES) $(R31_SLICE_VIEW_FILES)" \
   TOP12_EXTRA_HOOKS="$(TOOLS_DIR)/top13_trim.tcl $(TOOLS_DIR)/top31_trim.tcl $(R31_EXTRACTION) \
     $(wildcard $(REPO_DIR)/flow/top_compact/*.tcl $(REPO_DIR)/flow/top_compact/*.mk)" \
@@ -182,5 +184,5 @@ R31_TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R
 
 r31-top r31-top-floorplan r31-top-place r31-top-cts r31-top-grt r31-top-route r31-top-final r31-top-gds \
 r31-top-timing r31-top-views r31-top-routed-def r31-top-routed-picture r31-top-spares \
-r31-top-spares-bad: $(COMPACT_TOP_SYNTH)/atu_top.v $(R31_SLICE_VIEW_FILES)
+r31-top-spares-bad: $(R31_TOP_NETLIST) $(R31_SLICE_VIEW_FILES)
 	+$(R31_TOP_MAKE) $(patsubst r31-top%,top12%,$@)

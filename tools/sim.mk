@@ -223,8 +223,8 @@ sim-clock-report: $(CLOCK_TOP_NETLIST) $(CLOCK_SLICE_NETLIST)
 	  || { grep -q '^FAIL clock report' $(CLOCK_WORK)/clock_report.log || echo "FAIL clock report: the timer stopped"; exit 1; }
 
 # Tests of a top's bench, one run each, from the file list of design $(2) in folder $(1)
-# A run passes on its BENCH PASS line, and a test of a fault must give verdict $(3), the control
-# passed. The shell is left with the count of other verdicts in `wrong`, and the recipe fails on any.
+# A run passes on its BENCH PASS line, and a test of a fault must give verdict $(3), a control
+# passed. The tests of faults are $(4) and the controls $(5), 3.2's lists where left empty. The shell is left with the count of other verdicts in `wrong`, and the recipe fails on any.
 bench_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   print("\n".join(design["bench"]["files"] + design["files"]))' $(REPO_DIR)/designs/$(1).json)
 
@@ -233,13 +233,13 @@ rm -rf $(1)
 mkdir -p $(1)
 printf '%s\n' $(call bench_files,$(2)) > $(1)/files.f
 @cd $(REPO_DIR) && wrong=0; \
-for test in $(TEARDOWN_FAULT_TESTS) $(TEARDOWN_CONTROL_TESTS); do \
+for test in $(or $(strip $(4)),$(TEARDOWN_FAULT_TESTS)) $(or $(strip $(5)),$(TEARDOWN_CONTROL_TESTS)); do \
   timeout 1200 $(POPPY) sim -f $(1)/files.f --top atu_top_tb --timescale 1ns/1ps +test=$$test > $(1)/$$test.log 2>&1; \
   status=$$?; \
   if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(1)/$$test.log; then verdict=passed; \
   elif grep -q '^BENCH FAIL' $(1)/$$test.log; then verdict=failed; \
   else verdict=stopped; fi; \
-  case " $(TEARDOWN_CONTROL_TESTS) " in *" $$test "*) expected=passed ;; *) expected=$(3) ;; esac; \
+  case " $(or $(strip $(5)),$(TEARDOWN_CONTROL_TESTS)) " in *" $$test "*) expected=passed ;; *) expected=$(3) ;; esac; \
   echo "$$test $$verdict on $(2), $$expected expected: $$(grep -m1 '^BENCH' $(1)/$$test.log)"; \
   [ $$verdict = $$expected ] || wrong=$$((wrong + 1)); \
 done; \
