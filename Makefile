@@ -15,6 +15,7 @@ include tools/g900.mk
 include tools/compact.mk
 include tools/r31.mk
 include tools/r32.mk
+include tools/r33.mk
 include tools/register_skew.mk
 include tools/versions.mk
 include scripts/checks.mk
@@ -26,10 +27,12 @@ include scripts/signoff_compact.mk
 include scripts/checks_31.mk
 include scripts/signoff_31.mk
 include scripts/signoff_32.mk
+include scripts/signoff_33.mk
 include scripts/handoff_g900.mk
 include scripts/handoff_compact.mk
 include scripts/handoff_31.mk
 include scripts/handoff_32.mk
+include scripts/handoff_33.mk
 include scripts/handoff_sdc.mk
 include scripts/cells_g900.mk
 include scripts/cells_compact.mk
@@ -46,12 +49,13 @@ SIGNOFF_OUT := build/signoff-runs
 # Both levels to GDS (the slice first, since the top reads its views), the
 # ECO on the top's layout, the 1.2 and 1.3 tops, ECO 2 on the 1.3 top, the
 # 900 MHz grade's two levels, the compact derivative's two levels in releases
-# 3.0, 3.1 and 3.2, then the hand-off views of the nine releases
-all: handoff handoff-3.1 handoff-3.0 handoff-2.0 handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
+# 3.0 to 3.3, then the hand-off views of the ten releases
+all: handoff handoff-3.2 handoff-3.1 handoff-3.0 handoff-2.0 handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 place: slice-place top-place
 
 # Hand-off views
-# make handoff gives release 3.2 in build/handoff-3.2 (scripts/handoff_32.mk),
+# make handoff gives release 3.3 in build/handoff-3.3 (scripts/handoff_33.mk),
+# make handoff-3.2 release 3.2 in build/handoff-3.2 (scripts/handoff_32.mk),
 # make handoff-3.1 release 3.1 in build/handoff-3.1 (scripts/handoff_31.mk),
 # make handoff-3.0 release 3.0, the compact derivative, in build/handoff-3.0
 # (scripts/handoff_compact.mk), and make handoff-2.0 release 2.0, the 900 MHz
@@ -89,7 +93,7 @@ endef
 
 .PHONY: handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-manifests handoff-manifests-1.4 handoff-manifests-1.3
 
-handoff: handoff-3.2
+handoff: handoff-3.3
 
 handoff-1.4: slice eco2 eco2-views eco2-spares eco2-masks
 	$(call copy_handoff,$(HANDOFF),$(ECO2_VIEWS),$(ECO2_RESULTS),1.4.1,$(ECO2_REPORTS)/spare_cells.txt $(ECO2_REPORTS)/masks.txt)
@@ -108,7 +112,7 @@ handoff-1.0: slice top top-views
 
 # The committed manifests are copies of those of a clean build, each in its release's folder. Those of
 # 1.4 and earlier stay as they were released: check-handoff-1.3 compares a rebuilt 1.3 with its own.
-handoff-manifests: handoff-manifests-3.2
+handoff-manifests: handoff-manifests-3.3
 
 handoff-manifests-1.4: handoff-1.4
 	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.4.1/manifest.tsv
@@ -145,14 +149,15 @@ clean:
 # Continuous integration: bench, slice placement with its checks, equivalence, early sign-off
 # The steps run in three lanes side by side, since the benches' mutant runs
 # take most of the time: the top's bench followed by ECO 1's, the slice's
-# bench followed by release 3.2's, and the 3.2 slice's flow with the quick
-# checks, both equivalence checks and the early runs followed by ECO 2's bench
-# and 3.2's teardown tests.
+# bench followed by those of releases 3.2 and 3.3, and the 3.2 and 3.3
+# slices' flows with the quick checks, the equivalence checks and the early
+# runs followed by ECO 2's bench and the teardown tests of 3.2 and 3.3.
 # The benches' jobs fill the 15 cores of the build machine, and the
 # flow's 8 threads overlap them only for its first minutes. Each step's log
 # is printed once every lane has ended.
 CI_LOGS := build/ci
-CI_LANES := "ci-bench-top ci-bench-eco1" "ci-bench-slice ci-bench-r32" "ci-slice ci-checks ci-equivalence ci-early ci-bench-eco2 ci-teardown-r32"
+CI_LANES := "ci-bench-top ci-bench-eco1" "ci-bench-slice ci-bench-r32 ci-bench-r33" \
+  "ci-slice ci-checks ci-equivalence ci-early ci-bench-eco2 ci-teardown-r32 ci-teardown-r33"
 CI_BENCH_JOBS_TOP ?= 9
 CI_BENCH_JOBS_SLICE ?= 6
 
@@ -177,7 +182,7 @@ ci:
 	test $$failed -eq 0
 
 CI_STEPS := ci-bench-top ci-bench-eco1 ci-bench-slice ci-checks ci-slice ci-equivalence ci-early ci-bench-eco2 ci-bench-r32 \
-  ci-teardown-r32
+  ci-teardown-r32 ci-bench-r33 ci-teardown-r33
 
 ci-bench: ci-bench-top ci-bench-slice
 
@@ -199,15 +204,22 @@ ci-bench-r32: r32-source
 
 ci-teardown-r32: check-teardown-tests-3.2
 
+# The same for release 3.3 (scripts/signoff_33.mk)
+ci-bench-r33: r33-source
+	$(SIGNOFF) run signoff/atu_top_33.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r33-bench -j 4
+
+ci-teardown-r33: check-teardown-tests-3.3
+
 ci-bench-slice:
 	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-bench -j $(CI_BENCH_JOBS_SLICE)
 
-ci-slice: r32-slice-place r32-slice-check-floorplan
+ci-slice: r32-slice-place r32-slice-check-floorplan r33-slice-place r33-slice-check-floorplan
 
-ci-equivalence: slice-equivalence r32-slice-equivalence
+ci-equivalence: slice-equivalence r32-slice-equivalence r33-slice-equivalence
 
-ci-early: r32-slice-check-floorplan top-synth
+ci-early: r32-slice-check-floorplan r33-slice-check-floorplan top-synth
 	$(SIGNOFF) run signoff/atu_slice_32.toml --early build/slice_32/atu_slice_placed.def --out $(SIGNOFF_OUT)/slice-early
+	$(SIGNOFF) run signoff/atu_slice_33.toml --early build/slice_33/atu_slice_placed.def --out $(SIGNOFF_OUT)/slice-early-33
 	$(SIGNOFF) run signoff/atu_top.toml --early build/top/synth/atu_top.v --out $(SIGNOFF_OUT)/top-early
 
 ci-checks: check-four-state check-slvt check-utilization

@@ -72,7 +72,7 @@ $(R31_SLICE_FLOORPLAN_DEF): $(R31_SLICE_RESULTS)/2_floorplan.odb
 
 LAYOUT_PRODUCTS += $(addprefix $(R31_SLICE_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb \
     5_1_grt.odb 5_route.odb 6_final.odb 6_final.gds) \
-  $(R31_SLICE_VIEW_FILES) \
+  $(R31_SLICE_VIEW_FILES) $(R31_TOP_NETLIST) \
   $(addprefix $(R31_TOP_RESULTS)/,1_2_yosys.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb \
     6_final.odb 6_final.gds)
 
@@ -112,7 +112,7 @@ R31_TOP_CHECK_MAKE = test -f $(R31_TOP_FINAL_DB) || { echo "FAIL $@: no $(R31_TO
 
 check-no-256x128-top-3.1:
 	+$(R31_TOP_CHECK_MAKE) top12-views
-	python3 $(REPO_DIR)/scripts/check_no_256x128.py $(COMPACT_TOP_SYNTH)/atu_top.v $(R31_TOP_FINAL_NETLIST) \
+	python3 $(REPO_DIR)/scripts/check_no_256x128.py $(R31_TOP_NETLIST) $(R31_TOP_FINAL_NETLIST) \
 	  $(R31_TOP_RESULTS)/6_final.gds $(addprefix $(R31_TOP_VIEWS)/atu_top,.lef _slow.lib _typ.lib _fast.lib)
 
 check-spares-3.1:
