@@ -45,13 +45,14 @@ check-four-state-3.3:
 # The teardown tests
 # As for release 3.2, in the simulator with the file list of a top's bench. On the RTL of release
 # 3.3 every test must pass. On that of release 3.2 the tests of a teardown behind a full input queue
-# must fail and the controls pass, and on that of release 3.1 the tests of 3.2's faults must fail.
+# must fail and the controls pass (30 and 24 misses held, which leave the input queue room), and on
+# that of release 3.1 the tests of 3.2's faults must fail.
 TEARDOWN_INPUT_FULL_TESTS := teardown_input_full teardown_input_full_40
-TEARDOWN_INPUT_CONTROL_TESTS := teardown_input_full_30 teardown_walker_held_24
+TEARDOWN_INPUT_CONTROL_TESTS := teardown_walker_held teardown_walker_held_24
 
 check-teardown-tests-3.3: r33-source
 	$(call teardown_tests,$(R33_CHECKS_BUILD)/teardown_3.3,atu_top_33,passed,$(TEARDOWN_FAULT_TESTS) \
-	  $(TEARDOWN_INPUT_FULL_TESTS),$(TEARDOWN_CONTROL_TESTS) teardown_input_full_30)
+	  $(TEARDOWN_INPUT_FULL_TESTS),$(TEARDOWN_CONTROL_TESTS))
 
 check-teardown-tests-3.2-bad: r32-source
 	$(call teardown_tests,$(R33_CHECKS_BUILD)/teardown_3.2,atu_top_32,failed,$(TEARDOWN_INPUT_FULL_TESTS), \
