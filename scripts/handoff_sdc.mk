@@ -130,7 +130,12 @@ check-handoff-sdc:
 # without set_driving_cell, on which the check must fail for every file
 HANDOFF_SDC_BAD = $(HANDOFF_SDC_WORK)/bad
 
+# Without the hand-off's netlists every file would fail for want of them, so the check stops first.
 check-handoff-sdc-bad:
+	@for file in $(HANDOFF_SDC_FOLDER)/atu_slice/atu_slice.v $(HANDOFF_SDC_FOLDER)/atu_slice/atu_slice_slow.lib \
+	  $(HANDOFF_SDC_FOLDER)/atu_top/atu_top.v; do \
+	  test -s $$file || { echo "FAIL check-handoff-sdc-bad: no $$file to read the SDCs against"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF_SDC_BAD)
 	mkdir -p $(HANDOFF_SDC_BAD)/atu_slice $(HANDOFF_SDC_BAD)/atu_top
 	ln -s $(HANDOFF_SDC_FOLDER)/atu_slice/atu_slice.v $(HANDOFF_SDC_FOLDER)/atu_slice/atu_slice_slow.lib \
