@@ -9,8 +9,9 @@ that laid the top out again (release 1.2), DR-22 to DR-26 from the review of
 the job that recovered its own power (release 1.3), DR-27 to DR-29 from the
 review of the metal-only ECO 2 (release 1.4), DR-30 to DR-34 from the review
 of the 900 MHz grade (release 2.0), DR-35 to DR-38 from the review of the
-compact derivative (release 3.0), and DR-39 to DR-44 from the review of
-release 3.1. Each row gives the failing case,
+compact derivative (release 3.0), DR-39 to DR-44 from the review of
+release 3.1, and DR-45 to DR-48 from faults found in releases 3.1 and 3.2 and
+mended in the release after. Each row gives the failing case,
 the fix now in the specification and the test or run that covers it. Every
 cover named here exists and passes on the design as it stands, except where
 the row says otherwise.
@@ -615,3 +616,20 @@ the row says otherwise.
        plain timing session without the installation, and
        ``check-handoff-sdc-3.2-bad``, which fails on the SDCs as copied
        before 3.2
+   * - DR-48
+     - The top sends a command only when every slice has an input-queue
+       credit, and the teardown notice came as the command entered the queue.
+       Where the tenant's requests also fill a slice's input queue, the
+       command cannot enter, no notice is given, and the tenant keeps the
+       slice for its whole walks, about 24 read round trips.
+     - moderate
+     - While a command waits for its credits, the top drives its kind and
+       tenant on the slice bus without ``in_valid``, and a slice takes kind 2
+       as the teardown notice with or without ``in_valid``. The tenant's
+       misses then take no entry, the queue drains and the command enters.
+     - ``+test=teardown_input_full`` (38 requests) and
+       ``+test=teardown_input_full_40``, which fail on the RTL of release 3.2
+       and pass on 3.3's, with ``+test=teardown_walker_held`` (30 requests,
+       the input queue not full) and ``+test=teardown_walker_held_24`` as the
+       controls that pass on both (``make check-teardown-tests-3.3`` and
+       ``check-teardown-tests-3.2-bad``)

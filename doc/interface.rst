@@ -472,12 +472,13 @@ Revisions
 
 Software tells the revisions apart by ``ID``. The ports, the other registers
 and fields, the timing of every access and every other behaviour in this
-document are the same in all three. This document gives the slices of release
-3.2. Those of releases 1.0 to 3.1 hold a slice's miss responses behind a
-stream of requests to that slice in every cycle until the stream pauses, and
-can hold a slice for the whole walks of a tenant under teardown whose
-requests also fill its miss queue (*Marseillaise-ATU design review*, DR-45
-and DR-46).
+document are the same in all three. This document gives the slices and
+dispatch of release 3.3. Those of releases 1.0 to 3.1 hold a slice's miss
+responses behind a stream of requests to that slice in every cycle until the
+stream pauses, and can hold a slice for the whole walks of a tenant under
+teardown whose requests also fill its miss queue. Those of release 3.2 can
+still do so when the tenant's requests fill the slice's input queue as well
+(*Marseillaise-ATU design review*, DR-45, DR-46 and DR-48).
 
 .. list-table::
    :header-rows: 1
@@ -612,8 +613,9 @@ CTX_S1_ROOT[29:0]}`` to every slice, with the tenant and enable bit of the
 and from then the tenant counts as enabled if the enable bit was 1. A context
 write with enable 0 to a disabled tenant is accepted and leaves the tenant
 disabled. The context is written through each slice's input queue behind the
-requests already queued, so the write waits while the response port is held.
-With no requests queued and ``rsp_ready`` high it takes at most 16
+requests already queued, so the write waits while the response port is held,
+and behind requests that wait for miss-queue room until the walks ahead of
+them end. With no requests queued and ``rsp_ready`` high it takes at most 16
 ``apb_clk`` cycles.
 
 A teardown of tenant T is acknowledged as soon as the core has cleared

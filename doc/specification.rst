@@ -88,7 +88,8 @@ between the top and a slice starts and ends at a flip-flop.
    * - ``in_kind``
      - in
      - 2
-     - 0 request, 1 context write, 2 teardown
+     - 0 request, 1 context write, 2 teardown (2 without ``in_valid`` is the
+       teardown notice)
    * - ``in_addr``, ``in_tenant``, ``in_tag``
      - in
      - 46, 8, 10
@@ -409,7 +410,9 @@ Context write
 -------------
 
 The top sends a context write only in a cycle in which all eight slices have
-a request credit, and sends it to all eight at once. It holds the 63-bit word
+a request credit, and sends it to all eight at once. While a command waits
+for those credits, and in the cycle it is sent, the top drives its kind and
+tenant on the slice bus, with ``in_valid`` low until it is sent. It holds the 63-bit word
 on the static bus ``ctx_data`` until all eight slices have pulsed
 ``cmd_done``. When the command reaches E3, the slice writes its context macro
 (the command takes the macro ahead of the walker) and pulses ``cmd_done``.
@@ -429,8 +432,10 @@ Only one teardown runs at a time. The top clears done, sets busy and
 acknowledges, then broadcasts the command as for a context write. Each slice
 then runs these steps.
 
-#. Two cycles after the command enters the slice's input queue, the walker
-   takes the tenant from it (the teardown notice). From then on every walker
+#. Two cycles after the top starts to drive the teardown on the slice bus,
+   the walker takes the tenant from ``in_tenant`` (the teardown notice). The
+   notice needs no input-queue credit, so it reaches a slice whose input
+   queue is full. From then on every walker
    entry and miss-queue slot of the tenant is killed, whenever it was taken.
    Each walk of the tenant ends when its outstanding read returns, or at once
    if none is in flight. It fills nothing, and every request parked on it gets
@@ -458,8 +463,10 @@ in every 8 cycles so that it ends under full load. A set is locked from the
 sweep's read until its write, and a fill to a locked set waits. A tenant that
 holds every walker entry of a slice frees them within one read round trip, so
 other tenants are held up for at most that long. This holds also when its
-requests fill the miss queue and wait in the input queue ahead of the
-command, because the notice does not wait for the command to pop. The sweep
+requests fill the miss queue, the input queue and the top's buffer for the
+slice, so that the command cannot enter the queue, because the notice needs
+no queue slot. Its misses then take no entry, so the queue drains, and the
+command enters it and reaches E3. The sweep
 waits for the command at E3, so that every request ahead of it has passed
 stage M and is seen by ``td_clear``.
 

@@ -365,3 +365,50 @@ a reference pin that its clock does not reach, and any constraint family
 that differs from the project's SDC. It failed as it must on every SDC of a
 folder holding them as copied before release 3.2 (``make
 check-handoff-sdc-3.2-bad``).
+
+Release 3.3
+-----------
+
+Release 3.3 changes the slice and the top's dispatch by one more patch
+(``eco/atu_teardown_notice_rtl.patch``) and adds two tests to the top's
+testbench. Both start from power-up and check every response with the
+bench's scoreboard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``+test=``
+     - Case and bound
+   * - ``teardown_input_full``
+     - 38 misses of one tenant in 38 stage-1 regions of slice s, every read
+       answered 300 cycles after its transfer, so 24 walk, 4 wait in the
+       miss queue, 8 fill the slice's input queue and 2 the top's buffer for
+       s, and ``req_ready`` is low. The teardown is written once 24 reads of
+       s are out, and a request of another tenant to a cold page of s
+       follows. Its first read within 400 cycles of the write's end, the
+       teardown done, every request of the tenant answered once with its
+       translation or fault 4, none translated after done is seen or after
+       being taken behind the write, and the other tenant's request
+       translated.
+   * - ``teardown_input_full_40``
+     - The same with 40 misses, two of them taken after the write.
+
+``make check-teardown-tests-3.3`` runs the eight teardown tests on the RTL
+of release 3.3, where all must pass, and ``make check-teardown-tests-3.2-bad``
+runs the two new tests on the RTL of release 3.2, where both must fail, with
+``teardown_walker_held`` and ``teardown_walker_held_24`` as controls that
+must pass. On 3.2's RTL the other tenant's first read left 7,353 and 7,355
+cycles after the write and the teardown was done after 7,931 cycles. On
+3.3's it left 188 cycles after the write, the teardown was done after 793
+cycles, and every request of the tenant got fault 4. The check of release
+3.1's RTL (``check-teardown-tests-3.1-bad``) is kept as it was.
+
+The slice's own bench drives noise on the request bus while ``in_valid`` is
+low. Since a slice now takes kind 2 there as the teardown notice, the noise
+keeps off kind 2, and a teardown that waits for a credit is shown on the bus
+as the top shows it. Only the ``mix`` run holds a teardown back for want of
+a credit, for five cycles, so the notice path is exercised at the top level
+alone. With the earlier noise the 3.3 slice fails four of its five runs,
+because a stray kind 2 kills the walks of whatever tenant the bus names. The
+top drives kind 2 only while a teardown is pending.
