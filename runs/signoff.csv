@@ -46,6 +46,22 @@ atu_slice_32,setup_slack_ns,0.084156
 atu_slice_32,synth_cells,26876
 atu_slice_32,timed_endpoints,30506
 atu_slice_32,wire_length_um,308437
+atu_slice_33,bench_cycles,11038
+atu_slice_33,bench_hit_latency_cycles,7
+atu_slice_33,bench_translations_per_cycle,1
+atu_slice_33,cell_area_um2,5214.55
+atu_slice_33,core_area_um2,15004.4
+atu_slice_33,die_area_um2,15546.1
+atu_slice_33,excepted_endpoints,0
+atu_slice_33,exceptions,2
+atu_slice_33,hold_slack_ns,0.010047
+atu_slice_33,own_power_mw,2.87599
+atu_slice_33,period_ns,1.25
+atu_slice_33,power_mw,38.2137
+atu_slice_33,setup_slack_ns,0.089239
+atu_slice_33,synth_cells,26905
+atu_slice_33,timed_endpoints,30506
+atu_slice_33,wire_length_um,316131
 atu_slice_compact,bench_cycles,11038
 atu_slice_compact,bench_hit_latency_cycles,7
 atu_slice_compact,bench_translations_per_cycle,1
@@ -128,6 +144,23 @@ atu_top_32,setup_slack_ns,0.069051
 atu_top_32,synth_cells,11299
 atu_top_32,timed_endpoints,26742
 atu_top_32,wire_length_um,468769
+atu_top_33,bench_cycles,11038
+atu_top_33,bench_hit_latency_cycles,7
+atu_top_33,bench_translations_per_cycle,1
+atu_top_33,cell_area_um2,3483.03
+atu_top_33,core_area_um2,23579.8
+atu_top_33,die_area_um2,155359
+atu_top_33,excepted_endpoints,821
+atu_top_33,exceptions,20
+atu_top_33,hold_slack_ns,0.008101
+atu_top_33,max_delays_ns,11.25
+atu_top_33,own_power_mw,5.61724
+atu_top_33,period_ns,1.25
+atu_top_33,power_mw,311.327
+atu_top_33,setup_slack_ns,0.069067
+atu_top_33,synth_cells,11295
+atu_top_33,timed_endpoints,26742
+atu_top_33,wire_length_um,468180
 atu_top_compact,bench_cycles,11038
 atu_top_compact,bench_hit_latency_cycles,7
 atu_top_compact,bench_translations_per_cycle,1

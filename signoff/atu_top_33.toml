@@ -1,5 +1,5 @@
-# Top of release 3.3: release 3.0's netlist of revision 3 (ID reads 0x4154_5503) with the dispatch change
-# made in it, laid out at 1.25 ns on the 3.3 slices, in 3.0's die of 619.38 x 250.83 um,
+# Top of release 3.3: revision 3 (ID reads 0x4154_5503) with the teardown notice driven on the slice
+# bus, synthesized again and laid out at 1.25 ns on the 3.3 slices, in 3.0's die of 619.38 x 250.83 um,
 # with the top's limits and the settings of release 3.1
 include = ["signoff/atu_top.limits.toml", "signoff/atu_top_31_common.toml", "signoff/atu_top_compact_bumps.toml"]
 design = "designs/atu_top_33.json"
@@ -14,7 +14,7 @@ lib = { slow = "build/slice_33/views/atu_slice_slow.lib", typical = "build/slice
 report = "build/signoff-runs/r33-slice-full/report.json"
 
 [files]
-synth = "build/top_33/netlist/atu_top.v"
+synth = "build/top_33/synth/atu_top.v"
 def = "build/top_33/flow/results/asap7/atu_top/r31/6_final.def"
 gds = "build/top_33/flow/results/asap7/atu_top/r31/6_final.gds"
 
