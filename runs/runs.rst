@@ -480,5 +480,32 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,449 top, 5,180 slice
+   * - r33-teardown-notice, r33-slice-full, r33-slice-gatesim, r33-closure
+     - slice
+     - slice synthesized again with the notice mend (26,905 cells), laid out with 3.1's settings; every check but gatesim (testbench race in reset_both, mended; 24 of 24 in r33-slice-gatesim), +89.2 / +10.0 ps, own cells 2.8760 mW
+     - +89.2 (sign-off)
+     - 0
+     - +10.0 (FF, sign-off)
+     - 0
+     - 0
+     - 5,215
+   * - r33-top-full, r33-closure
+     - top
+     - top synthesized again with the dispatch change (11,295 cells) on the 3.3 slices with 3.1's settings; every check but levels (slice report FAIL) and goals: own power 5.6172 mW against 5.5730
+     - +69.1 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0
+     - 3,483
+   * - r33-top-b
+     - top
+     - 3.0's netlist with the dispatch change made in it; clock trim 220 delay buffers, hold repair 621; not signed off, power not measured
+     - +69.5 (flow)
+     - 0
+     - +8.1 (FF, flow)
+     - 0
+     - 0
+     - about 3,579 (96 more than r33-top-full)
 
 The records of these runs are in this folder, one file a run.
