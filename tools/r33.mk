@@ -83,3 +83,91 @@ r33-slice-equivalence: $(R33_SLICE_SYNTH)/atu_slice.v
 	+$(R33_MAKE) slice-equivalence EQ_SLICE_DB=$(REPO_DIR)/build/slice_33/flow/results/asap7/atu_slice/base/3_place.odb \
 	  EQ_SLICE_SOURCES="$(R33_SLICE_SOURCES)" EQ_SLICE_SYNTH=$(R33_SLICE_SYNTH) \
 	  EQ_WORK=$(shell readlink -m $(REPO_DIR)/build)/eq/slice_33
+
+# ECO of the 3.3 top on the routed top of release 3.2
+# eco/atu_top_33_eco.tcl moves the ten bus gates' pins from command_issue to
+# spares that follow command_pending and widens the pending register, in
+# 3.2's routed database; the final report, GDS, views and spare list then
+# follow with the 3.3 slices. The netlist that equivalence reads is 3.0's
+# with the same change made in it (eco/atu_top_dispatch_netlist.py).
+R33_ECO_BUILD := $(REPO_DIR)/build/top_33eco
+R33_ECO_RESULTS := $(R33_ECO_BUILD)/flow/results/asap7/atu_top/eco33
+R33_ECO_REPORTS := $(R33_ECO_BUILD)/reports
+R33_ECO_STAMPS := $(R33_ECO_BUILD)/stamps
+R33_ECO_SCRIPT := $(REPO_DIR)/eco/atu_top_33_eco.tcl
+R33_ECO_NETLIST := $(R33_ECO_BUILD)/netlist/atu_top.v
+R32_TOP_RESULTS := $(REPO_DIR)/build/top_32/flow/results/asap7/atu_top/r31
+R33_SLICE_VIEWS := $(REPO_DIR)/build/slice_33/views
+R33_ECO_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(REPO_DIR)/flow/top_31/config.mk \
+  WORK_HOME=$(R33_ECO_BUILD)/flow \
+  FLOW_VARIANT=eco33 \
+  SLICE_VIEWS=$(R33_SLICE_VIEWS) \
+  OPENROAD_EXE=$(LAYPNR)
+
+$(call update_stamp,$(R33_ECO_STAMPS)/script,$(R33_ECO_SCRIPT))
+$(call update_stamp,$(R33_ECO_STAMPS)/views,$(TOP_VIEWS_SCRIPT) $(COMPACT_TOP_SDC))
+
+.PHONY: r33-top-eco r33-top-eco-start r33-top-eco-route r33-top-eco-final r33-top-eco-gds r33-top-eco-views \
+  r33-top-eco-spares r33-top-eco-netlist
+
+r33-top-eco: r33-top-eco-gds r33-top-eco-views r33-top-eco-spares r33-top-eco-netlist
+
+r33-top-eco-netlist: $(R33_ECO_NETLIST)
+
+$(R33_ECO_NETLIST): $(COMPACT_TOP_SYNTH)/atu_top.v $(REPO_DIR)/eco/atu_top_dispatch_netlist.py
+	mkdir -p $(@D)
+	python3 $(REPO_DIR)/eco/atu_top_dispatch_netlist.py $< $@
+
+# The start is copied again only when 3.2's database changes in content.
+r33-top-eco-start: r32-top
+	mkdir -p $(R33_ECO_RESULTS)
+	cmp -s $(R32_TOP_RESULTS)/6_final.odb $(R33_ECO_RESULTS)/6_eco_start.odb \
+	  || cp $(R32_TOP_RESULTS)/6_final.odb $(R33_ECO_RESULTS)/6_eco_start.odb
+	cmp -s $(R32_TOP_RESULTS)/6_final.sdc $(R33_ECO_RESULTS)/6_eco_start.sdc \
+	  || cp $(R32_TOP_RESULTS)/6_final.sdc $(R33_ECO_RESULTS)/6_eco_start.sdc
+
+$(R33_ECO_RESULTS)/6_eco_start.odb: r33-top-eco-start ;
+
+r33-top-eco-route: $(R33_ECO_RESULTS)/6_1_fill.odb
+
+$(R33_ECO_RESULTS)/6_1_fill.odb: $(R33_ECO_RESULTS)/6_eco_start.odb $(R33_ECO_STAMPS)/script
+	rm -f $@ $(R33_ECO_RESULTS)/6_final.*
+	mkdir -p $(R33_ECO_REPORTS)
+	$(R33_ECO_FLOW) run RUN_SCRIPT=$(R33_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco33 > $(R33_ECO_REPORTS)/eco33.log 2>&1 \
+	  || { tail -40 $(R33_ECO_REPORTS)/eco33.log; exit 1; }
+	test -s $@
+	cp $(R33_ECO_RESULTS)/6_eco_start.sdc $(R33_ECO_RESULTS)/6_1_fill.sdc
+	grep '^ECO: nets' $(R33_ECO_REPORTS)/eco33.log
+
+r33-top-eco-final: $(R33_ECO_RESULTS)/6_final.odb
+
+$(R33_ECO_RESULTS)/6_final.odb: $(R33_ECO_RESULTS)/6_1_fill.odb $(R33_SLICE_VIEWS)/atu_slice_slow.lib
+	$(R33_ECO_FLOW) do-6_report
+	grep -A2 'finish report_worst_slack' $(R33_ECO_BUILD)/flow/reports/asap7/atu_top/eco33/6_finish.rpt
+
+r33-top-eco-gds: $(R33_ECO_RESULTS)/6_final.gds
+
+$(R33_ECO_RESULTS)/6_final.gds: $(R33_ECO_RESULTS)/6_final.odb $(R33_SLICE_VIEWS)/atu_slice.gds
+	$(R33_ECO_FLOW) do-gds
+
+r33-top-eco-views: $(R33_ECO_BUILD)/views/atu_top.lef
+
+R33_ECO_VIEWS_FLOW = $(R33_ECO_FLOW) WORK_HOME=$(R33_ECO_BUILD)/views.new/flow \
+  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(R33_SLICE_VIEWS)/atu_slice_typ.lib'
+
+$(R33_ECO_BUILD)/views/atu_top.lef: $(R33_ECO_RESULTS)/6_final.odb $(R33_ECO_STAMPS)/views \
+  $(addprefix $(R33_SLICE_VIEWS)/atu_slice_,slow.lib typ.lib fast.lib)
+	$(call write_top_views,$(R33_ECO_RESULTS),$(R33_ECO_BUILD)/views,$(R33_ECO_VIEWS_FLOW),$(COMPACT_TOP_SDC))
+
+r33-top-eco-spares: $(R33_ECO_REPORTS)/spare_cells.txt
+
+$(R33_ECO_REPORTS)/spare_cells.txt: $(R33_ECO_RESULTS)/6_final.odb $(REPO_DIR)/flow/top12/spare_list.tcl
+	mkdir -p $(R33_ECO_REPORTS)
+	rm -f $@
+	SPARES_DB=$< $(LAYPNR) -exit $(REPO_DIR)/flow/top12/spare_list.tcl > $(R33_ECO_REPORTS)/spare_cells.log 2>&1 \
+	  || { grep '^FAIL' $(R33_ECO_REPORTS)/spare_cells.log; exit 1; }
+	sed -n '/^name  /,$$p' $(R33_ECO_REPORTS)/spare_cells.log > $@.new
+	grep -q '^PASS' $@.new
+	mv $@.new $@
+	grep -E '^(group|spare cells|PASS)' $@
