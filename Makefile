@@ -49,8 +49,9 @@ SIGNOFF_OUT := build/signoff-runs
 # Both levels to GDS (the slice first, since the top reads its views), the
 # ECO on the top's layout, the 1.2 and 1.3 tops, ECO 2 on the 1.3 top, the
 # 900 MHz grade's two levels, the compact derivative's two levels in releases
-# 3.0 to 3.3, then the hand-off views of the ten releases
-all: handoff handoff-3.2 handoff-3.1 handoff-3.0 handoff-2.0 handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
+# 3.0 to 3.3 and the ECO of the 3.3 top, then the hand-off views of the ten
+# releases
+all: handoff r33-top-eco handoff-3.2 handoff-3.1 handoff-3.0 handoff-2.0 handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 place: slice-place top-place
 
 # Hand-off views
