@@ -143,9 +143,33 @@ A second layout kept 3.0's netlist and made the change in it
 AO32 of the bus move from ``command_issue`` to ``command_pending``; run
 r33-top-b at commit e57e4ed). One clock-gate group routed at 532.9 ps, the
 trim padded the others with 220 delay buffers, and the hold repair added
-621, so the layout had 6,057 buffers and 656 delay cells. Its power was not
-measured. The first layout is the release's, and the miss stands in
-``signoff/pending``.
+621, so the layout had 6,057 buffers and 656 delay cells, and its own power
+was 5.8245 mW (run r33-top-b-power). The first layout is that of the release
+run of 73745e9, where the miss stands in ``signoff/pending``.
+
+A third layout makes the change as an ECO on release 3.2's routed top, whose
+own power was 5.5551 mW (``eco/atu_top_33_eco.tcl``, ``make r33-top-eco``).
+Four spares of group 1, beside the pending register, take the 24 pins: a
+BUFx2 on the register's QN drives the nine pins of the complement, and two
+INVx1, half the gates each, the fifteen of the level. The first try, with
+one inverter for the level and a second for the complement, left the path
+from the pending register through an AO32 to the far slices at -36.95 ps in
+the flow's final report::
+
+   command_pending QN (SDFHx1)   99.71 ps, 6 loads, slew 95.5 ps
+   spare_1_INVx1_0/Y             78.49 ps, 16 loads
+   spare_1_INVx1_1/Y             86.27 ps, 9 loads
+   _12381_/Y (AO32x2)           149.00 ps, slew 236.8 ps
+   ...                          -36.95 ps slack at u_slice3/in_tenant[0]
+
+With the buffer and the split inverters it read +54.9 ps, and with the
+register widened from SDFHx1 to SDFHx3 over the fill cell beside it (it
+grows 0.108 um to the east, no other cell moves) +66.4 ps. Eleven nets were
+routed again with no violation, the register's clock leaf among them.
+Sign-off's timing and power checks on that layout (run r33-top-eco-q) read
+setup +66.6 ps, hold +7.6 ps, a spread of 25.8 ps and own power 5.5650 mW
+(clock 1.9509, registers 1.6685, logic 1.9456), within the goal of 5.5730
+mW.
 
 ::
 
@@ -154,6 +178,10 @@ measured. The first layout is the release's, and the miss stands in
    r33-slice-full FAIL  gatesim      22 of 24 items passed   (testbench race, mended)
    r33-slice-gatesim PASS gatesim    24 of 24 items passed
 
-Not done: the power of layout r33-top-b, and an ECO of the ten bus gates on
-3.2's routed top, which keeps its 5.5551 mW layout and would need the top's
-timing against the 3.3 slices' views checked again.
+Runs r33-top-b-power (``--only power,goals``) and r33-top-eco-q (``--only``
+slack, power, goals, electrical, clocks, parasitics and corners) read copies
+of the 3.3 top's configuration pointed at those layouts, which were not kept;
+``signoff/atu_top_33_eco.toml`` is the ECO's, and its whole run
+r33-top-eco-full gave SIGNOFF PASS (run release-3.3).
+
+Not done: the ECO top in ``make signoff`` and a clean release run of it.

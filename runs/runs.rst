@@ -507,5 +507,23 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - about 3,579 (96 more than r33-top-full)
+   * - r33-top-eco-full
+     - top
+     - ECO on the routed 3.2 top: four spares take the 24 bus-gate pins, pending register to SDFHx3; SIGNOFF PASS in the working build, +66.6 / +7.6 ps, own power 5.5650 mW
+     - +66.6 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0
+     - 3,449 (3.2's and four spares)
+   * - release-3.3
+     - slice, top
+     - clean rebuild of 73745e9 at the release bars: slice SIGNOFF PASS, top (synthesized again) FAIL on own power alone, 48 of 49 steps (9,336 s); CI of 73745e9 12 of 12 in 1,746 s
+     - +69.1 top, +89.2 slice (sign-off)
+     - 0
+     - +8.1 top, +10.0 slice
+     - 0
+     - 0
+     - 3,483 top, 5,215 slice
 
 The records of these runs are in this folder, one file a run.

@@ -161,6 +161,23 @@ atu_top_33,setup_slack_ns,0.069067
 atu_top_33,synth_cells,11295
 atu_top_33,timed_endpoints,26742
 atu_top_33,wire_length_um,468180
+atu_top_33_eco,bench_cycles,11038
+atu_top_33_eco,bench_hit_latency_cycles,7
+atu_top_33_eco,bench_translations_per_cycle,1
+atu_top_33_eco,cell_area_um2,3449.34
+atu_top_33_eco,core_area_um2,23579.8
+atu_top_33_eco,die_area_um2,155359
+atu_top_33_eco,excepted_endpoints,821
+atu_top_33_eco,exceptions,20
+atu_top_33_eco,hold_slack_ns,0.007596
+atu_top_33_eco,max_delays_ns,11.25
+atu_top_33_eco,own_power_mw,5.565
+atu_top_33_eco,period_ns,1.25
+atu_top_33_eco,power_mw,311.275
+atu_top_33_eco,setup_slack_ns,0.066629
+atu_top_33_eco,synth_cells,11299
+atu_top_33_eco,timed_endpoints,26742
+atu_top_33_eco,wire_length_um,468862
 atu_top_compact,bench_cycles,11038
 atu_top_compact,bench_hit_latency_cycles,7
 atu_top_compact,bench_translations_per_cycle,1

@@ -62,9 +62,12 @@ r33-slice-full, which says FAIL, and its goals check finds the top's own
 power 0.0442 mW over its goal (see `Supplies`_). The frozen checks of both
 runs find the ports, pins, pin order and outline of release 3.0 unchanged.
 
-The top's own power stays over its goal, and the miss stands in the
-project's list of open items, so the 3.3 top is not signed off. The clean
-release run of 3.3 (release-3.3) gives the verdicts of both levels.
+The clean release run of 3.3 (release-3.3) signs off the slice at the
+release bars (30 checks) and fails the top on its own-power goal alone (31
+checks passed), so the top delivered here is not signed off. An ECO of the
+same change on the routed top of release 3.2 meets the goal (5.5650 mW) and
+passes the whole sign-off in the working build (run r33-top-eco-full), and
+is not yet delivered.
 
 The eight teardown tests of releases 3.2 and 3.3 run on the top's testbench
 as a check of the project's own (``make check-teardown-tests-3.3``), because

@@ -24,13 +24,25 @@ on parasitics that agree with sign-off's and the margin that frees returned
 as cells and power. Release 3.2 mends two faults of the slice's teardown,
 synthesizes the slice again and lays both levels out again with 3.1's
 settings, and hands off SDCs that a parent flow reads without the sign-off
-tooling (see Release 3.2 below).
+tooling (see Release 3.2 below). Release 3.3 sends a teardown's notice to the
+slices on the slice bus while the command waits for input-queue credits, so a
+tenant whose requests fill a slice's input queue no longer holds the slice for
+its whole walks. Both levels are synthesized and laid out again. The clean
+release run signs off the slice, and the top misses its own-power goal by
+0.8%. The same change made as an ECO on the routed 3.2 top meets that goal
+and passes the whole sign-off in the working build, and has not yet had a
+clean release run (see Release 3.3 below).
 
-![Top level of release 3.2 routed: eight compact slices in two rows around the spine](doc/images/atu_top_32_routed.png)
+![Top level of release 3.3 routed: eight compact slices in two rows around the spine](doc/images/atu_top_33_routed.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
+The release 3.3 column is from the 3.3 levels' sign-off runs r33-slice-full
+and r33-top-full (the layouts of commit 73745e9, which its clean release run
+rebuilt equal) and from the project's own checks on those layouts (run
+r33-closure, `make signoff-checks-3.3`); the top there is the released one,
+not the ECO top.
 The release 3.2 column is from the 3.2 levels' sign-off runs r32-slice-full
 and r32-top-full (the layouts of commit 73c44cc, which its clean release run rebuilt equal) and from the project's own
 checks on those layouts (run r32-closure, `make signoff-checks-3.2`).
@@ -56,31 +68,31 @@ given in brackets. Slack is at the SS
 corner for setup and the FF corner for hold, with 5% derates and the
 specification's uncertainties.
 
-| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | 800 MHz compact, release 3.0 | 800 MHz compact, release 3.1 | 800 MHz compact, release 3.2 | Run |
-|---|---|---|---|---|---|---|---|
-| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | release-1.3, both levels |
-| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | +118.8 / +156.7 ps | +78.1 / +69.1 ps | +84.2 / +69.1 ps | release-1.3 |
-| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | +12.4 / +9.1 ps | +9.0 / +8.0 ps | +10.1 / +8.1 ps | release-1.3 |
-| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | +101.0 / +10.2 ps | +69.2 / +8.1 ps | +69.4 / +8.1 ps | release-1.3, flat timing |
-| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | 7 cycles | 7 cycles | 7 cycles | bench run +test=workload |
-| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | 1.000 per cycle | 1.000 per cycle | 1.000 per cycle | bench run +test=workload |
-| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | 478.4 ps | 507.4 ps | 497.8 ps | release-1.3, clock report |
-| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | 37.6 ps | 47.1 ps | 45.2 ps | release-1.3, clock report |
-| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | 6.9 ps (flat), 21.5 ps (top's sign-off) | 12.2 ps (flat), 15.1 ps (top's sign-off) | 4.6 ps (flat), 12.1 ps (top's sign-off) | release-1.3 |
-| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | 2.3% overall (slice 2.3%, top 2.3%) | 0.4% overall (slice 0.4%, top 0.5%) | 1.1% overall (slice 1.2%, top 0.4%) | release-1.3 |
-| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | 9.612 um | 9.612 um | 9.612 um | release-1.3 |
-| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | 65.0% (68.7% routed; window 64.5% to 66%, ceiling 70%) | 65.0% (67.4% routed) | 65.0% (67.6% routed) | slice-outline-52, release-1.3 |
-| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | 619.38 x 250.83 um (2.47 : 1, 155,359 um2); slice 147.636 x 105.3 um | 3.0's | 3.0's | signoff-clean |
-| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | 0.46% / 1.72% worst rail (VSS) | 0.40% (VDD) / 1.67% (VDD) worst rail | 0.40% (VDD) / 1.67% (VDD) worst rail | release-1.3 |
-| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | 312.1 mW, pessimistic | 310.9 mW, pessimistic | 311.2 mW, pessimistic | release-1.3 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | as specified | as specified | as specified | release-1.3 |
-| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | none in the compact netlists, GDS, LEF and Liberty | none in the 3.1 netlists, GDS, LEF and Liberty | none in the 3.2 netlists, GDS, LEF and Liberty | release-1.3 |
-| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | 26,836 at synthesis, 32,589 placed | 26,836 at synthesis (3.0's netlist), 30,425 placed | 26,876 at synthesis (teardown mend), 30,685 placed | signoff-clean |
-| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | 11,299 at synthesis (revision 3), 17,660 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,306 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,391 routed with 220 spares | release-1.3 |
-| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | 225,958 (sign-off count) | 225,958 (sign-off count) | 226,278 (sign-off count) | signoff-clean |
-| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | | | | release-1.1 |
-| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | | | | eco2-record |
-| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | | | | eco2-record, `make eco2-masks` |
+| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | 800 MHz compact, release 3.0 | 800 MHz compact, release 3.1 | 800 MHz compact, release 3.2 | 800 MHz compact, release 3.3 | Run |
+|---|---|---|---|---|---|---|---|---|
+| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | release-1.3, both levels |
+| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | +118.8 / +156.7 ps | +78.1 / +69.1 ps | +84.2 / +69.1 ps | +89.2 / +69.1 ps | release-1.3 |
+| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | +12.4 / +9.1 ps | +9.0 / +8.0 ps | +10.1 / +8.1 ps | +10.0 / +8.1 ps | release-1.3 |
+| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | +101.0 / +10.2 ps | +69.2 / +8.1 ps | +69.4 / +8.1 ps | +70.6 / +7.4 ps | release-1.3, flat timing |
+| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | bench run +test=workload |
+| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | 1.000 per cycle | 1.000 per cycle | 1.000 per cycle | 1.000 per cycle | bench run +test=workload |
+| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | 478.4 ps | 507.4 ps | 497.8 ps | 497.8 ps | release-1.3, clock report |
+| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | 37.6 ps | 47.1 ps | 45.2 ps | 42.7 ps | release-1.3, clock report |
+| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | 6.9 ps (flat), 21.5 ps (top's sign-off) | 12.2 ps (flat), 15.1 ps (top's sign-off) | 4.6 ps (flat), 12.1 ps (top's sign-off) | 10.4 ps (flat), 10.1 ps (top's sign-off) | release-1.3 |
+| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | 2.3% overall (slice 2.3%, top 2.3%) | 0.4% overall (slice 0.4%, top 0.5%) | 1.1% overall (slice 1.2%, top 0.4%) | 0.5% overall (slice 0.5%, top 0.3%) | release-1.3 |
+| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | 9.612 um | 9.612 um | 9.612 um | 9.612 um | release-1.3 |
+| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | 65.0% (68.7% routed; window 64.5% to 66%, ceiling 70%) | 65.0% (67.4% routed) | 65.0% (67.6% routed) | 65.0% (67.8% routed) | slice-outline-52, release-1.3 |
+| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | 619.38 x 250.83 um (2.47 : 1, 155,359 um2); slice 147.636 x 105.3 um | 3.0's | 3.0's | 3.0's | signoff-clean |
+| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | 0.46% / 1.72% worst rail (VSS) | 0.40% (VDD) / 1.67% (VDD) worst rail | 0.40% (VDD) / 1.67% (VDD) worst rail | 0.46% (VDD) / 1.67% (VDD) worst rail | release-1.3 |
+| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | 312.1 mW, pessimistic | 310.9 mW, pessimistic | 311.2 mW, pessimistic | 311.3 mW, pessimistic | release-1.3 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | as specified | as specified | as specified | as specified | release-1.3 |
+| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | none in the compact netlists, GDS, LEF and Liberty | none in the 3.1 netlists, GDS, LEF and Liberty | none in the 3.2 netlists, GDS, LEF and Liberty | none in the 3.3 netlists, GDS, LEF and Liberty | release-1.3 |
+| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | 26,836 at synthesis, 32,589 placed | 26,836 at synthesis (3.0's netlist), 30,425 placed | 26,876 at synthesis (teardown mend), 30,685 placed | 26,905 at synthesis (notice mend), 30,745 placed | signoff-clean |
+| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | 11,299 at synthesis (revision 3), 17,660 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,306 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,391 routed with 220 spares | 11,295 at synthesis (synthesized again), 17,297 routed with 220 spares | release-1.3 |
+| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | 225,958 (sign-off count) | 225,958 (sign-off count) | 226,278 (sign-off count) | 226,506 (sign-off count) | signoff-clean |
+| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | | | | | release-1.1 |
+| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | | | | | eco2-record |
+| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | | | | | eco2-record, `make eco2-masks` |
 
 Goals of release 1.3 (the top laid out again for its own power), from run
 release-1.3 and its own checks, against releases 1.1 and 1.2, and the same
@@ -144,34 +156,37 @@ compact-closure):
 | Frozen ports and pin order | those of the 1.x slice and the 1.0 top | passed at both levels |
 
 Goals of release 3.1, from runs r31-slice-full and r31-top-full and the own
-checks on their layouts (run r31-closure), and the same goals held by release
-3.2 with those of its own, from runs r32-slice-full, r32-top-full and
-r32-closure:
+checks on their layouts (run r31-closure), and the same goals held by releases
+3.2 and 3.3 with those of their own, from runs r32-slice-full, r32-top-full and
+r32-closure, and r33-slice-full, r33-top-full and r33-closure (the teardown
+figures from the simulator runs of `make check-teardown-tests-3.3` and
+`check-teardown-tests-3.2-bad`):
 
-| Goal | Bound | 3.0 | 3.1 | 3.2 |
-|---|---|---|---|---|
-| Slice's own cells on the workload | at most 2.9185 mW (1.x, run release-1.3) | 2.9776 mW | 2.8312 mW | 2.8730 mW |
-| Slice's clock network (run r31-slice-clock-power) | 0.9247 mW for the goal above | 0.9611 mW | 0.9113 mW | 0.8912 mW |
-| Slice buffers | at most 4,090 (1.05 x 1.4.1's 3,895) | 4,461 | 1,872 (and 367 delay cells) | 1,906 (and 445 delay cells) |
-| Top's own power on the workload | at most 3.0's 5.5730 mW | 5.5730 mW | 5.5440 mW | 5.5551 mW |
-| Top's buffers and delay cells | fewer than 3.0's 6,119 | 6,119 | 5,752 | 5,822 |
-| Setup at SS, slice / top / flat | at least +62.5 ps | +118.8 / +156.7 / +101.0 ps | +78.1 / +69.1 / +69.2 ps | +84.2 / +69.1 / +69.4 ps |
-| Hold at FF, both modes, slice / top / flat | at least +5 ps | +12.4 / +9.1 / +10.2 ps | +9.0 / +8.0 / +8.1 ps | +10.1 / +8.1 / +8.1 ps |
-| Correlation tables, flow against sign-off | within 3 ps hold, 5 ps setup, none unmatched | past the bounds at 93 setup and 6 hold ends of the slice, 237 and 59 of the top (run correlation) | 0.00 ps at all 3,057 ends of the slice and 1,313 of the top | 0.00 ps at all 3,164 ends of the slice and 1,318 of the top |
-| Die, utilization | 3.0's 155,359 um2; slice 65.0%, at most 70% routed | 155,359 um2, 65.0% / 68.7% | 155,359 um2, 65.0% / 67.4% | 155,359 um2, 65.0% / 67.6% |
-| Drop per rail, slice / top | 1.0% / 2.0%, top VSS at most 3.0's 1.7245714285714284% | 0.43% / 0.46%, 1.5607% / 1.7246% | 0.40% / 0.39%, 1.6663% / 1.5596% | 0.40% / 0.39%, 1.6681% / 1.5614% |
-| Insertion, skew across slices | at most 595 / 100 ps | 478.4 / 37.6 ps | 507.4 / 47.1 ps | 497.8 / 45.2 ps |
-| Spread over the top's registers, `core_clk` / `apb_clk` | at most 35 / 50 ps | 24.1 / 17.5 ps | 23.2 / 29.3 ps | 25.9 / 17.4 ps |
-| SLVT share, slice / top | at most 28% | 2.3% / 2.3% | 0.4% / 0.5% | 1.2% / 0.4% |
-| Channels; 256x128 | at most 12 um; none | 9.612 um; none | 9.612 um; none | 9.612 um; none |
-| Fabric and walk pins | within the spine | all 254 | all 254, the nearest 1.986 um inside | all 254, the nearest 1.986 um inside |
-| M7 pair over each slice's middle | centred | 0.27 um west | within 0.002 um | within 0.01 um |
-| `scan_en` at every enable, from the mean-arrival reference, propagated clocks | within one shift cycle less setup | not checked so | 1,355.1 ps, slack 8,419.8 ps at worst, 64,337 pins | 1,377.0 ps, slack 8,491.9 ps at worst, 64,449 pins |
-| Frozen ports, pins, pin order, outline; macro places; bump sites | 3.0's | | passed at both levels; equal; equal | passed at both levels; equal; equal |
-| Testbench at 1.25 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 | 1.000, 7, both levels | 1.000, 7, both levels |
-| Teardown under a request in every cycle to one slice, another tenant's and its own | done within 5,000 cycles of the write, its 20 parked requests answered while the stream runs | | not done after 5,023 cycles (3.1's RTL) | done after 2,283 and 2,644 cycles, 20 of 20 answered |
-| Another tenant's first walk read where the torn-down tenant holds every walker entry, 30 and 28 of its requests | within one read latency (300 cycles) and 100 cycles of the write | | 7,346 and 7,341 cycles (3.1's RTL) | 188 and 189 cycles |
-| Hand-off SDCs read without the sign-off tooling | every file, every constraint family of the project's SDC | | none of 4 (`check-handoff-sdc-3.2-bad`) | 4 of 4 (`check-handoff-sdc-3.2`) |
+| Goal | Bound | 3.0 | 3.1 | 3.2 | 3.3 |
+|---|---|---|---|---|---|
+| Slice's own cells on the workload | at most 2.9185 mW (1.x, run release-1.3) | 2.9776 mW | 2.8312 mW | 2.8730 mW | 2.8760 mW |
+| Slice's clock network (run r31-slice-clock-power) | 0.9247 mW for the goal above | 0.9611 mW | 0.9113 mW | 0.8912 mW | 0.8871 mW |
+| Slice buffers | at most 4,090 (1.05 x 1.4.1's 3,895) | 4,461 | 1,872 (and 367 delay cells) | 1,906 (and 445 delay cells) | 1,970 (and 410 delay cells) |
+| Top's own power on the workload | at most 3.0's 5.5730 mW | 5.5730 mW | 5.5440 mW | 5.5551 mW | **5.6172 mW, missed** (pending) |
+| Top's buffers and delay cells | fewer than 3.0's 6,119 | 6,119 | 5,752 | 5,822 | 5,731 (5,248 and 483) |
+| Setup at SS, slice / top / flat | at least +62.5 ps | +118.8 / +156.7 / +101.0 ps | +78.1 / +69.1 / +69.2 ps | +84.2 / +69.1 / +69.4 ps | +89.2 / +69.1 / +70.6 ps |
+| Hold at FF, both modes, slice / top / flat | at least +5 ps | +12.4 / +9.1 / +10.2 ps | +9.0 / +8.0 / +8.1 ps | +10.1 / +8.1 / +8.1 ps | +10.0 / +8.1 / +7.4 ps |
+| Correlation tables, flow against sign-off | within 3 ps hold, 5 ps setup, none unmatched | past the bounds at 93 setup and 6 hold ends of the slice, 237 and 59 of the top (run correlation) | 0.00 ps at all 3,057 ends of the slice and 1,313 of the top | 0.00 ps at all 3,164 ends of the slice and 1,318 of the top | 0.00 ps at all 3,176 ends of the slice and 1,305 of the top |
+| Die, utilization | 3.0's 155,359 um2; slice 65.0%, at most 70% routed | 155,359 um2, 65.0% / 68.7% | 155,359 um2, 65.0% / 67.4% | 155,359 um2, 65.0% / 67.6% | 155,359 um2, 65.0% / 67.8% |
+| Drop per rail, slice / top | 1.0% / 2.0%, top VSS at most 3.0's 1.7245714285714284% | 0.43% / 0.46%, 1.5607% / 1.7246% | 0.40% / 0.39%, 1.6663% / 1.5596% | 0.40% / 0.39%, 1.6681% / 1.5614% | 0.46% / 0.39%, 1.6683% / 1.5613% |
+| Insertion, skew across slices | at most 595 / 100 ps | 478.4 / 37.6 ps | 507.4 / 47.1 ps | 497.8 / 45.2 ps | 497.8 / 42.7 ps |
+| Spread over the top's registers, `core_clk` / `apb_clk` | at most 35 / 50 ps | 24.1 / 17.5 ps | 23.2 / 29.3 ps | 25.9 / 17.4 ps | 24.2 / 17.3 ps |
+| SLVT share, slice / top | at most 28% | 2.3% / 2.3% | 0.4% / 0.5% | 1.2% / 0.4% | 0.5% / 0.3% |
+| Channels; 256x128 | at most 12 um; none | 9.612 um; none | 9.612 um; none | 9.612 um; none | 9.612 um; none |
+| Fabric and walk pins | within the spine | all 254 | all 254, the nearest 1.986 um inside | all 254, the nearest 1.986 um inside | all 254, the nearest 1.986 um inside |
+| M7 pair over each slice's middle | centred | 0.27 um west | within 0.002 um | within 0.01 um | within 0.01 um |
+| `scan_en` at every enable, from the mean-arrival reference, propagated clocks | within one shift cycle less setup | not checked so | 1,355.1 ps, slack 8,419.8 ps at worst, 64,337 pins | 1,377.0 ps, slack 8,491.9 ps at worst, 64,449 pins | 1,236.6 ps, slack 8,588.7 ps at worst, 64,449 pins |
+| Frozen ports, pins, pin order, outline; macro places; bump sites | 3.0's | | passed at both levels; equal; equal | passed at both levels; equal; equal | passed at both levels; equal; equal |
+| Testbench at 1.25 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 | 1.000, 7, both levels | 1.000, 7, both levels | 1.000, 7, both levels |
+| Teardown under a request in every cycle to one slice, another tenant's and its own | done within 5,000 cycles of the write, its 20 parked requests answered while the stream runs | | not done after 5,023 cycles (3.1's RTL) | done after 2,283 and 2,644 cycles, 20 of 20 answered | done after 2,283 and 2,427 cycles, 20 of 20 answered |
+| Another tenant's first walk read where the torn-down tenant holds every walker entry, 30 and 28 of its requests | within one read latency (300 cycles) and 100 cycles of the write | | 7,346 and 7,341 cycles (3.1's RTL) | 188 and 189 cycles | 188 and 189 cycles |
+| Hand-off SDCs read without the sign-off tooling | every file, every constraint family of the project's SDC | | none of 4 (`check-handoff-sdc-3.2-bad`) | 4 of 4 (`check-handoff-sdc-3.2`) | 4 of 4 (`check-handoff-sdc-3.3`; the copies fail 4 of 4) |
+| Another tenant's first walk read where the torn-down tenant's misses also fill the slice's input queue and the top's buffer, 38 and 40 of its requests | within one read latency (300 cycles) and 100 cycles of the write | | | 7,353 and 7,355 cycles (3.2's RTL) | 188 and 188 cycles |
 
 On the bench's APB run, which opens the gates that the workload leaves
 mostly closed more often than any other run (9.5% of their edges against
@@ -216,10 +231,26 @@ falls once (see the specification, Hit pipeline).
 ## What is closed and what is open
 
 The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
-Revisions 2 and 3 are patches on it in `eco/`, and release 3.2 mends the
-slice by one more (`eco/atu_slice_teardown_rtl.patch`).
+Revisions 2 and 3 are patches on it in `eco/`, release 3.2 mends the slice
+by one more (`eco/atu_slice_teardown_rtl.patch`), and release 3.3 the slice
+and the top's dispatch by another (`eco/atu_teardown_notice_rtl.patch`).
 
 Closed:
+
+- Release 3.3 is commit 73745e9. A clean `make signoff
+  SIGNOFF_FLAGS=--release` of it, in 2 h 36 min (9,336 s), gave 48 steps
+  passed and 1 failed. The 3.3 slice is SIGNOFF PASS at the release bars
+  with the lock check applied (30 checks with its record; setup +89.2 ps,
+  hold +10.0 ps, own cells 2.8760 mW). Every own check passed: the
+  four-state simulation, the eight teardown tests on 3.3's RTL, the two new
+  tests failing on 3.2's RTL with their controls passing, the tests of 3.2's
+  faults on 3.1's RTL, the hand-off SDCs (4 of 4, and their bad input
+  failing 4 of 4), the correlation tables at all 3,176 ends of the slice and
+  1,305 of the top, and 3.0's hand-off against its manifest. The failed step
+  is the top's run, SIGNOFF FAIL on its own-power goal alone (31 checks
+  passed, 5.6172 mW against 5.5730; see Open). The clone's synthesized
+  netlists and routed DEFs equal the working build's (run release-3.3). CI
+  of 73745e9 passed 12 of 12 in 1,746 s.
 
 - Release 3.2 is commit 73c44cc. A clean `make signoff
   SIGNOFF_FLAGS=--release` of it, in 2 h 37 min (9,439 s), gave 47 steps passed and none failed: both 3.2 levels
@@ -396,6 +427,26 @@ Closed:
 
 Open:
 
+- Release 3.3: the released top's own power is 5.6172 mW against the goal
+  of at most 5.5730 mW (runs r33-top-full and release-3.3), 0.8% over, so
+  the top of the release run is not signed off (row in `signoff/pending`).
+  Of three layouts, the top synthesized again (the release's) and 3.0's
+  netlist with the change made in it (5.8245 mW) miss the goal, and the ECO
+  on the routed 3.2 top meets it (5.5650 mW) with SIGNOFF PASS in the working
+  build (run r33-top-eco-full). The ECO top is not yet a step of `make
+  signoff`, whose 3.1 checks read the top from the layout rules of
+  `tools/r31.mk`, and has had no clean release run, no own checks and no
+  hand-off; the 3.3 hand-off carries the released top. The slice bench's noise now
+  keeps off kind 2, and only its `mix` run holds a teardown back for a
+  credit, for five cycles, so the notice path of the slice is exercised at
+  the top level alone; the two new teardown tests count for coverage and
+  mutants in the extra bench and not at a release, as 3.2's do. A slice
+  trusts kind 2 on the bus without `in_valid`, so a stray kind 2 from a
+  parent other than this top would kill the walks of the tenant on the bus
+  (the top drives it only while a teardown is pending). The bench's reset
+  tests had a race between a forked context write and the first access
+  after an APB reset, which 3.2's RTL passed only by its timing (seeds 17
+  and 22 failed on it); it is mended in the testbench.
 - Release 3.2: the teardown tests are not among the sign-off command's bench
   runs, which a bench holds at most twelve of, all taken by the earlier
   tests. They run in the project's check in the simulator, and in an
@@ -704,6 +755,64 @@ All 19 own checks passed. The hand-off (`make handoff-1.4`, notes and
 manifest in `doc/releases/1.4.1`) equals 1.4's in every layout row. Run
 record release-1.4.1 lists each excepted net with its via and pin.
 
+## Release 3.3
+
+Release 3.3 is release 3.2 with one more teardown fault mended, by a patch on
+3.2's sources (`eco/atu_teardown_notice_rtl.patch`, applied to a copy in
+`build/r33/source`) that changes the slice's input queue and the top's
+dispatch. Both levels are synthesized again from it and laid out by the rules
+of release 3.1 in build folders of their own (`make r33-slice`, `make
+r33-top`; rules in `tools/r33.mk`). The outline, pins, macro places and bump
+sites are those of 3.0 to 3.2. Releases 1.0 to 3.2 stay buildable as released
+(`make signoff-3.2`, `make handoff-3.2` and the earlier targets).
+
+![Slice of release 3.3 routed](doc/images/atu_slice_33_routed.png)
+
+The top sends a command to the slices only when every slice has an
+input-queue credit, and in 3.2 the walker heard of a teardown only as the
+command entered the queue. A tenant whose misses filled a slice's walker
+entries, miss queue, input queue and the top's buffer for that slice kept the
+command out, so its walks ran all their reads and another tenant's first read
+left about 7,350 cycles after the write, against the bound of one read
+latency and 100 cycles. The top now drives a pending command's kind and
+tenant on the slice bus without `in_valid`, and a slice takes kind 2 as the
+teardown notice with or without `in_valid`. The tenant's misses then take no
+entry, the queue drains and the command enters: another tenant's first read
+leaves 188 cycles after the write (see the specification, Teardown, the design
+review, DR-48, and run r33-teardown-notice).
+
+| Level | Verdict | Checks | Setup SS / hold FF | Own power |
+|---|---|---|---|---|
+| `atu_slice_33` | SIGNOFF PASS at the release bars (release-3.3) | 30 passed | +89.2 / +10.0 ps | 2.8760 mW of cells (38.21 mW with the SRAMs) |
+| `atu_top_33` | SIGNOFF FAIL at the release bars (release-3.3), goals alone | 31 passed, goals failed | +69.1 / +8.1 ps | 5.6172 mW, over the goal of 5.5730 mW |
+| `atu_top_33_eco` (ECO on the 3.2 top) | SIGNOFF PASS in the working build (r33-top-eco-full), no clean release run yet | 31 passed | +66.6 / +7.6 ps | 5.5650 mW |
+
+The top's own power is the one figure of release 3.2 that the released 3.3
+top does not hold. Synthesizing the top again for a change of ten gates
+mapped the whole netlist anew, and its layout has more slew and long-wire
+buffers on the broadcast nets of the walk responses and of the slice bus
+(469 against 404, 0.048 mW) and 67 more hold delay cells. Release 3.0's
+netlist with the change made in it by `eco/atu_top_dispatch_netlist.py` (it
+runs at commit e57e4ed and is outside the layout flow since 73745e9) gave a
+worse layout, 5.8245 mW. The miss stands in `signoff/pending`. The third
+attempt makes the change as an ECO on the routed 3.2 top
+(`eco/atu_top_33_eco.tcl`, `make r33-top-eco`, configuration
+`signoff/atu_top_33_eco.toml`): four spares beside the pending register take
+the 24 pins and the register is widened, with 11 nets routed again. Its
+whole sign-off in the working build (run r33-top-eco-full, with the slice's
+report of the release run) gives SIGNOFF PASS with setup +66.6 ps, hold +7.6
+ps and own power 5.5650 mW. `make signoff` still runs the released top; the
+ECO top is not yet one of its steps (run r33-teardown-notice).
+
+`make signoff` now runs 3.3 (`scripts/signoff_33.mk`): the steps and checks
+of 3.1 in a make with 3.3's files, the hand-off, and the project's own
+checks, among them the four-state simulation on the patched RTL, the eight
+teardown tests on 3.3's RTL (`make check-teardown-tests-3.3`), the two new
+tests failing on 3.2's RTL with two controls passing
+(`check-teardown-tests-3.2-bad`), the tests of 3.2's faults on 3.1's RTL, and
+the hand-off SDCs with their bad input. `make handoff` gives the 3.3 views in
+`build/handoff-3.3` with the notes in `doc/releases/3.3`.
+
 ## Release 3.2
 
 Release 3.2 is revision 3 with two faults of the slice's teardown mended,
@@ -892,7 +1001,7 @@ the 2.0 views in `build/handoff-2.0` with the notes in `doc/releases/2.0`.
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations with the specification's locked limits, design descriptions |
 | `doc/` | specification, interface, design review, verification, integration notes, macro placement note |
-| `eco/` | ECO 1 and ECO 2 of the top: RTL and testbench patches, the ECO stage scripts, their path reports, ECO 2's spare list and picture; release 3.2's patch of the slice |
+| `eco/` | ECO 1 and ECO 2 of the top: RTL and testbench patches, the ECO stage scripts, their path reports, ECO 2's spare list and picture; release 3.2's patch of the slice, release 3.3's patch and the netlist edit tried on the 3.3 top (run at commit e57e4ed, outside the build) |
 | `doc/releases/` | the integration notes and macro placement note as each release shipped them, and each hand-off's manifest |
 | `runs/` | table and records of the runs |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -906,25 +1015,29 @@ Python 3, and the synthesis, layout, simulation and equivalence tools named in
 
 - `make` takes both levels to GDS, applies ECO 1 to the 1.0 top, lays out
   the 1.2 and 1.3 tops, applies ECO 2 to the 1.3 top, lays out both levels
-  of the 900 MHz grade, of the compact derivative and of releases 3.1 and
-  3.2, and collects the hand-off views of release 3.2 in
-  `build/handoff-3.2`, of release 3.1 in `build/handoff-3.1`, of
+  of the 900 MHz grade, of the compact derivative and of releases 3.1 to
+  3.3, and collects the hand-off views of release 3.3 in
+  `build/handoff-3.3`, of release 3.2 in `build/handoff-3.2`, of release 3.1 in `build/handoff-3.1`, of
   release 3.0 in `build/handoff-3.0`, of release 2.0 in
   `build/handoff-2.0`, of release 1.4.1 in `build/handoff`, of release 1.3
   in `build/handoff-1.3`, of release 1.2 in `build/handoff-1.2`, of release
   1.1 in `build/handoff-1.1` and of release 1.0 in `build/handoff-1.0` (see
   the integration notes).
-- `make signoff` signs off release 3.2: it rebuilds 3.0's slice and top
-  (the frozen starts of the 3.2 levels and the top's netlist), synthesizes
-  the patched slice, lays out the 3.2 slice and top, runs the whole sign-off
-  of both, builds the hand-off, then runs the project's own checks on their
-  layouts with 3.0's hand-off against its committed manifest, the teardown
-  tests and the hand-off SDC check, and ends with a summary in
+- `make signoff` signs off release 3.3: it rebuilds 3.0's slice and top
+  (the frozen starts of the 3.3 levels), synthesizes the patched slice and
+  top, lays out the 3.3 slice and top, runs the whole sign-off of both,
+  builds the hand-off, then runs the project's own checks on their layouts
+  with 3.0's hand-off against its committed manifest, the teardown tests and
+  the hand-off SDC check, and ends with a summary in
   `build/signoff-runs/logs/summary.txt`. `SIGNOFF_FLAGS` passes flags to the
-  whole runs (`--record`, `--release`). `make signoff-3.1`, `make
+  whole runs (`--record`, `--release`). `make signoff-3.2`, `make signoff-3.1`, `make
   signoff-3.0`, `make signoff-2.0`, `make signoff-1.4`, `make signoff-1.3` and `make
   signoff-1.2` remake those releases with their checks, and `make
   signoff-1.1` release 1.1's three whole runs and its checks.
+- `make r33-top-eco` builds the ECO of the 3.3 top on the routed 3.2 top in
+  `build/top_33eco`, and `signoff run signoff/atu_top_33_eco.toml` signs it
+  off after `make signoff` has run the 3.3 slice's sign-off (run
+  r33-top-eco-full). It is not yet a step of `make signoff`.
 - `make model` runs the protocol models (it needs Debian's package rumur).
 
 The test command, which CI runs, is:
@@ -933,8 +1046,9 @@ The test command, which CI runs, is:
 
 It runs the testbench at both levels through the sign-off command's bench,
 coverage and mutant checks, the ECOs' patched testbenches on their patched
-RTL, release 3.2's bench and its teardown tests on the patched RTL, the 3.2
-slice's flow through placement with the floorplan and scan check, the
-equivalence checks of the placed 1.x and 3.2 slices against their RTL, the
-early sign-off of both levels and the quick project checks, in three lanes
+RTL, the benches of releases 3.2 and 3.3 and their teardown tests on the
+patched RTL, the 3.2 and 3.3 slices' flows through placement with the
+floorplan and scan check, the equivalence checks of the placed 1.x, 3.2 and
+3.3 slices against their RTL, the early sign-off of the levels and the quick
+project checks, in three lanes
 side by side, and ends with a line `N passed, N failed`.
