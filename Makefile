@@ -16,6 +16,7 @@ include tools/compact.mk
 include tools/r31.mk
 include tools/r32.mk
 include tools/r33.mk
+include tools/r34.mk
 include tools/register_skew.mk
 include tools/versions.mk
 include scripts/checks.mk
@@ -28,11 +29,13 @@ include scripts/checks_31.mk
 include scripts/signoff_31.mk
 include scripts/signoff_32.mk
 include scripts/signoff_33.mk
+include scripts/signoff_34.mk
 include scripts/handoff_g900.mk
 include scripts/handoff_compact.mk
 include scripts/handoff_31.mk
 include scripts/handoff_32.mk
 include scripts/handoff_33.mk
+include scripts/handoff_34.mk
 include scripts/handoff_sdc.mk
 include scripts/cells_g900.mk
 include scripts/cells_compact.mk

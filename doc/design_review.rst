@@ -10,7 +10,7 @@ the job that recovered its own power (release 1.3), DR-27 to DR-29 from the
 review of the metal-only ECO 2 (release 1.4), DR-30 to DR-34 from the review
 of the 900 MHz grade (release 2.0), DR-35 to DR-38 from the review of the
 compact derivative (release 3.0), DR-39 to DR-44 from the review of
-release 3.1, and DR-45 to DR-48 from faults found in releases 3.1 and 3.2 and
+release 3.1, and DR-45 to DR-49 from faults found in releases 3.1 to 3.3 and
 mended in the release after. Each row gives the failing case,
 the fix now in the specification and the test or run that covers it. Every
 cover named here exists and passes on the design as it stands, except where
@@ -623,13 +623,32 @@ the row says otherwise.
        command cannot enter, no notice is given, and the tenant keeps the
        slice for its whole walks, about 24 read round trips.
      - moderate
-     - While a command waits for its credits, the top drives its kind and
-       tenant on the slice bus without ``in_valid``, and a slice takes kind 2
-       as the teardown notice with or without ``in_valid``. The tenant's
-       misses then take no entry, the queue drains and the command enters.
+     - Until the first slice takes a command, the top drives its tenant on
+       the slice bus and its kind to every slice without ``in_valid``, and a
+       slice takes kind 2 as the teardown notice with or without
+       ``in_valid``. The tenant's misses then take no entry, the queue drains
+       and the command enters.
      - ``+test=teardown_input_full`` (38 requests) and
        ``+test=teardown_input_full_40``, which fail on the RTL of release 3.2
        and pass on 3.3's, with ``+test=teardown_walker_held`` (30 requests,
        the input queue not full) and ``+test=teardown_walker_held_24`` as the
        controls that pass on both (``make check-teardown-tests-3.3`` and
        ``check-teardown-tests-3.2-bad``)
+   * - DR-49
+     - The top sent a command only in a cycle in which all eight slices had an
+       input-queue credit, and held every request while it waited. Where one
+       tenant's misses fill a slice's input queue, a teardown of any other
+       tenant, or a context write, held the requests of every tenant in every
+       slice until that tenant's walks ended, about 7,000 cycles at a read
+       latency of 300.
+     - serious
+     - The top sends the command to each slice as that slice has a credit,
+       with a kind of its own for each slice, and holds only the requests to
+       slices that have not yet taken it. Requests to the other slices go on,
+       behind the command in their queues.
+     - ``+test=teardown_other_input_full`` and
+       ``+test=context_write_other_input_full``, which fail on the RTL of
+       release 3.3 and pass on 3.4's, with
+       ``+test=teardown_other_input_full_35`` (one input-queue slot free) as
+       the control that passes on both (``make check-teardown-tests-3.4`` and
+       ``check-teardown-tests-3.3-bad``)

@@ -473,12 +473,15 @@ Revisions
 Software tells the revisions apart by ``ID``. The ports, the other registers
 and fields, the timing of every access and every other behaviour in this
 document are the same in all three. This document gives the slices and
-dispatch of release 3.3. Those of releases 1.0 to 3.1 hold a slice's miss
+dispatch of release 3.4. Those of releases 1.0 to 3.1 hold a slice's miss
 responses behind a stream of requests to that slice in every cycle until the
 stream pauses, and can hold a slice for the whole walks of a tenant under
 teardown whose requests also fill its miss queue. Those of release 3.2 can
-still do so when the tenant's requests fill the slice's input queue as well
-(*Marseillaise-ATU design review*, DR-45, DR-46 and DR-48).
+still do so when the tenant's requests fill the slice's input queue as well.
+Those of releases 1.0 to 3.3 hold every request, in every slice, while a
+command waits for a slice's input queue, which a tenant's misses can keep
+full until its walks end (*Marseillaise-ATU design review*, DR-45, DR-46,
+DR-48 and DR-49).
 
 .. list-table::
    :header-rows: 1
@@ -615,8 +618,10 @@ write with enable 0 to a disabled tenant is accepted and leaves the tenant
 disabled. The context is written through each slice's input queue behind the
 requests already queued, so the write waits while the response port is held,
 and behind requests that wait for miss-queue room until the walks ahead of
-them end. With no requests queued and ``rsp_ready`` high it takes at most 16
-``apb_clk`` cycles.
+them end. Requests to the other slices go on meanwhile. A request to a slice
+that has not yet taken the write waits for it, and so do the requests behind
+it at the port. With no requests queued and ``rsp_ready`` high it takes at
+most 16 ``apb_clk`` cycles.
 
 A teardown of tenant T is acknowledged as soon as the core has cleared
 ``STATUS[2]`` and set ``STATUS[1]``, so a ``STATUS`` read after the write
@@ -639,7 +644,10 @@ slice, the walks of other tenants in that slice start within one read latency
 and 100 ``core_clk`` cycles of the write's end. A teardown of a disabled
 tenant runs in the same way. Its length depends on the tenant's outstanding reads, on the
 load, which leaves the sweep fewer idle cycles, and on the response port,
-since completion waits for earlier responses to be taken.
+since completion waits for earlier responses to be taken. It also waits for
+the walks of another tenant whose misses fill a slice's input queue, since
+the command enters that queue behind them, but only that slice's requests
+wait with it.
 
 Reset and initialisation
 ------------------------

@@ -409,10 +409,16 @@ is freed once its parked requests are answered.
 Context write
 -------------
 
-The top sends a context write only in a cycle in which all eight slices have
-a request credit, and sends it to all eight at once. While a command waits
-for those credits, and in the cycle it is sent, the top drives its kind and
-tenant on the slice bus, with ``in_valid`` low until it is sent. It holds the 63-bit word
+The top sends a command to each slice in the first cycle in which that slice
+has a request credit, to all eight at once when they all have one. A slice
+that has not yet taken the command gets no request, so its credits only come
+back and the command cannot starve there. Requests go on to the slices that
+have taken it, behind the command in their input queues, so a slice whose
+queue is full holds up only its own requests (and those behind one of them in
+the top's input buffer). Each slice has its own ``in_kind``. Until the first
+slice takes the command, and in every cycle that sends it, the top drives the
+command's tenant on the bus and its kind to each slice that has not yet taken
+it, with ``in_valid`` only where it is sent. The top holds the 63-bit word
 on the static bus ``ctx_data`` until all eight slices have pulsed
 ``cmd_done``. When the command reaches E3, the slice writes its context macro
 (the command takes the macro ahead of the walker) and pulses ``cmd_done``.
@@ -429,7 +435,7 @@ Teardown
 --------
 
 Only one teardown runs at a time. The top clears done, sets busy and
-acknowledges, then broadcasts the command as for a context write. Each slice
+acknowledges, then sends the command to the slices as for a context write. Each slice
 then runs these steps.
 
 #. Two cycles after the top starts to drive the teardown on the slice bus,
@@ -462,7 +468,9 @@ The sweep uses the cycles in which the macros are idle, plus one forced slot
 in every 8 cycles so that it ends under full load. A set is locked from the
 sweep's read until its write, and a fill to a locked set waits. A tenant that
 holds every walker entry of a slice frees them within one read round trip, so
-other tenants are held up for at most that long. This holds also when its
+other tenants are held up for at most that long. The other slices take the
+command and their requests while that slice's queue is full, so their
+tenants are not held at all. This holds also when its
 requests fill the miss queue, the input queue and the top's buffer for the
 slice, so that the command cannot enter the queue, because the notice needs
 no queue slot. Its misses then take no entry, so the queue drains, and the
