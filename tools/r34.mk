@@ -42,9 +42,28 @@ $(R34_TOP_SYNTH)/atu_top.v: $(R34_STAMPS)/top_synth $(COMPACT_SLICE_BUILD)/platf
 	  > $(R34_TOP_SYNTH)/synth.log 2>&1 || (tail -40 $(R34_TOP_SYNTH)/synth.log; exit 1)
 	python3 $(REPO_DIR)/scripts/check_no_256x128.py $@
 
+# Registers and clock gates of the placed 3.2 top, which the 3.4 top's placement starts from
+# (flow/top_34/config.mk). The list is replaced only when its content changes. It has no file rule:
+# the layout's make reads it as an input and must not build 3.2 again with 3.4's settings.
+R34_REGISTER_PLACES := $(REPO_DIR)/build/top_34/register_places.txt
+R32_TOP_PLACED := $(REPO_DIR)/build/top_32/flow/results/asap7/atu_top/r31/3_place.odb
+
+.PHONY: r34-register-places
+
+r34-register-places: r32-top-place
+	mkdir -p $(dir $(R34_REGISTER_PLACES))
+	PLACES_DB=$(R32_TOP_PLACED) PLACES_FILE=$(R34_REGISTER_PLACES).new \
+	  $(LAYPNR) -exit $(REPO_DIR)/flow/top_34/register_list.tcl > $(dir $(R34_REGISTER_PLACES))/register_places.log 2>&1 \
+	  || { tail -20 $(dir $(R34_REGISTER_PLACES))/register_places.log; exit 1; }
+	grep '^PASS' $(dir $(R34_REGISTER_PLACES))/register_places.log
+	cmp -s $(R34_REGISTER_PLACES).new $(R34_REGISTER_PLACES) || mv $(R34_REGISTER_PLACES).new $(R34_REGISTER_PLACES)
+	rm -f $(R34_REGISTER_PLACES).new
+
 # The 3.1 rules with the files of 3.4: the 3.3 slice and the new top
 R34_AS_31 = R31_SLICE_BUILD=$(REPO_DIR)/build/slice_33 R31_SLICE_NETLIST=$(R33_SLICE_SYNTH)/atu_slice.v \
-  R31_TOP_BUILD=$(REPO_DIR)/build/top_34 R31_TOP_NETLIST=$(R34_TOP_SYNTH)/atu_top.v $(R34_AS_31_CHECKS)
+  R31_TOP_BUILD=$(REPO_DIR)/build/top_34 R31_TOP_NETLIST=$(R34_TOP_SYNTH)/atu_top.v \
+  R31_TOP_CONFIG=$(REPO_DIR)/flow/top_34/config.mk R31_TOP_EXTRA_INPUTS=$(R34_REGISTER_PLACES) \
+  R31_TOP_FLOW_ARGS=REGISTER_PLACES=$(R34_REGISTER_PLACES) $(R34_AS_31_CHECKS)
 R34_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(R34_AS_31)
 
 R34_TOP_TARGETS := r34-top r34-top-floorplan r34-top-place r34-top-cts r34-top-grt r34-top-route r34-top-final \
@@ -52,7 +71,7 @@ R34_TOP_TARGETS := r34-top r34-top-floorplan r34-top-place r34-top-cts r34-top-g
 
 .PHONY: $(R34_TOP_TARGETS)
 
-$(R34_TOP_TARGETS): $(R33_SLICE_SYNTH)/atu_slice.v $(R34_TOP_SYNTH)/atu_top.v
+$(R34_TOP_TARGETS): $(R33_SLICE_SYNTH)/atu_slice.v $(R34_TOP_SYNTH)/atu_top.v r34-register-places
 	+$(R34_MAKE) $(patsubst r34-%,r31-%,$@)
 
 # Equivalence of the placed 3.3 slice with the slice RTL of 3.4, in a folder of its own
