@@ -108,7 +108,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top_31/config.mk",
+    "config": "flow/top_34/config.mk",
     "sdc": [
       "constraints/atu_top.sdc"
     ]
