@@ -52,13 +52,13 @@ SIGNOFF_OUT := build/signoff-runs
 # Both levels to GDS (the slice first, since the top reads its views), the
 # ECO on the top's layout, the 1.2 and 1.3 tops, ECO 2 on the 1.3 top, the
 # 900 MHz grade's two levels, the compact derivative's two levels in releases
-# 3.0 to 3.3 and the ECO of the 3.3 top, then the hand-off views of the ten
-# releases
-all: handoff r33-top-eco handoff-3.2 handoff-3.1 handoff-3.0 handoff-2.0 handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
+# 3.0 to 3.4, then the hand-off views of the eleven releases
+all: handoff handoff-3.3 handoff-3.2 handoff-3.1 handoff-3.0 handoff-2.0 handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 place: slice-place top-place
 
 # Hand-off views
-# make handoff gives release 3.3 in build/handoff-3.3 (scripts/handoff_33.mk),
+# make handoff gives release 3.4 in build/handoff-3.4 (scripts/handoff_34.mk),
+# make handoff-3.3 release 3.3 in build/handoff-3.3 (scripts/handoff_33.mk),
 # make handoff-3.2 release 3.2 in build/handoff-3.2 (scripts/handoff_32.mk),
 # make handoff-3.1 release 3.1 in build/handoff-3.1 (scripts/handoff_31.mk),
 # make handoff-3.0 release 3.0, the compact derivative, in build/handoff-3.0
@@ -97,7 +97,7 @@ endef
 
 .PHONY: handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-manifests handoff-manifests-1.4 handoff-manifests-1.3
 
-handoff: handoff-3.3
+handoff: handoff-3.4
 
 handoff-1.4: slice eco2 eco2-views eco2-spares eco2-masks
 	$(call copy_handoff,$(HANDOFF),$(ECO2_VIEWS),$(ECO2_RESULTS),1.4.1,$(ECO2_REPORTS)/spare_cells.txt $(ECO2_REPORTS)/masks.txt)
@@ -116,7 +116,7 @@ handoff-1.0: slice top top-views
 
 # The committed manifests are copies of those of a clean build, each in its release's folder. Those of
 # 1.4 and earlier stay as they were released: check-handoff-1.3 compares a rebuilt 1.3 with its own.
-handoff-manifests: handoff-manifests-3.3
+handoff-manifests: handoff-manifests-3.4
 
 handoff-manifests-1.4: handoff-1.4
 	cp $(HANDOFF)/MANIFEST.tsv doc/releases/1.4.1/manifest.tsv
@@ -153,15 +153,15 @@ clean:
 # Continuous integration: bench, slice placement with its checks, equivalence, early sign-off
 # The steps run in three lanes side by side, since the benches' mutant runs
 # take most of the time: the top's bench followed by ECO 1's, the slice's
-# bench followed by those of releases 3.2 and 3.3, and the 3.2 and 3.3
+# bench followed by those of releases 3.2 to 3.4, and the 3.2 and 3.3
 # slices' flows with the quick checks, the equivalence checks and the early
-# runs followed by ECO 2's bench and the teardown tests of 3.2 and 3.3.
+# runs followed by ECO 2's bench and the teardown tests of 3.2 to 3.4.
 # The benches' jobs fill the 15 cores of the build machine, and the
 # flow's 8 threads overlap them only for its first minutes. Each step's log
 # is printed once every lane has ended.
 CI_LOGS := build/ci
-CI_LANES := "ci-bench-top ci-bench-eco1" "ci-bench-slice ci-bench-r32 ci-bench-r33" \
-  "ci-slice ci-checks ci-equivalence ci-early ci-bench-eco2 ci-teardown-r32 ci-teardown-r33"
+CI_LANES := "ci-bench-top ci-bench-eco1" "ci-bench-slice ci-bench-r32 ci-bench-r33 ci-bench-r34" \
+  "ci-slice ci-checks ci-equivalence ci-early ci-bench-eco2 ci-teardown-r32 ci-teardown-r33 ci-teardown-r34"
 CI_BENCH_JOBS_TOP ?= 9
 CI_BENCH_JOBS_SLICE ?= 6
 
@@ -186,7 +186,7 @@ ci:
 	test $$failed -eq 0
 
 CI_STEPS := ci-bench-top ci-bench-eco1 ci-bench-slice ci-checks ci-slice ci-equivalence ci-early ci-bench-eco2 ci-bench-r32 \
-  ci-teardown-r32 ci-bench-r33 ci-teardown-r33
+  ci-teardown-r32 ci-bench-r33 ci-teardown-r33 ci-bench-r34 ci-teardown-r34
 
 ci-bench: ci-bench-top ci-bench-slice
 
@@ -214,12 +214,18 @@ ci-bench-r33: r33-source
 
 ci-teardown-r33: check-teardown-tests-3.3
 
+# The same for release 3.4 (scripts/signoff_34.mk), with the new tests on 3.3's RTL
+ci-bench-r34: r34-source
+	$(SIGNOFF) run signoff/atu_top_34.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r34-bench -j 4
+
+ci-teardown-r34: check-teardown-tests-3.4 check-teardown-tests-3.3-bad
+
 ci-bench-slice:
 	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-bench -j $(CI_BENCH_JOBS_SLICE)
 
 ci-slice: r32-slice-place r32-slice-check-floorplan r33-slice-place r33-slice-check-floorplan
 
-ci-equivalence: slice-equivalence r32-slice-equivalence r33-slice-equivalence
+ci-equivalence: slice-equivalence r32-slice-equivalence r33-slice-equivalence r34-slice-equivalence
 
 ci-early: r32-slice-check-floorplan r33-slice-check-floorplan top-synth
 	$(SIGNOFF) run signoff/atu_slice_32.toml --early build/slice_32/atu_slice_placed.def --out $(SIGNOFF_OUT)/slice-early

@@ -71,8 +71,8 @@ echo "$$passed passed, $$failed failed$(if $(findstring n,$(firstword -$(MAKEFLA
 [ $$failed -eq 0 ]
 endef
 
-# make signoff signs off the current release, 3.3 (scripts/signoff_33.mk, which runs the steps and
-# checks of scripts/signoff_31.mk on the 3.3 layouts). make signoff-3.2 remakes release 3.2 in the
+# make signoff signs off the current release, 3.4 (scripts/signoff_34.mk, which runs the steps and
+# checks of scripts/signoff_31.mk on the 3.4 layouts). make signoff-3.3 remakes release 3.3 and make signoff-3.2 release 3.2 in the
 # same way, make signoff-3.1 release 3.1,
 # make signoff-3.0 release 3.0, the compact derivative (scripts/signoff_compact.mk), and
 # make signoff-2.0 release 2.0, the 900 MHz grade
@@ -81,7 +81,7 @@ endef
 # slice, the 1.0 top and the ECO top, each by a whole run, with the own checks on the 1.0 and ECO
 # layouts.
 signoff:
-	+@$(call signoff_steps,$(SIGNOFF_FLOW_3_3) $(SIGNOFF_CHECKS_3_3))
+	+@$(call signoff_steps,$(SIGNOFF_FLOW_3_4) $(SIGNOFF_CHECKS_3_4))
 
 signoff-1.4:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW_1_4) $(SIGNOFF_CHECKS_1_4))
@@ -93,7 +93,7 @@ signoff-1.1:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW) $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO1))
 
 signoff-checks:
-	+@$(call signoff_steps,$(SIGNOFF_CHECKS_3_3))
+	+@$(call signoff_steps,$(SIGNOFF_CHECKS_3_4))
 
 signoff-checks-1.4:
 	+@$(call signoff_steps,$(SIGNOFF_CHECKS_1_4))
