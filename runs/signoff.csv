@@ -62,6 +62,22 @@ atu_slice_33,setup_slack_ns,0.089239
 atu_slice_33,synth_cells,26905
 atu_slice_33,timed_endpoints,30506
 atu_slice_33,wire_length_um,316131
+atu_slice_34,bench_cycles,11038
+atu_slice_34,bench_hit_latency_cycles,7
+atu_slice_34,bench_translations_per_cycle,1
+atu_slice_34,cell_area_um2,5214.55
+atu_slice_34,core_area_um2,15004.4
+atu_slice_34,die_area_um2,15546.1
+atu_slice_34,excepted_endpoints,0
+atu_slice_34,exceptions,2
+atu_slice_34,hold_slack_ns,0.010047
+atu_slice_34,own_power_mw,2.87599
+atu_slice_34,period_ns,1.25
+atu_slice_34,power_mw,38.2137
+atu_slice_34,setup_slack_ns,0.089239
+atu_slice_34,synth_cells,26905
+atu_slice_34,timed_endpoints,30506
+atu_slice_34,wire_length_um,316131
 atu_slice_compact,bench_cycles,11038
 atu_slice_compact,bench_hit_latency_cycles,7
 atu_slice_compact,bench_translations_per_cycle,1
@@ -178,6 +194,23 @@ atu_top_33_eco,setup_slack_ns,0.066629
 atu_top_33_eco,synth_cells,11299
 atu_top_33_eco,timed_endpoints,26742
 atu_top_33_eco,wire_length_um,468862
+atu_top_34,bench_cycles,11038
+atu_top_34,bench_hit_latency_cycles,7
+atu_top_34,bench_translations_per_cycle,1
+atu_top_34,cell_area_um2,3440.09
+atu_top_34,core_area_um2,23579.8
+atu_top_34,die_area_um2,155359
+atu_top_34,excepted_endpoints,821
+atu_top_34,exceptions,20
+atu_top_34,hold_slack_ns,0.008397
+atu_top_34,max_delays_ns,11.25
+atu_top_34,own_power_mw,5.56084
+atu_top_34,period_ns,1.25
+atu_top_34,power_mw,311.271
+atu_top_34,setup_slack_ns,0.069655
+atu_top_34,synth_cells,11402
+atu_top_34,timed_endpoints,26772
+atu_top_34,wire_length_um,476358
 atu_top_compact,bench_cycles,11038
 atu_top_compact,bench_hit_latency_cycles,7
 atu_top_compact,bench_translations_per_cycle,1

@@ -77,5 +77,5 @@ max = 7
 # by hand, as for release 1.4. The bench's STATUS checks must catch a bit 4 that stays 0.
 [[fault]]
 name = "status_saturated_missing"
-patch = "tests/cases/r33_status_saturated_missing.patch"
+patch = "tests/cases/r34_status_saturated_missing.patch"
 fails = "bench"
