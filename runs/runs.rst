@@ -525,5 +525,23 @@ exist only from global and detailed routing on.
      - 0
      - 0
      - 3,483 top, 5,215 slice
+   * - r34-dispatch-command, r34-top-power
+     - top
+     - 3.4 top synthesized again with the dispatch mend (11,402 cells), laid out with 3.1's settings; power check alone: own power 5.6828 mW, 499 clock buffers, 524 hold buffers
+     - +68.9 (flow)
+     - 0
+     - +6.6 (FF, flow)
+     - 0
+     - 0
+     - not measured
+   * - r34-top-power-b, r34-slice-full, r34-top-full, r34-closure
+     - slice, top
+     - the 3.3 slice (SIGNOFF PASS, 29 checks) and the 3.4 top placed from the 3.2 top's 6,048 registers and clock gates: 449 clock buffers, own power 5.5608 mW; every check but the planted fault, whose patch named 3.3's RTL; own checks 37 of 37
+     - +69.7 top, +89.2 slice (sign-off)
+     - 0
+     - +8.4 top, +10.0 slice
+     - 0
+     - 0
+     - 3,440 top, 5,215 slice
 
 The records of these runs are in this folder, one file a run.

@@ -27,17 +27,22 @@ settings, and hands off SDCs that a parent flow reads without the sign-off
 tooling (see Release 3.2 below). Release 3.3 sends a teardown's notice to the
 slices on the slice bus while the command waits for input-queue credits, so a
 tenant whose requests fill a slice's input queue no longer holds the slice for
-its whole walks. Both levels are synthesized and laid out again. The clean
-release run signs off the slice, and the top misses its own-power goal by
-0.8%. The same change made as an ECO on the routed 3.2 top meets that goal
-and passes the whole sign-off in the working build, and has not yet had a
-clean release run (see Release 3.3 below).
+its whole walks. Its clean release run signed off the slice, and its top
+missed the own-power goal by 0.8%. Release 3.4 sends each command to a slice
+as soon as that slice has a credit, so a command that waits for one full
+slice no longer holds the other tenants' requests in every slice. It keeps
+the 3.3 slice and lays the top out again, with its placement started from
+the 3.2 top's registers (see Release 3.4 below).
 
-![Top level of release 3.3 routed: eight compact slices in two rows around the spine](doc/images/atu_top_33_routed.png)
+![Top level of release 3.4 routed: eight compact slices in two rows around the spine](doc/images/atu_top_34_routed.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
+The release 3.4 column is from the 3.4 levels' sign-off runs r34-slice-full
+(the 3.3 slice, whose layouts 3.4 keeps) and r34-top-full (the top laid out
+at commit ec81537) and from the project's own checks on those layouts (run
+r34-closure, `make signoff-checks-3.4`).
 The release 3.3 column is from the 3.3 levels' sign-off runs r33-slice-full
 and r33-top-full (the layouts of commit 73745e9, which its clean release run
 rebuilt equal) and from the project's own checks on those layouts (run
@@ -68,31 +73,31 @@ given in brackets. Slack is at the SS
 corner for setup and the FF corner for hold, with 5% derates and the
 specification's uncertainties.
 
-| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | 800 MHz compact, release 3.0 | 800 MHz compact, release 3.1 | 800 MHz compact, release 3.2 | 800 MHz compact, release 3.3 | Run |
-|---|---|---|---|---|---|---|---|---|
-| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | release-1.3, both levels |
-| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | +118.8 / +156.7 ps | +78.1 / +69.1 ps | +84.2 / +69.1 ps | +89.2 / +69.1 ps | release-1.3 |
-| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | +12.4 / +9.1 ps | +9.0 / +8.0 ps | +10.1 / +8.1 ps | +10.0 / +8.1 ps | release-1.3 |
-| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | +101.0 / +10.2 ps | +69.2 / +8.1 ps | +69.4 / +8.1 ps | +70.6 / +7.4 ps | release-1.3, flat timing |
-| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | bench run +test=workload |
-| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | 1.000 per cycle | 1.000 per cycle | 1.000 per cycle | 1.000 per cycle | bench run +test=workload |
-| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | 478.4 ps | 507.4 ps | 497.8 ps | 497.8 ps | release-1.3, clock report |
-| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | 37.6 ps | 47.1 ps | 45.2 ps | 42.7 ps | release-1.3, clock report |
-| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | 6.9 ps (flat), 21.5 ps (top's sign-off) | 12.2 ps (flat), 15.1 ps (top's sign-off) | 4.6 ps (flat), 12.1 ps (top's sign-off) | 10.4 ps (flat), 10.1 ps (top's sign-off) | release-1.3 |
-| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | 2.3% overall (slice 2.3%, top 2.3%) | 0.4% overall (slice 0.4%, top 0.5%) | 1.1% overall (slice 1.2%, top 0.4%) | 0.5% overall (slice 0.5%, top 0.3%) | release-1.3 |
-| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | 9.612 um | 9.612 um | 9.612 um | 9.612 um | release-1.3 |
-| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | 65.0% (68.7% routed; window 64.5% to 66%, ceiling 70%) | 65.0% (67.4% routed) | 65.0% (67.6% routed) | 65.0% (67.8% routed) | slice-outline-52, release-1.3 |
-| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | 619.38 x 250.83 um (2.47 : 1, 155,359 um2); slice 147.636 x 105.3 um | 3.0's | 3.0's | 3.0's | signoff-clean |
-| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | 0.46% / 1.72% worst rail (VSS) | 0.40% (VDD) / 1.67% (VDD) worst rail | 0.40% (VDD) / 1.67% (VDD) worst rail | 0.46% (VDD) / 1.67% (VDD) worst rail | release-1.3 |
-| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | 312.1 mW, pessimistic | 310.9 mW, pessimistic | 311.2 mW, pessimistic | 311.3 mW, pessimistic | release-1.3 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | as specified | as specified | as specified | as specified | release-1.3 |
-| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | none in the compact netlists, GDS, LEF and Liberty | none in the 3.1 netlists, GDS, LEF and Liberty | none in the 3.2 netlists, GDS, LEF and Liberty | none in the 3.3 netlists, GDS, LEF and Liberty | release-1.3 |
-| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | 26,836 at synthesis, 32,589 placed | 26,836 at synthesis (3.0's netlist), 30,425 placed | 26,876 at synthesis (teardown mend), 30,685 placed | 26,905 at synthesis (notice mend), 30,745 placed | signoff-clean |
-| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | 11,299 at synthesis (revision 3), 17,660 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,306 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,391 routed with 220 spares | 11,295 at synthesis (synthesized again), 17,297 routed with 220 spares | release-1.3 |
-| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | 225,958 (sign-off count) | 225,958 (sign-off count) | 226,278 (sign-off count) | 226,506 (sign-off count) | signoff-clean |
-| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | | | | | release-1.1 |
-| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | | | | | eco2-record |
-| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | | | | | eco2-record, `make eco2-masks` |
+| Target | Specification | 800 MHz, releases 1.3 to 1.4.1 | 900 MHz, release 2.0 | 800 MHz compact, release 3.0 | 800 MHz compact, release 3.1 | 800 MHz compact, release 3.2 | 800 MHz compact, release 3.3 | 800 MHz compact, release 3.4 | Run |
+|---|---|---|---|---|---|---|---|---|---|
+| Clock | core_clk 800 MHz, apb_clk 100 MHz | met in both modes at SS and FF | core_clk 900 MHz (grade), met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | met in both modes at SS and FF | release-1.3, both levels |
+| Setup slack, slice / top | 0 or more | +104.2 / +187.4 ps (1.2: +166.3) | +30.8 / +79.2 ps | +118.8 / +156.7 ps | +78.1 / +69.1 ps | +84.2 / +69.1 ps | +89.2 / +69.1 ps | +89.2 / +69.7 ps | release-1.3 |
+| Hold slack, slice / top | 0 or more | +12.6 / +8.8 ps (1.2: +11.5) | +9.7 / +9.0 ps | +12.4 / +9.1 ps | +9.0 / +8.0 ps | +10.1 / +8.1 ps | +10.0 / +8.1 ps | +10.0 / +8.4 ps | release-1.3 |
+| Flat setup / hold over the hierarchy | 0 or more | +80.0 / +10.3 ps (1.2: +80.0 / +11.5) | +55.6 / +10.1 ps | +101.0 / +10.2 ps | +69.2 / +8.1 ps | +69.4 / +8.1 ps | +70.6 / +7.4 ps | +70.5 / +8.4 ps | release-1.3, flat timing |
+| Hit latency | at most 8 cycles | 7 cycles, every hit, every slice | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | bench run +test=workload |
+| Throughput on hits spread over the slices | 1 request per cycle | 1.000 per cycle | 1.000 per cycle (900 M translations/s) | 1.000 per cycle | 1.000 per cycle | 1.000 per cycle | 1.000 per cycle | 1.000 per cycle | bench run +test=workload |
+| Clock insertion from the corner pin | at most 595 ps | 503.3 ps (flat, SS, derated) (1.2: 503.8) | 508.3 ps | 478.4 ps | 507.4 ps | 497.8 ps | 497.8 ps | 508.3 ps | release-1.3, clock report |
+| Skew across all slices | at most 100 ps | 36.5 ps (1.2: 39.9) | 54.4 ps | 37.6 ps | 47.1 ps | 45.2 ps | 42.7 ps | 48.7 ps | release-1.3, clock report |
+| Port registers from their mean | 25 ps (plan), 62.5 ps (sign-off) | 7.1 ps (flat), 22.7 ps (top's sign-off, worst corner) (1.2: 11.2, 16.7) | 11.4 ps (flow), 16.3 ps (top's sign-off); bar 55.6 ps | 6.9 ps (flat), 21.5 ps (top's sign-off) | 12.2 ps (flat), 15.1 ps (top's sign-off) | 4.6 ps (flat), 12.1 ps (top's sign-off) | 10.4 ps (flat), 10.1 ps (top's sign-off) | 9.1 ps (flat), 12.9 ps (top's sign-off) | release-1.3 |
+| SLVT share | at most 28% of cells | 3.0% overall (slice 2.3%, top 14.2%) (1.2: 3.3%, top 18.5%) | 2.7% overall (slice 2.6%, top 4.0%) | 2.3% overall (slice 2.3%, top 2.3%) | 0.4% overall (slice 0.4%, top 0.5%) | 1.1% overall (slice 1.2%, top 0.4%) | 0.5% overall (slice 0.5%, top 0.3%) | 0.5% overall (slice 0.5%, top 0.6%) | release-1.3 |
+| Channels between slices | at most 12 um | 10.02 um widest | 10.02 um widest | 9.612 um | 9.612 um | 9.612 um | 9.612 um | 9.612 um | release-1.3 |
+| Slice utilization at the floorplan | 52% | 52.0% (54.8% routed) | 52.0% (55.1% routed) | 65.0% (68.7% routed; window 64.5% to 66%, ceiling 70%) | 65.0% (67.4% routed) | 65.0% (67.6% routed) | 65.0% (67.8% routed) | 65.0% (67.8% routed) | slice-outline-52, release-1.3 |
+| Outline | about 5:2 | 688.8 x 275.1 um (2.5 : 1); slice 164.7 x 117.45 um | the same | 619.38 x 250.83 um (2.47 : 1, 155,359 um2); slice 147.636 x 105.3 um | 3.0's | 3.0's | 3.0's | 3.0's | signoff-clean |
+| Static IR drop, slice / top | 1.0% / 2.0% (3% per rail in all) | 0.40% / 1.69% worst rail (VSS) | 0.55% / 1.82% worst rail (VSS) | 0.46% / 1.72% worst rail (VSS) | 0.40% (VDD) / 1.67% (VDD) worst rail | 0.40% (VDD) / 1.67% (VDD) worst rail | 0.46% (VDD) / 1.67% (VDD) worst rail | 0.46% (VDD) / 1.67% (VDD) worst rail | release-1.3 |
+| Power on the sustained workload | (estimate 165 mW) | 312 mW, pessimistic (SRAMs counted twice) | 335.8 mW, pessimistic | 312.1 mW, pessimistic | 310.9 mW, pessimistic | 311.2 mW, pessimistic | 311.3 mW, pessimistic | 311.3 mW, pessimistic | release-1.3 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power only | as specified, routing checks pass | as specified | as specified | as specified | as specified | as specified | as specified | release-1.3 |
+| 256x128 instances | none in any netlist | none in the slice's and 1.3 top's netlists, GDS, LEF and Liberty | none in the grade's netlists, GDS, LEF and Liberty | none in the compact netlists, GDS, LEF and Liberty | none in the 3.1 netlists, GDS, LEF and Liberty | none in the 3.2 netlists, GDS, LEF and Liberty | none in the 3.3 netlists, GDS, LEF and Liberty | none in the 3.4 netlists, GDS, LEF and Liberty | release-1.3 |
+| Slice cells | about 26,000 | 26,836 at synthesis (24 walker entries), 32,011 placed | 26,763 at synthesis, 32,512 placed | 26,836 at synthesis, 32,589 placed | 26,836 at synthesis (3.0's netlist), 30,425 placed | 26,876 at synthesis (teardown mend), 30,685 placed | 26,905 at synthesis (notice mend), 30,745 placed | 26,905 at synthesis (3.3's netlist), 30,745 placed | signoff-clean |
+| Top cells of its own | about 13,000 | 11,291 at synthesis (revision 2), 18,202 routed in 1.3 with 220 spares (1.0: 20,735, 1.1: 20,746, 1.2: 18,443) | 11,293 at synthesis (revision 3), 18,257 routed with 220 spares | 11,299 at synthesis (revision 3), 17,660 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,306 routed with 220 spares | 11,299 at synthesis (3.0's netlist), 17,391 routed with 220 spares | 11,295 at synthesis (synthesized again), 17,297 routed with 220 spares | 11,402 at synthesis (synthesized again), 17,025 routed with 220 spares | release-1.3 |
+| Cells in all levels | about 221,000 | 225,967 at synthesis | 225,360 (sign-off count) | 225,958 (sign-off count) | 225,958 (sign-off count) | 226,278 (sign-off count) | 226,506 (sign-off count) | 226,613 (sign-off count) | signoff-clean |
+| ECO 1: cells added / moved | at most 30 / 0 | 11 / 0, 34 nets rerouted |  | | | | |  | release-1.1 |
+| ECO 2: cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0; 11 spares used, 38 nets rerouted |  | | | | |  | eco2-record |
+| ECO 2: masks changed | metal only, M1 frozen | V1, M2, V2, M3, V3, M4; V0, M1 and V4 up unchanged as masks |  | | | | |  | eco2-record, `make eco2-masks` |
 
 Goals of release 1.3 (the top laid out again for its own power), from run
 release-1.3 and its own checks, against releases 1.1 and 1.2, and the same
@@ -157,36 +162,38 @@ compact-closure):
 
 Goals of release 3.1, from runs r31-slice-full and r31-top-full and the own
 checks on their layouts (run r31-closure), and the same goals held by releases
-3.2 and 3.3 with those of their own, from runs r32-slice-full, r32-top-full and
-r32-closure, and r33-slice-full, r33-top-full and r33-closure (the teardown
-figures from the simulator runs of `make check-teardown-tests-3.3` and
-`check-teardown-tests-3.2-bad`):
+3.2 to 3.4 with those of their own, from runs r32-slice-full, r32-top-full and
+r32-closure, r33-slice-full, r33-top-full and r33-closure, and r34-slice-full,
+r34-top-full and r34-closure (the teardown figures from the simulator runs of
+`make check-teardown-tests-3.4`, `check-teardown-tests-3.3-bad` and their
+3.3 and 3.2 counterparts):
 
-| Goal | Bound | 3.0 | 3.1 | 3.2 | 3.3 |
-|---|---|---|---|---|---|
-| Slice's own cells on the workload | at most 2.9185 mW (1.x, run release-1.3) | 2.9776 mW | 2.8312 mW | 2.8730 mW | 2.8760 mW |
-| Slice's clock network (run r31-slice-clock-power) | 0.9247 mW for the goal above | 0.9611 mW | 0.9113 mW | 0.8912 mW | 0.8871 mW |
-| Slice buffers | at most 4,090 (1.05 x 1.4.1's 3,895) | 4,461 | 1,872 (and 367 delay cells) | 1,906 (and 445 delay cells) | 1,970 (and 410 delay cells) |
-| Top's own power on the workload | at most 3.0's 5.5730 mW | 5.5730 mW | 5.5440 mW | 5.5551 mW | **5.6172 mW, missed** (pending) |
-| Top's buffers and delay cells | fewer than 3.0's 6,119 | 6,119 | 5,752 | 5,822 | 5,731 (5,248 and 483) |
-| Setup at SS, slice / top / flat | at least +62.5 ps | +118.8 / +156.7 / +101.0 ps | +78.1 / +69.1 / +69.2 ps | +84.2 / +69.1 / +69.4 ps | +89.2 / +69.1 / +70.6 ps |
-| Hold at FF, both modes, slice / top / flat | at least +5 ps | +12.4 / +9.1 / +10.2 ps | +9.0 / +8.0 / +8.1 ps | +10.1 / +8.1 / +8.1 ps | +10.0 / +8.1 / +7.4 ps |
-| Correlation tables, flow against sign-off | within 3 ps hold, 5 ps setup, none unmatched | past the bounds at 93 setup and 6 hold ends of the slice, 237 and 59 of the top (run correlation) | 0.00 ps at all 3,057 ends of the slice and 1,313 of the top | 0.00 ps at all 3,164 ends of the slice and 1,318 of the top | 0.00 ps at all 3,176 ends of the slice and 1,305 of the top |
-| Die, utilization | 3.0's 155,359 um2; slice 65.0%, at most 70% routed | 155,359 um2, 65.0% / 68.7% | 155,359 um2, 65.0% / 67.4% | 155,359 um2, 65.0% / 67.6% | 155,359 um2, 65.0% / 67.8% |
-| Drop per rail, slice / top | 1.0% / 2.0%, top VSS at most 3.0's 1.7245714285714284% | 0.43% / 0.46%, 1.5607% / 1.7246% | 0.40% / 0.39%, 1.6663% / 1.5596% | 0.40% / 0.39%, 1.6681% / 1.5614% | 0.46% / 0.39%, 1.6683% / 1.5613% |
-| Insertion, skew across slices | at most 595 / 100 ps | 478.4 / 37.6 ps | 507.4 / 47.1 ps | 497.8 / 45.2 ps | 497.8 / 42.7 ps |
-| Spread over the top's registers, `core_clk` / `apb_clk` | at most 35 / 50 ps | 24.1 / 17.5 ps | 23.2 / 29.3 ps | 25.9 / 17.4 ps | 24.2 / 17.3 ps |
-| SLVT share, slice / top | at most 28% | 2.3% / 2.3% | 0.4% / 0.5% | 1.2% / 0.4% | 0.5% / 0.3% |
-| Channels; 256x128 | at most 12 um; none | 9.612 um; none | 9.612 um; none | 9.612 um; none | 9.612 um; none |
-| Fabric and walk pins | within the spine | all 254 | all 254, the nearest 1.986 um inside | all 254, the nearest 1.986 um inside | all 254, the nearest 1.986 um inside |
-| M7 pair over each slice's middle | centred | 0.27 um west | within 0.002 um | within 0.01 um | within 0.01 um |
-| `scan_en` at every enable, from the mean-arrival reference, propagated clocks | within one shift cycle less setup | not checked so | 1,355.1 ps, slack 8,419.8 ps at worst, 64,337 pins | 1,377.0 ps, slack 8,491.9 ps at worst, 64,449 pins | 1,236.6 ps, slack 8,588.7 ps at worst, 64,449 pins |
-| Frozen ports, pins, pin order, outline; macro places; bump sites | 3.0's | | passed at both levels; equal; equal | passed at both levels; equal; equal | passed at both levels; equal; equal |
-| Testbench at 1.25 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 | 1.000, 7, both levels | 1.000, 7, both levels | 1.000, 7, both levels |
-| Teardown under a request in every cycle to one slice, another tenant's and its own | done within 5,000 cycles of the write, its 20 parked requests answered while the stream runs | | not done after 5,023 cycles (3.1's RTL) | done after 2,283 and 2,644 cycles, 20 of 20 answered | done after 2,283 and 2,427 cycles, 20 of 20 answered |
-| Another tenant's first walk read where the torn-down tenant holds every walker entry, 30 and 28 of its requests | within one read latency (300 cycles) and 100 cycles of the write | | 7,346 and 7,341 cycles (3.1's RTL) | 188 and 189 cycles | 188 and 189 cycles |
-| Hand-off SDCs read without the sign-off tooling | every file, every constraint family of the project's SDC | | none of 4 (`check-handoff-sdc-3.2-bad`) | 4 of 4 (`check-handoff-sdc-3.2`) | 4 of 4 (`check-handoff-sdc-3.3`; the copies fail 4 of 4) |
-| Another tenant's first walk read where the torn-down tenant's misses also fill the slice's input queue and the top's buffer, 38 and 40 of its requests | within one read latency (300 cycles) and 100 cycles of the write | | | 7,353 and 7,355 cycles (3.2's RTL) | 188 and 188 cycles |
+| Goal | Bound | 3.0 | 3.1 | 3.2 | 3.3 | 3.4 |
+|---|---|---|---|---|---|---|
+| Slice's own cells on the workload | at most 2.9185 mW (1.x, run release-1.3) | 2.9776 mW | 2.8312 mW | 2.8730 mW | 2.8760 mW | 2.8760 mW |
+| Slice's clock network (run r31-slice-clock-power) | 0.9247 mW for the goal above | 0.9611 mW | 0.9113 mW | 0.8912 mW | 0.8871 mW | 0.8871 mW (3.3's slice) |
+| Slice buffers | at most 4,090 (1.05 x 1.4.1's 3,895) | 4,461 | 1,872 (and 367 delay cells) | 1,906 (and 445 delay cells) | 1,970 (and 410 delay cells) | 1,970 (and 410 delay cells) |
+| Top's own power on the workload | at most 3.0's 5.5730 mW | 5.5730 mW | 5.5440 mW | 5.5551 mW | **5.6172 mW, missed** (pending) | 5.5608 mW |
+| Top's buffers and delay cells | fewer than 3.0's 6,119 | 6,119 | 5,752 | 5,822 | 5,731 (5,248 and 483) | 5,414 (4,971 and 443) |
+| Setup at SS, slice / top / flat | at least +62.5 ps | +118.8 / +156.7 / +101.0 ps | +78.1 / +69.1 / +69.2 ps | +84.2 / +69.1 / +69.4 ps | +89.2 / +69.1 / +70.6 ps | +89.2 / +69.7 / +70.5 ps |
+| Hold at FF, both modes, slice / top / flat | at least +5 ps | +12.4 / +9.1 / +10.2 ps | +9.0 / +8.0 / +8.1 ps | +10.1 / +8.1 / +8.1 ps | +10.0 / +8.1 / +7.4 ps | +10.0 / +8.4 / +8.4 ps |
+| Correlation tables, flow against sign-off | within 3 ps hold, 5 ps setup, none unmatched | past the bounds at 93 setup and 6 hold ends of the slice, 237 and 59 of the top (run correlation) | 0.00 ps at all 3,057 ends of the slice and 1,313 of the top | 0.00 ps at all 3,164 ends of the slice and 1,318 of the top | 0.00 ps at all 3,176 ends of the slice and 1,305 of the top | 0.00 ps at all 3,176 ends of the slice and 1,305 of the top |
+| Die, utilization | 3.0's 155,359 um2; slice 65.0%, at most 70% routed | 155,359 um2, 65.0% / 68.7% | 155,359 um2, 65.0% / 67.4% | 155,359 um2, 65.0% / 67.6% | 155,359 um2, 65.0% / 67.8% | 155,359 um2, 65.0% / 67.8% |
+| Drop per rail, slice / top | 1.0% / 2.0%, top VSS at most 3.0's 1.7245714285714284% | 0.43% / 0.46%, 1.5607% / 1.7246% | 0.40% / 0.39%, 1.6663% / 1.5596% | 0.40% / 0.39%, 1.6681% / 1.5614% | 0.46% / 0.39%, 1.6683% / 1.5613% | 0.46% / 0.39%, 1.6684% / 1.5616% |
+| Insertion, skew across slices | at most 595 / 100 ps | 478.4 / 37.6 ps | 507.4 / 47.1 ps | 497.8 / 45.2 ps | 497.8 / 42.7 ps | 508.3 / 48.7 ps |
+| Spread over the top's registers, `core_clk` / `apb_clk` | at most 35 / 50 ps | 24.1 / 17.5 ps | 23.2 / 29.3 ps | 25.9 / 17.4 ps | 24.2 / 17.3 ps | 25.2 / 25.5 ps |
+| SLVT share, slice / top | at most 28% | 2.3% / 2.3% | 0.4% / 0.5% | 1.2% / 0.4% | 0.5% / 0.3% | 0.5% / 0.6% |
+| Channels; 256x128 | at most 12 um; none | 9.612 um; none | 9.612 um; none | 9.612 um; none | 9.612 um; none | 9.612 um; none |
+| Fabric and walk pins | within the spine | all 254 | all 254, the nearest 1.986 um inside | all 254, the nearest 1.986 um inside | all 254, the nearest 1.986 um inside | all 254, the nearest 1.986 um inside |
+| M7 pair over each slice's middle | centred | 0.27 um west | within 0.002 um | within 0.01 um | within 0.01 um | within 0.01 um |
+| `scan_en` at every enable, from the mean-arrival reference, propagated clocks | within one shift cycle less setup | not checked so | 1,355.1 ps, slack 8,419.8 ps at worst, 64,337 pins | 1,377.0 ps, slack 8,491.9 ps at worst, 64,449 pins | 1,236.6 ps, slack 8,588.7 ps at worst, 64,449 pins | 1,824.3 ps, slack 7,945.3 ps at worst, 64,457 pins |
+| Frozen ports, pins, pin order, outline; macro places; bump sites | 3.0's | | passed at both levels; equal; equal | passed at both levels; equal; equal | passed at both levels; equal; equal | passed at both levels; equal; equal |
+| Testbench at 1.25 ns | 1.000 translations a cycle, hits in 7 cycles | 1.000, 7 | 1.000, 7, both levels | 1.000, 7, both levels | 1.000, 7, both levels | 1.000, 7, both levels |
+| Teardown under a request in every cycle to one slice, another tenant's and its own | done within 5,000 cycles of the write, its 20 parked requests answered while the stream runs | | not done after 5,023 cycles (3.1's RTL) | done after 2,283 and 2,644 cycles, 20 of 20 answered | done after 2,283 and 2,427 cycles, 20 of 20 answered | done after 2,283 and 2,427 cycles, 20 of 20 answered |
+| Another tenant's first walk read where the torn-down tenant holds every walker entry, 30 and 28 of its requests | within one read latency (300 cycles) and 100 cycles of the write | | 7,346 and 7,341 cycles (3.1's RTL) | 188 and 189 cycles | 188 and 189 cycles | 188 and 189 cycles |
+| Hand-off SDCs read without the sign-off tooling | every file, every constraint family of the project's SDC | | none of 4 (`check-handoff-sdc-3.2-bad`) | 4 of 4 (`check-handoff-sdc-3.2`) | 4 of 4 (`check-handoff-sdc-3.3`; the copies fail 4 of 4) | 4 of 4 (`check-handoff-sdc-3.4`; the copies fail 4 of 4) |
+| Another tenant's first walk read where the torn-down tenant's misses also fill the slice's input queue and the top's buffer, 38 and 40 of its requests | within one read latency (300 cycles) and 100 cycles of the write | | | 7,353 and 7,355 cycles (3.2's RTL) | 188 and 188 cycles | 188 and 188 cycles |
+| Longest wait at the port of another tenant's request while a command waits behind a third tenant's misses that fill one slice's input queue, teardown and context write | at most one read latency (300 cycles) and 100 cycles | | | | 7,329 and 7,281 cycles (3.3's RTL) | 5 and 1 cycles |
 
 On the bench's APB run, which opens the gates that the workload leaves
 mostly closed more often than any other run (9.5% of their edges against
@@ -232,10 +239,27 @@ falls once (see the specification, Hit pipeline).
 
 The RTL is frozen at commit cd52c77 (see the specification, RTL freeze).
 Revisions 2 and 3 are patches on it in `eco/`, release 3.2 mends the slice
-by one more (`eco/atu_slice_teardown_rtl.patch`), and release 3.3 the slice
-and the top's dispatch by another (`eco/atu_teardown_notice_rtl.patch`).
+by one more (`eco/atu_slice_teardown_rtl.patch`), release 3.3 the slice
+and the top's dispatch by another (`eco/atu_teardown_notice_rtl.patch`), and
+release 3.4 the dispatch by a third (`eco/atu_dispatch_command_rtl.patch`).
 
 Closed:
+
+- Release 3.4: in the working build, with their records, the 3.3 slice as
+  `atu_slice_34` is SIGNOFF PASS (run r34-slice-full, 29 checks; setup +89.2 ps, hold +10.0 ps, own cells
+  2.8760 mW; mutants 90% and 80%), and the new top passes all but the
+  planted fault (run r34-top-full, 30 checks; setup +69.7 ps, hold +8.4 ps,
+  own power 5.5608 mW against at most 5.5730, drop 1.6684% / 1.5616%),
+  whose patch named 3.3's copy of the RTL and is mended (run
+  r34-top-faults). The project's own checks on the 3.4 layouts passed, 37
+  steps of `make signoff-checks-3.4` (run r34-closure;
+  the drop checks and the top's correlation table ran again once the runs
+  they read had reported): the eleven teardown tests on 3.4's RTL, the two
+  new ones failing on 3.3's with three controls passing, the earlier
+  teardown checks, the four-state simulation, the flat timing (+70.5 /
+  +8.4 ps), the correlation tables at all 3,176 ends of the slice and 1,305
+  of the top, and the hand-off SDCs (4 of 4, the copies failing 4 of 4).
+  No clean release run of 3.4 had been made when these figures were written.
 
 - Release 3.3 is commit 73745e9. A clean `make signoff
   SIGNOFF_FLAGS=--release` of it, in 2 h 36 min (9,336 s), gave 48 steps
@@ -427,16 +451,31 @@ Closed:
 
 Open:
 
+- Release 3.4: the top's own power is 5.5608 mW against the goal of at most
+  5.5730 mW, 0.2% of margin, and the placement that meets it rests on the
+  3.2 top's register places; a top laid out without them drew 5.6828 mW
+  (run r34-top-power). A command still waits for the walks of a tenant whose
+  misses fill a slice's input queue before it enters that queue, so a
+  teardown of another tenant, or a context write, ends only when those walks
+  end (about 7,900 and 7,350 cycles in the tests); only that slice's
+  requests wait with it, and a request for that slice at the head of the
+  top's input buffer holds the requests behind it, as the interface says.
+  The three new tests run in the project's check and in the extra bench of
+  both 3.4 configurations, which counts for coverage and mutants but not at
+  a release. The slice still trusts kind 2 on its `in_kind` without
+  `in_valid`; the top now drives it only to a slice that has not yet taken
+  a pending teardown.
 - Release 3.3: the released top's own power is 5.6172 mW against the goal
   of at most 5.5730 mW (runs r33-top-full and release-3.3), 0.8% over, so
   the top of the release run is not signed off (row in `signoff/pending`).
   Of three layouts, the top synthesized again (the release's) and 3.0's
   netlist with the change made in it (5.8245 mW) miss the goal, and the ECO
   on the routed 3.2 top meets it (5.5650 mW) with SIGNOFF PASS in the working
-  build (run r33-top-eco-full). The ECO top is not yet a step of `make
-  signoff`, whose 3.1 checks read the top from the layout rules of
-  `tools/r31.mk`, and has had no clean release run, no own checks and no
-  hand-off; the 3.3 hand-off carries the released top. The slice bench's noise now
+  build (run r33-top-eco-full). The ECO top never became a step of `make
+  signoff` and had no clean release run; it runs at commit 3398e1e and is
+  outside the build since release 3.4, whose top is laid out again and
+  replaces the 3.3 top (see Release 3.4). The 3.3 hand-off carries the
+  released top. The slice bench's noise now
   keeps off kind 2, and only its `mix` run holds a teardown back for a
   credit, for five cycles, so the notice path of the slice is exercised at
   the top level alone; the two new teardown tests count for coverage and
@@ -755,6 +794,54 @@ All 19 own checks passed. The hand-off (`make handoff-1.4`, notes and
 manifest in `doc/releases/1.4.1`) equals 1.4's in every layout row. Run
 record release-1.4.1 lists each excepted net with its via and pin.
 
+## Release 3.4
+
+Release 3.4 is release 3.3 with the top's dispatch mended, by a patch on
+3.3's sources (`eco/atu_dispatch_command_rtl.patch`, applied to a copy in
+`build/r34/source`). The slice keeps the netlist and layouts of 3.3, since
+the patch changes only a comment in it (`make r34-slice-equivalence` proves
+the placed 3.3 slice equal to 3.4's slice RTL). The top is synthesized again
+and laid out by the rules of release 3.1 in `build/top_34` (`make r34-top`,
+rules in `tools/r34.mk`, settings in `flow/top_34`). The outline, pins, macro
+places and bump sites are those of 3.0 to 3.3. Releases 1.0 to 3.3 stay
+buildable as released (`make signoff-3.3`, `make handoff-3.3` and the
+earlier targets).
+
+The top sent a command only in a cycle in which all eight slices had an
+input-queue credit, and held every request while it waited. While one
+tenant's misses filled a slice's input queue, a teardown of any other tenant,
+or a context write, therefore held every tenant in every slice until those
+walks ended: 7,329 cycles for a teardown and 7,281 for a context write in
+the testbench, against the bound of one read latency and 100 cycles (400).
+The top now sends the command to each slice as that slice has a credit,
+with an `in_kind` of its own for each slice, and holds only the requests to
+slices that have not yet taken it. The same tests wait 5 and 1 cycles (see
+the specification, Context write, the interface, Commands, the design
+review, DR-49, and run r34-dispatch-command).
+
+| Level | Verdict | Checks | Setup SS / hold FF | Own power |
+|---|---|---|---|---|
+| `atu_slice_34` (the 3.3 slice) | SIGNOFF PASS in the working build (r34-slice-full) | 29 passed | +89.2 / +10.0 ps | 2.8760 mW of cells (38.21 mW with the SRAMs) |
+| `atu_top_34` | SIGNOFF FAIL in the working build (r34-top-full) on the planted fault alone, whose patch named 3.3's copy of the RTL; mended (r34-top-faults) | 30 passed, faults failed | +69.7 / +8.4 ps | 5.5608 mW |
+
+Synthesized again, the top came out at 5.6828 mW of its own power against
+the goal of at most 5.5730 mW (run r34-top-power), because the flops behind
+each clock gate spread wider than in the 3.2 layout and the gated trees took
+39 more leaf buffers. Its placement now starts from the 3.2 top's registers
+and clock gates at their 3.2 places (`flow/top_34`, list by `make
+r34-register-places`), and the clock tree comes out within three buffers of
+3.2's. The ECO of the 3.3 top on the routed 3.2 top (`eco/atu_top_33_eco.tcl`,
+`signoff/atu_top_33_eco.toml`) is no longer part of the build; it runs at
+commit 3398e1e with `make r33-top-eco`.
+
+`make signoff` now runs 3.4 (`scripts/signoff_34.mk`): the steps and checks
+of 3.1 in a make with 3.4's files, the slice's equivalence run, the
+hand-off, and the project's own checks, among them the eleven teardown tests
+on 3.4's RTL (`make check-teardown-tests-3.4`), the two new tests failing on
+3.3's RTL with three controls passing (`check-teardown-tests-3.3-bad`), and
+the teardown checks of 3.3 and 3.2. `make handoff` gives the 3.4 views in
+`build/handoff-3.4` with the notes in `doc/releases/3.4`.
+
 ## Release 3.3
 
 Release 3.3 is release 3.2 with one more teardown fault mended, by a patch on
@@ -997,11 +1084,11 @@ the 2.0 views in `build/handoff-2.0` with the notes in `doc/releases/2.0`.
 | `tb/`, `tests/` | testbench of the top and of the slice, the project's own checks and their test inputs (`tests/cases/`) |
 | `murphi/` | protocol models of the teardown and of the slice pipeline (`make model`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, macro, pin, grid, scan, clock and routing scripts of each level, of the 1.2 top (`top12/`), the settings of the 1.3 top (`top13/`), of the 900 MHz grade (`*_g900/`), of the compact derivative (`*_compact/`, with its own macro, die and grid scripts) and of release 3.1 (`*_31/`, and `common/extract_routed.tcl`) |
+| `flow/` | floorplan, macro, pin, grid, scan, clock and routing scripts of each level, of the 1.2 top (`top12/`), the settings of the 1.3 top (`top13/`), of the 900 MHz grade (`*_g900/`), of the compact derivative (`*_compact/`, with its own macro, die and grid scripts), of release 3.1 (`*_31/`, and `common/extract_routed.tcl`) and the register places of the 3.4 top (`top_34/`) |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations with the specification's locked limits, design descriptions |
 | `doc/` | specification, interface, design review, verification, integration notes, macro placement note |
-| `eco/` | ECO 1 and ECO 2 of the top: RTL and testbench patches, the ECO stage scripts, their path reports, ECO 2's spare list and picture; release 3.2's patch of the slice, release 3.3's patch and the netlist edit tried on the 3.3 top (run at commit e57e4ed, outside the build) |
+| `eco/` | ECO 1 and ECO 2 of the top: RTL and testbench patches, the ECO stage scripts, their path reports, ECO 2's spare list and picture; release 3.2's patch of the slice, release 3.3's patch, the netlist edit tried on the 3.3 top (run at commit e57e4ed) and the ECO of the 3.3 top with its netlist edit (run at commit 3398e1e), both outside the build, and release 3.4's patch of the dispatch |
 | `doc/releases/` | the integration notes and macro placement note as each release shipped them, and each hand-off's manifest |
 | `runs/` | table and records of the runs |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -1016,28 +1103,29 @@ Python 3, and the synthesis, layout, simulation and equivalence tools named in
 - `make` takes both levels to GDS, applies ECO 1 to the 1.0 top, lays out
   the 1.2 and 1.3 tops, applies ECO 2 to the 1.3 top, lays out both levels
   of the 900 MHz grade, of the compact derivative and of releases 3.1 to
-  3.3, and collects the hand-off views of release 3.3 in
-  `build/handoff-3.3`, of release 3.2 in `build/handoff-3.2`, of release 3.1 in `build/handoff-3.1`, of
+  3.3 and the 3.4 top, and collects the hand-off views of release 3.4 in
+  `build/handoff-3.4`, of release 3.3 in `build/handoff-3.3`, of release 3.2 in `build/handoff-3.2`, of release 3.1 in `build/handoff-3.1`, of
   release 3.0 in `build/handoff-3.0`, of release 2.0 in
   `build/handoff-2.0`, of release 1.4.1 in `build/handoff`, of release 1.3
   in `build/handoff-1.3`, of release 1.2 in `build/handoff-1.2`, of release
   1.1 in `build/handoff-1.1` and of release 1.0 in `build/handoff-1.0` (see
   the integration notes).
-- `make signoff` signs off release 3.3: it rebuilds 3.0's slice and top
-  (the frozen starts of the 3.3 levels), synthesizes the patched slice and
-  top, lays out the 3.3 slice and top, runs the whole sign-off of both,
-  builds the hand-off, then runs the project's own checks on their layouts
-  with 3.0's hand-off against its committed manifest, the teardown tests and
-  the hand-off SDC check, and ends with a summary in
+- `make signoff` signs off release 3.4: it rebuilds 3.0's slice and top
+  (the frozen starts of the 3.4 levels), synthesizes the patched 3.3 slice
+  and lays it out, proves it equal to 3.4's slice RTL, synthesizes the
+  patched top and lays it out from the 3.2 top's register places (so it
+  builds the placed 3.2 top too), runs the whole sign-off of both, builds
+  the hand-off, then runs the project's own checks on their layouts with
+  3.0's hand-off against its committed manifest, the teardown tests and the
+  hand-off SDC check, and ends with a summary in
   `build/signoff-runs/logs/summary.txt`. `SIGNOFF_FLAGS` passes flags to the
-  whole runs (`--record`, `--release`). `make signoff-3.2`, `make signoff-3.1`, `make
+  whole runs (`--record`, `--release`). `make signoff-3.3`, `make signoff-3.2`, `make signoff-3.1`, `make
   signoff-3.0`, `make signoff-2.0`, `make signoff-1.4`, `make signoff-1.3` and `make
   signoff-1.2` remake those releases with their checks, and `make
   signoff-1.1` release 1.1's three whole runs and its checks.
-- `make r33-top-eco` builds the ECO of the 3.3 top on the routed 3.2 top in
-  `build/top_33eco`, and `signoff run signoff/atu_top_33_eco.toml` signs it
-  off after `make signoff` has run the 3.3 slice's sign-off (run
-  r33-top-eco-full). It is not yet a step of `make signoff`.
+- The ECO of the 3.3 top on the routed 3.2 top (`eco/atu_top_33_eco.tcl`,
+  `signoff/atu_top_33_eco.toml`) is outside the build since release 3.4; at
+  commit 3398e1e, `make r33-top-eco` builds it in `build/top_33eco`.
 - `make model` runs the protocol models (it needs Debian's package rumur).
 
 The test command, which CI runs, is:
@@ -1046,9 +1134,10 @@ The test command, which CI runs, is:
 
 It runs the testbench at both levels through the sign-off command's bench,
 coverage and mutant checks, the ECOs' patched testbenches on their patched
-RTL, the benches of releases 3.2 and 3.3 and their teardown tests on the
-patched RTL, the 3.2 and 3.3 slices' flows through placement with the
-floorplan and scan check, the equivalence checks of the placed 1.x, 3.2 and
-3.3 slices against their RTL, the early sign-off of the levels and the quick
+RTL, the benches of releases 3.2 to 3.4 and their teardown tests on the
+patched RTL (with 3.4's new tests failing on 3.3's RTL), the 3.2 and 3.3
+slices' flows through placement with the floorplan and scan check, the
+equivalence checks of the placed 1.x, 3.2 and 3.3 slices against their RTL
+and of the 3.3 slice against 3.4's, the early sign-off of the levels and the quick
 project checks, in three lanes
 side by side, and ends with a line `N passed, N failed`.
