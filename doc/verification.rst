@@ -411,4 +411,49 @@ as the top shows it. Only the ``mix`` run holds a teardown back for want of
 a credit, for five cycles, so the notice path is exercised at the top level
 alone. With the earlier noise the 3.3 slice fails four of its five runs,
 because a stray kind 2 kills the walks of whatever tenant the bus names. The
-top drives kind 2 only while a teardown is pending.
+top drives kind 2 only to a slice that has not yet taken a pending teardown.
+
+Release 3.4
+-----------
+
+Release 3.4 changes the top's dispatch by one more patch
+(``eco/atu_dispatch_command_rtl.patch``) and adds three tests to the top's
+testbench. Each starts from power-up and checks every response with the
+bench's scoreboard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``+test=``
+     - Case and bound
+   * - ``teardown_other_input_full``
+     - Tenant B's pages cached in the seven slices other than s, then 36
+       misses of tenant A in 36 stage-1 regions of s with every read answered
+       300 cycles after its transfer, so 24 walk, 4 wait in the miss queue
+       and 8 fill the input queue of s. B then offers a hit in every cycle,
+       and a teardown of the idle tenant C is written once 24 reads of s are
+       out. The port never holds a request of B for more than 400 cycles
+       from the write's setup until done is seen, the teardown is done, every
+       miss of A is translated, and four requests of C taken after the write
+       get fault 4.
+   * - ``context_write_other_input_full``
+     - The same state with a context write of a disabled tenant D in place of
+       the teardown. The same bound on B until 400 cycles after the write
+       ends, the write ends without error, and four requests of D taken
+       after it use the new context.
+   * - ``teardown_other_input_full_35``
+     - ``teardown_other_input_full`` with 35 misses, which leave the input
+       queue a slot, the control.
+
+``make check-teardown-tests-3.4`` runs the eleven teardown tests on the RTL
+of release 3.4, where all must pass, and ``make check-teardown-tests-3.3-bad``
+runs the two new tests on the RTL of release 3.3, where both must fail, with
+``teardown_other_input_full_35``, ``teardown_input_full`` and
+``teardown_input_full_40`` as controls that must pass. On 3.3's RTL B waited
+7,329 cycles behind the teardown and 7,281 behind the context write, and 2
+cycles in the control. On 3.4's it waited 5 and 1 cycles, and 1 in the
+control. The teardown of C is done about 7,900 cycles after its write on
+both, since its command enters the queue of s behind A's misses. The checks
+of releases 3.2 and 3.1 (``check-teardown-tests-3.2-bad`` and
+``check-teardown-tests-3.1-bad``) are kept as they were.
