@@ -259,7 +259,9 @@ Closed:
   teardown checks, the four-state simulation, the flat timing (+70.5 /
   +8.4 ps), the correlation tables at all 3,176 ends of the slice and 1,305
   of the top, and the hand-off SDCs (4 of 4, the copies failing 4 of 4).
-  No clean release run of 3.4 had been made when these figures were written.
+  CI of a1f34c1 on a fresh clone with an empty environment passed 14 of 14
+  steps in 3,497 s, beside the release run of the same commit. No clean
+  release run of 3.4 had ended when these figures were written.
 
 - Release 3.3 is commit 73745e9. A clean `make signoff
   SIGNOFF_FLAGS=--release` of it, in 2 h 36 min (9,336 s), gave 48 steps
