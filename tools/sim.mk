@@ -223,26 +223,31 @@ sim-clock-report: $(CLOCK_TOP_NETLIST) $(CLOCK_SLICE_NETLIST)
 	  || { grep -q '^FAIL clock report' $(CLOCK_WORK)/clock_report.log || echo "FAIL clock report: the timer stopped"; exit 1; }
 
 # Tests of a top's bench, one run each, from the file list of design $(2) in folder $(1)
-# A run passes on its BENCH PASS line, and a test of a fault must give verdict $(3), a control
-# passed. The tests of faults are $(4) and the controls $(5), 3.2's lists where left empty. The shell is left with the count of other verdicts in `wrong`, and the recipe fails on any.
+# A run passes on its BENCH PASS line and fails on its BENCH FAIL line, unless the bench does not
+# know the test. A test of a fault must give verdict $(3), a control passed. The tests of faults
+# are $(4) and the controls $(5), 3.2's lists where left empty. The shell is left with the count
+# of other verdicts in `wrong`, and the recipe fails on any.
+# With $(6) as "FROM TO" the files under FROM are read from TO, a copy with a planted fault.
 bench_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   print("\n".join(design["bench"]["files"] + design["files"]))' $(REPO_DIR)/designs/$(1).json)
+moved_files = $(if $(strip $(2)),$(patsubst $(word 1,$(2))%,$(word 2,$(2))%,$(1)),$(1))
 
 define teardown_tests
 rm -rf $(1)
 mkdir -p $(1)
-printf '%s\n' $(call bench_files,$(2)) > $(1)/files.f
+printf '%s\n' $(call moved_files,$(call bench_files,$(2)),$(6)) > $(1)/files.f
 @cd $(REPO_DIR) && wrong=0; \
 for test in $(or $(strip $(4)),$(TEARDOWN_FAULT_TESTS)) $(or $(strip $(5)),$(TEARDOWN_CONTROL_TESTS)); do \
   timeout 1200 $(POPPY) sim -f $(1)/files.f --top atu_top_tb --timescale 1ns/1ps +test=$$test > $(1)/$$test.log 2>&1; \
   status=$$?; \
   if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(1)/$$test.log; then verdict=passed; \
+  elif grep -q 'unknown test' $(1)/$$test.log; then verdict=stopped; \
   elif grep -q '^BENCH FAIL' $(1)/$$test.log; then verdict=failed; \
   else verdict=stopped; fi; \
   case " $(or $(strip $(5)),$(TEARDOWN_CONTROL_TESTS)) " in *" $$test "*) expected=passed ;; *) expected=$(3) ;; esac; \
-  echo "$$test $$verdict on $(2), $$expected expected: $$(grep -m1 '^BENCH' $(1)/$$test.log)"; \
+  echo "$$test $$verdict on $(2)$(if $(6), with the fault), $$expected expected: $$(grep -m1 '^BENCH' $(1)/$$test.log)"; \
   [ $$verdict = $$expected ] || wrong=$$((wrong + 1)); \
 done; \
-if [ $$wrong -eq 0 ]; then echo "PASS teardown tests on $(2): every test gave its expected verdict"; \
-else echo "FAIL teardown tests on $(2): $$wrong tests gave another verdict"; exit 1; fi
+if [ $$wrong -eq 0 ]; then echo "PASS teardown tests on $(2)$(if $(6), with the fault): every test gave its expected verdict"; \
+else echo "FAIL teardown tests on $(2)$(if $(6), with the fault): $$wrong tests gave another verdict"; exit 1; fi
 endef
