@@ -218,7 +218,7 @@ ci-teardown-r33: check-teardown-tests-3.3
 ci-bench-r34: r34-source
 	$(SIGNOFF) run signoff/atu_top_34.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r34-bench -j 4
 
-ci-teardown-r34: check-teardown-tests-3.4 check-teardown-tests-3.3-bad
+ci-teardown-r34: check-teardown-tests-3.4 check-teardown-tests-3.3-bad check-sweep-share-bad
 
 ci-bench-slice:
 	$(SIGNOFF) run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-bench -j $(CI_BENCH_JOBS_SLICE)

@@ -781,4 +781,6 @@ where requests, responses and commands meet on one address or resource.
      - Refused at the acknowledge with ``apb_pslverr`` = 1, nothing changes.
    * - Requests of other tenants during a teardown
      - Translated normally. The sweep takes at most one cache cycle in eight
-       from a busy slice, which can delay them.
+       from a busy slice, and the response port pauses for a few cycles each
+       time the top takes the slices' teardown markers, which can delay
+       them.

@@ -445,8 +445,20 @@ bench's scoreboard.
    * - ``teardown_other_input_full_35``
      - ``teardown_other_input_full`` with 35 misses, which leave the input
        queue a slot, the control.
+   * - ``teardown_sweep_share``
+     - 16 pages of tenant B cached in slice s, one in each group of 16 sets,
+       and a page of tenant T in every other one of those sets, so the sweep
+       of s also writes. B then offers a hit to s in every cycle with the
+       response port ready, and gets a translation in every cycle until T's
+       teardown is written. From the write's end until done is seen, B must
+       get at least seven translations in every eight cycles less 11, over
+       the whole span and over each 256 cycles of it, and done must come
+       while B's hits run. The 11 cycles are the
+       phase of the forced slot, the command's pass through E2 and E3, and
+       the two pauses of the response port while the top takes the slices'
+       markers (up to four cycles each, and one for the marker of s).
 
-``make check-teardown-tests-3.4`` runs the eleven teardown tests on the RTL
+``make check-teardown-tests-3.4`` runs the twelve teardown tests on the RTL
 of release 3.4, where all must pass, and ``make check-teardown-tests-3.3-bad``
 runs the two new tests on the RTL of release 3.3, where both must fail, with
 ``teardown_other_input_full_35``, ``teardown_input_full`` and
@@ -457,3 +469,20 @@ control. The teardown of C is done about 7,900 cycles after its write on
 both, since its command enters the queue of s behind A's misses. The checks
 of releases 3.2 and 3.1 (``check-teardown-tests-3.2-bad`` and
 ``check-teardown-tests-3.1-bad``) are kept as they were.
+
+``make check-sweep-share-bad`` runs ``teardown_sweep_share`` on 3.4's RTL
+with a planted fault, a sweep that forces a slot in every cycle in which it
+is not granted (``tests/cases/sweep_slot_unpaced.patch``). The test must
+fail there, and ``teardown_stream`` and ``teardown_walker_held_24`` must
+pass as controls. The check fails as well if the testbench does not know a
+test, which it reports with its own failure. On 3.4's RTL, with seeds 1 to
+5, B got 1,873 or 1,874 translations in the 2,139 cycles from the write's
+end to done (0.876 a cycle, at least 1,860 needed) and 224 in every 256
+cycles (at least 213). With the fault and seed 1 it got 295 in 552 cycles (0.534) and
+127 in one span of 256, and ``teardown_stream`` passes, since it bounds only
+the teardown's length. The sweep's own slots were read from the slice's
+cache arbiter in one run of 3.4's RTL, one granted every eight cycles and
+264 in all (256 reads and 8 writes). At the port, the seven idle slices'
+markers were taken together 508 cycles into the sweep, where B lost two
+adjacent cycles. So one span of eight cycles lost two translations, and the
+test bounds only spans of 256 cycles and the whole teardown.

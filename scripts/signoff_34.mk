@@ -13,10 +13,11 @@ R34_CHECKS_AS_31 := $(patsubst %-3.1,%-3.4,$(filter-out check-four-state-3.1 che
   $(filter %-3.1,$(SIGNOFF_CHECKS_3_1))))
 SIGNOFF_CHECKS_3_4 := check-four-state-3.4 check-no-256x128-slice-3.4 $(R34_CHECKS_AS_31) $(filter-out %-3.1,$(SIGNOFF_CHECKS_3_1)) \
   check-handoff-sdc-3.4 check-handoff-sdc-3.4-bad check-teardown-tests-3.4 check-teardown-tests-3.3-bad \
-  check-teardown-tests-3.2-bad check-teardown-tests-3.1-bad
+  check-sweep-share-bad check-teardown-tests-3.2-bad check-teardown-tests-3.1-bad
 
 .PHONY: signoff-3.4 signoff-checks-3.4 signoff-run-r34-slice signoff-run-r34-top $(R34_CHECKS_AS_31) \
-  check-four-state-3.4 check-no-256x128-slice-3.4 check-teardown-tests-3.4 check-teardown-tests-3.3-bad
+  check-four-state-3.4 check-no-256x128-slice-3.4 check-teardown-tests-3.4 check-teardown-tests-3.3-bad \
+  check-sweep-share-bad
 
 signoff-3.4:
 	+@$(call signoff_steps,$(SIGNOFF_FLOW_3_4) $(SIGNOFF_CHECKS_3_4))
@@ -51,7 +52,23 @@ TEARDOWN_OTHER_CONTROL_TESTS := teardown_other_input_full_35 $(TEARDOWN_INPUT_FU
 
 check-teardown-tests-3.4: r34-source
 	$(call teardown_tests,$(R34_CHECKS_BUILD)/teardown_3.4,atu_top_34,passed,$(TEARDOWN_FAULT_TESTS) \
-	  $(TEARDOWN_INPUT_FULL_TESTS) $(TEARDOWN_OTHER_TESTS),$(TEARDOWN_CONTROL_TESTS) teardown_other_input_full_35)
+	  $(TEARDOWN_INPUT_FULL_TESTS) $(TEARDOWN_OTHER_TESTS) $(TEARDOWN_SWEEP_TESTS),$(TEARDOWN_CONTROL_TESTS) \
+	  teardown_other_input_full_35)
+
+# The share of a busy slice that a teardown's sweep takes
+# On 3.4's RTL with a sweep that forces a slot in every cycle it is not granted
+# (tests/cases/sweep_slot_unpaced.patch), the test must fail, and the teardown under a stream and
+# the walker's control must still pass.
+TEARDOWN_SWEEP_TESTS := teardown_sweep_share
+SWEEP_FAULT_SOURCE := $(R34_CHECKS_BUILD)/sweep_fault/source
+
+check-sweep-share-bad: r34-source
+	rm -rf $(SWEEP_FAULT_SOURCE)
+	mkdir -p $(SWEEP_FAULT_SOURCE)
+	cp -r $(REPO_DIR)/build/r34/source/. $(SWEEP_FAULT_SOURCE)
+	patch -p1 -d $(SWEEP_FAULT_SOURCE) < $(REPO_DIR)/tests/cases/sweep_slot_unpaced.patch
+	$(call teardown_tests,$(R34_CHECKS_BUILD)/sweep_fault/runs,atu_top_34,failed,$(TEARDOWN_SWEEP_TESTS), \
+	  teardown_stream $(TEARDOWN_CONTROL_TESTS),build/r34/source/ $(SWEEP_FAULT_SOURCE)/)
 
 check-teardown-tests-3.3-bad: r33-source
 	$(call teardown_tests,$(R34_CHECKS_BUILD)/teardown_3.3,atu_top_33,failed,$(TEARDOWN_OTHER_TESTS), \

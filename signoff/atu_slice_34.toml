@@ -63,13 +63,14 @@ files = ["build/r34/source/model/macros/fakeram_256x64.sv", "build/r34/source/mo
 timescale = "1ns/1ps"
 plusargs = ["+test=hit", "+test=fill_race", "+test=stray", "+test=mix", "+test=teardown_race"]
 
-# The teardown tests of releases 3.2 to 3.4, on the top's bench in a second set of runs, since one bench
-# takes twelve runs at most
+# The teardown tests of releases 3.2 to 3.4 and the sweep's share of a busy slice, on the top's
+# bench in a second set of runs, since one bench takes twelve runs at most
 [[extra_bench]]
 top = "atu_top_tb"
 files = ["build/r34/source/rtl/top/atu_apb_regs.sv", "build/r34/source/rtl/top/atu_command_core.sv", "build/r34/source/rtl/top/atu_dispatch.sv", "build/r34/source/rtl/top/atu_init_status.sv", "build/r34/source/rtl/top/atu_output_stage.sv", "build/r34/source/rtl/top/atu_request_port.sv", "build/r34/source/rtl/top/atu_reset_pipe.sv", "build/r34/source/rtl/top/atu_response_merge.sv", "build/r34/source/rtl/top/atu_round_robin.sv", "build/r34/source/rtl/top/atu_spine_queue.sv", "build/r34/source/rtl/top/atu_stray_counter.sv", "build/r34/source/rtl/top/atu_teardown.sv", "build/r34/source/rtl/top/atu_top.sv", "build/r34/source/rtl/top/atu_walk_arbiter.sv", "build/r34/source/rtl/top/atu_walk_response.sv", "build/r34/source/model/macros/fakeram_256x64.sv", "build/r34/source/model/macros/fakeram7_128x64.sv", "build/r34/source/model/atu_ref_model.sv", "build/r34/source/tb/atu_tb_pkg.sv", "build/r34/source/tb/ICGx1_ASAP7_75t_L.sv", "build/r34/source/tb/atu_apb_driver.sv", "build/r34/source/tb/atu_fabric_model.sv", "build/r34/source/tb/atu_request_driver.sv", "build/r34/source/tb/atu_response_monitor.sv", "build/r34/source/tb/atu_top_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=teardown_stream", "+test=teardown_stream_own", "+test=teardown_walker_held", "+test=teardown_walker_held_28", "+test=teardown_walker_held_24", "+test=context_write_walker_held", "+test=teardown_input_full", "+test=teardown_input_full_40", "+test=teardown_other_input_full", "+test=teardown_other_input_full_35", "+test=context_write_other_input_full"]
+plusargs = ["+test=teardown_stream", "+test=teardown_stream_own", "+test=teardown_walker_held", "+test=teardown_walker_held_28", "+test=teardown_walker_held_24", "+test=context_write_walker_held", "+test=teardown_input_full", "+test=teardown_input_full_40", "+test=teardown_other_input_full", "+test=teardown_other_input_full_35", "+test=context_write_other_input_full",
+  "+test=teardown_sweep_share"]
 
 # Table entries carry more than the walker reads
 [[allow]]

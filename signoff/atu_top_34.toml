@@ -24,13 +24,14 @@ start = "build/top_compact/flow/results/asap7/atu_top/compact/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the package and the fabric see the 3.0 die unchanged; only the slices, the dispatch logic, the grid's M7 straps, the trees, repairs and routing change"
 
-# The teardown tests of releases 3.2 to 3.4, on the top's bench in a second set of runs, since one bench
-# takes twelve runs at most
+# The teardown tests of releases 3.2 to 3.4 and the sweep's share of a busy slice, on the top's
+# bench in a second set of runs, since one bench takes twelve runs at most
 [[extra_bench]]
 top = "atu_top_tb"
 files = ["build/r34/source/model/macros/fakeram_256x64.sv", "build/r34/source/model/macros/fakeram7_128x64.sv", "build/r34/source/model/atu_ref_model.sv", "build/r34/source/tb/atu_tb_pkg.sv", "build/r34/source/tb/ICGx1_ASAP7_75t_L.sv", "build/r34/source/tb/atu_apb_driver.sv", "build/r34/source/tb/atu_fabric_model.sv", "build/r34/source/tb/atu_request_driver.sv", "build/r34/source/tb/atu_response_monitor.sv", "build/r34/source/tb/atu_top_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=teardown_stream", "+test=teardown_stream_own", "+test=teardown_walker_held", "+test=teardown_walker_held_28", "+test=teardown_walker_held_24", "+test=context_write_walker_held", "+test=teardown_input_full", "+test=teardown_input_full_40", "+test=teardown_other_input_full", "+test=teardown_other_input_full_35", "+test=context_write_other_input_full"]
+plusargs = ["+test=teardown_stream", "+test=teardown_stream_own", "+test=teardown_walker_held", "+test=teardown_walker_held_28", "+test=teardown_walker_held_24", "+test=context_write_walker_held", "+test=teardown_input_full", "+test=teardown_input_full_40", "+test=teardown_other_input_full", "+test=teardown_other_input_full_35", "+test=context_write_other_input_full",
+  "+test=teardown_sweep_share"]
 
 # The goals that the command judges. The others (hold repair margin, SLVT share, the drop on each
 # rail, the flat floors, the spread over the top's registers, channels, the pins within the spine,

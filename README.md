@@ -262,6 +262,17 @@ Closed:
   CI of a1f34c1 on a fresh clone with an empty environment passed 14 of 14
   steps in 3,497 s, beside the release run of the same commit. No clean
   release run of 3.4 had ended when these figures were written.
+- The teardown's sweep is held to its share of a busy slice at the ports:
+  `teardown_sweep_share` streams another tenant's hits into one slice at one
+  a cycle through a teardown, and that tenant must get seven translations
+  in eight cycles, less 11, over the teardown and over each 256 cycles of
+  it. On 3.4's RTL it got 1,873 in 2,139 cycles and 224 in every 256 (at
+  least 1,860 and 213). With a planted fault that forces a sweep slot in
+  every cycle that is not granted, it got 295 in 552 cycles and the test
+  fails, while `teardown_stream` still passes (`make
+  check-teardown-tests-3.4` and `check-sweep-share-bad`, in `make signoff`
+  and CI; see the verification document, Release 3.4). Runs r34-top-full
+  and r34-closure ran before the test existed; it changes no RTL or layout.
 
 - Release 3.3 is commit 73745e9. A clean `make signoff
   SIGNOFF_FLAGS=--release` of it, in 2 h 36 min (9,336 s), gave 48 steps
@@ -462,9 +473,11 @@ Open:
   end (about 7,900 and 7,350 cycles in the tests); only that slice's
   requests wait with it, and a request for that slice at the head of the
   top's input buffer holds the requests behind it, as the interface says.
-  The three new tests run in the project's check and in the extra bench of
+  The four new tests run in the project's check and in the extra bench of
   both 3.4 configurations, which counts for coverage and mutants but not at
-  a release. The slice still trusts kind 2 on its `in_kind` without
+  a release. The sweep-share test bounds spans of 256 cycles and the whole
+  teardown, not each eight cycles: where the top took the seven idle
+  slices' markers, the streaming tenant lost two adjacent cycles. The slice still trusts kind 2 on its `in_kind` without
   `in_valid`; the top now drives it only to a slice that has not yet taken
   a pending teardown.
 - Release 3.3: the released top's own power is 5.6172 mW against the goal
@@ -838,10 +851,12 @@ commit 3398e1e with `make r33-top-eco`.
 
 `make signoff` now runs 3.4 (`scripts/signoff_34.mk`): the steps and checks
 of 3.1 in a make with 3.4's files, the slice's equivalence run, the
-hand-off, and the project's own checks, among them the eleven teardown tests
+hand-off, and the project's own checks, among them the twelve teardown tests
 on 3.4's RTL (`make check-teardown-tests-3.4`), the two new tests failing on
-3.3's RTL with three controls passing (`check-teardown-tests-3.3-bad`), and
-the teardown checks of 3.3 and 3.2. `make handoff` gives the 3.4 views in
+3.3's RTL with three controls passing (`check-teardown-tests-3.3-bad`), the
+test of the sweep's share of a busy slice failing on a planted fault with
+two controls passing (`check-sweep-share-bad`), and the teardown checks of
+3.3 and 3.2. `make handoff` gives the 3.4 views in
 `build/handoff-3.4` with the notes in `doc/releases/3.4`.
 
 ## Release 3.3
