@@ -99,11 +99,15 @@ goal alone (5.6172 mW), so the top of release 3.3 was never signed off. The
 3.4 top replaces it. The runs of release 3.4 are runs of the working build,
 and no clean release run of 3.4 has been made.
 
-The eleven teardown tests of releases 3.2 to 3.4 run on the top's testbench
+The twelve teardown tests of releases 3.2 to 3.4 run on the top's testbench
 as a check of the project's own (``make check-teardown-tests-3.4``), because
 sign-off's design check allows at most twelve runs of the testbench and
-sign-off counts further runs only towards coverage and mutants. All eleven
-passed on the RTL of release 3.4. On that of release 3.3 the two tests of a
+sign-off counts further runs only towards coverage and mutants. All twelve
+pass on the RTL of release 3.4. One of them
+(``+test=teardown_sweep_share``) holds a teardown's sweep to one cycle in
+eight of a slice that another tenant's hits keep busy, and fails on a sweep
+that forces a slot in every cycle in which it is not granted (``make
+check-sweep-share-bad``). On the RTL of release 3.3 the two tests of a
 command behind another tenant's full input queue
 (``+test=teardown_other_input_full`` and
 ``+test=context_write_other_input_full``) fail, and the three controls pass

@@ -477,7 +477,10 @@ Open:
   both 3.4 configurations, which counts for coverage and mutants but not at
   a release. The sweep-share test bounds spans of 256 cycles and the whole
   teardown, not each eight cycles: where the top took the seven idle
-  slices' markers, the streaming tenant lost two adjacent cycles. The slice still trusts kind 2 on its `in_kind` without
+  slices' markers, the streaming tenant lost two adjacent cycles. The
+  committed 3.4 manifest (`doc/releases/3.4/manifest.tsv`) is the working
+  build's hand-off at a1f34c1, and the integration note has changed since,
+  so a hand-off built now differs from it in that row. The slice still trusts kind 2 on its `in_kind` without
   `in_valid`; the top now drives it only to a slice that has not yet taken
   a pending teardown.
 - Release 3.3: the released top's own power is 5.6172 mW against the goal
