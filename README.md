@@ -273,6 +273,9 @@ Closed:
   check-teardown-tests-3.4` and `check-sweep-share-bad`, in `make signoff`
   and CI; see the verification document, Release 3.4). Runs r34-top-full
   and r34-closure ran before the test existed; it changes no RTL or layout.
+  CI of 4f7f1b6, the commit that added the test, on a fresh clone with an
+  empty environment passed 14 of 14 steps in 1,850 s, the sweep-share test
+  and its check on the fault among them.
 
 - Release 3.3 is commit 73745e9. A clean `make signoff
   SIGNOFF_FLAGS=--release` of it, in 2 h 36 min (9,336 s), gave 48 steps
